@@ -20,43 +20,6 @@ set ::clock_tree_built 1
 source $flow_root/flow/constraints.tcl
 set_dont_use $dont_use_cells
 
-# SUPPLY VIAS
-# The grid joins each Metal1 rail to the Metal5 strap above it with via rows as long as
-# the strap, which wall off Metal2 to Metal4 for every vertical wire across the strap
-# (21,937 overflow at the first global route). Each row is replaced here by short stacks,
-# 4 um wide and about 30 um apart, of the via that already joins the rails to TopMetal1.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set stack_pitch [expr {round(30 * $dbu)}]
-set rows 0
-set stacks 0
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
-      if {![regexp {^via([1-4])_([2-5])_(\d+)_220_} [[$box getBlockVia] getName] -> bottom top length]} continue
-      if {$length <= 20 * $dbu} continue
-      set short [$block findVia "via${bottom}_${top}_4000_440_1_10_410_410"]
-      if {$short eq "NULL"} { error "no short via from layer $bottom to $top" }
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set x0 [expr {[$box xMin] + 2 * $dbu}]
-      set x1 [expr {[$box xMax] - 2 * $dbu}]
-      set shape [$box getWireShapeType]
-      odb::dbSBox_destroy $box
-      incr rows
-      set count [expr {max(1, ($x1 - $x0) / $stack_pitch)}]
-      for {set index 0} {$index <= $count} {incr index} {
-        odb::dbSBox_create $swire $short [expr {$x0 + $index * ($x1 - $x0) / $count}] $y $shape
-        incr stacks
-      }
-    }
-  }
-}
-puts "Supply via rows replaced: $rows, by $stacks short vias"
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
 # LAYERS
 # Crowding Metal2 slows detailed routing most, so it gives up the most capacity. Clock nets
 # stay on the two top layers, as the tree was built for them.

@@ -41,6 +41,41 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# SUPPLY VIAS
+# pdngen joins each Metal1 rail to the parallel Metal5 strap above it with a via row as
+# long as the strap, which walls off Metal2 to Metal4 for every vertical wire across it
+# (21,937 overflow at the first global route, run grt_via_rows). Each row is replaced by
+# short stacks, 4 um wide and about 30 um apart, of the via that already joins the rails
+# to TopMetal1, before placement sees the grid.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stack_pitch [expr {round(30 * $dbu)}]
+set rows 0
+set stacks 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      if {![regexp {^via([1-4])_([2-5])_(\d+)_220_} [[$box getBlockVia] getName] -> bottom top length]} continue
+      if {$length <= 20 * $dbu} continue
+      set short [$block findVia "via${bottom}_${top}_4000_440_1_10_410_410"]
+      if {$short eq "NULL"} { error "no short via from layer $bottom to $top" }
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x0 [expr {[$box xMin] + 2 * $dbu}]
+      set x1 [expr {[$box xMax] - 2 * $dbu}]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr rows
+      set count [expr {max(1, ($x1 - $x0) / $stack_pitch)}]
+      for {set index 0} {$index <= $count} {incr index} {
+        odb::dbSBox_create $swire $short [expr {$x0 + $index * ($x1 - $x0) / $count}] $y $shape
+        incr stacks
+      }
+    }
+  }
+}
+puts "Supply via rows replaced: $rows, by $stacks short vias"
+
 # CHECKS
 foreach net {VDD VSS} {
   check_power_grid -floorplanning -net $net

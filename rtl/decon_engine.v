@@ -117,11 +117,29 @@ module decon_engine (
         end
     end
 
+    // TILE INFORMATION
+    // Taken one cycle after the start, from a registered enable: tile_start
+    // comes from u_ict through the start logic, too late for the clock gate
+    // of these registers. u_ict holds tile_info until its release, after the
+    // last forward read.
+    reg capture_0_q;
+    reg capture_1_q;
+
+    always @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_0_q <= 1'b0;
+            capture_1_q <= 1'b0;
+        end else begin
+            capture_0_q <= tile_start & ~next_buffer_q;
+            capture_1_q <= tile_start & next_buffer_q;
+        end
+    end
+
     always @(posedge unit_clk) begin
-        if (tile_start & ~next_buffer_q) begin
+        if (capture_0_q) begin
             tile_info_0_q <= tile_info;
         end
-        if (tile_start & next_buffer_q) begin
+        if (capture_1_q) begin
             tile_info_1_q <= tile_info;
         end
     end

@@ -71,6 +71,7 @@ module decon_roi (
     // EMISSION STATE
     reg [6:0]   last_in_q;
     reg [6:0]   emit_tick_q;
+    reg [6:0]   decide_tick_q;  // emit_tick_q + widen_q, kept as a register off the ready path
     reg [15:0]  pending_q;
     reg         pending_many_q;
     reg [255:0] emit_values_q;
@@ -78,7 +79,7 @@ module decon_roi (
     reg [15:0]  sample_count_q;
 
     wire producer_ready = ~spare_valid_q;
-    wire decidable = tile_active_q & (last_in_q == emit_tick_q + {5'd0, widen_q});
+    wire decidable = tile_active_q & (last_in_q == decide_tick_q);
     wire pending_empty = (pending_q == 16'd0);
     wire send = ~pending_empty & producer_ready;
     wire emit_load = decidable & (pending_empty | (send & ~pending_many_q));
@@ -214,6 +215,7 @@ module decon_roi (
             tile_active_q <= 1'b0;
             last_in_q <= 7'd0;
             emit_tick_q <= 7'd0;
+            decide_tick_q <= 7'd0;
             pending_q <= 16'd0;
             pending_many_q <= 1'b0;
             sample_count_q <= 16'd0;
@@ -222,6 +224,7 @@ module decon_roi (
                 tile_active_q <= 1'b1;
                 last_in_q <= FIRST_KEPT - 7'd1 - {5'd0, sample_info[46:45]};
                 emit_tick_q <= FIRST_KEPT;
+                decide_tick_q <= FIRST_KEPT + {5'd0, sample_info[46:45]};
                 sample_count_q <= 16'd0;
             end
             if (trailer_push) begin
@@ -232,6 +235,7 @@ module decon_roi (
             end
             if (emit_load) begin
                 emit_tick_q <= emit_tick_q + 7'd1;
+                decide_tick_q <= decide_tick_q + 7'd1;
             end
             if (emit_load || send) begin
                 pending_q <= pending_next;
