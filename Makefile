@@ -249,3 +249,32 @@ power-report:
 	scripts/power_report 2>&1 | tee $(BUILD_DIR)/power/report.txt
 
 own-checks: scan-shift reset-xcheck power-report clock-tree
+
+# FULL SIGN-OFF (outside CI)
+# Rebuilds every stage to the GDS and the hand-off views, runs the whole sign-off in both
+# modes at every corner, then the project's own checks on the final netlist with the
+# sign-off's extracted parasitics. Every part runs; the target fails if any part fails.
+SIGNOFF_DIR := $(BUILD_DIR)/signoff/full
+SIGNOFF_SPEF_SLOW := $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_SPEF_TYP := $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+
+.PHONY: signoff signoff-run clock-tree-final power-final
+
+signoff-run: $(FINAL_ODB) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD_DIR)/signoff/full.log
+
+clock-tree-final: $(FINAL_ODB)
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(SIGNOFF_SPEF_SLOW) $(RUN_OPENROAD) scripts/report_clock_tree.tcl 2>&1 | tee $(FINAL_DIR)/clock_tree.txt
+
+power-final: $(FINAL_ODB)
+	@mkdir -p $(BUILD_DIR)/power
+	scripts/power_report --stage final --odb $(FINAL_ODB) --spef $(SIGNOFF_SPEF_TYP) 2>&1 | tee $(BUILD_DIR)/power/report.txt
+
+signoff:
+	@mkdir -p $(BUILD_DIR)/signoff
+	@failed=0; \
+	for step in final views signoff-run scan-shift reset-xcheck clock-tree-final power-final; do \
+	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed+1)); echo "make signoff: $$step failed"; fi; \
+	done; \
+	echo "make signoff: $$failed of 7 steps failed"; \
+	test $$failed -eq 0
