@@ -335,29 +335,77 @@ cycle in which ``CORE_RESET`` rises. ``scan_out`` is not checked.
 Known misses
 ------------
 
-The mutant check of the sign-off catches 26 of the 30 mutants of its draw and
-16 of the 20 in control logic. We could not turn these survivors into a failing
-run.
+The sign-off run ``mut1`` (bench, coverage and mutants on the clean RTL) gives
+these figures.
 
-* ``u_oct.u_oct_ram0.rdata_q[40]`` stuck at 0 on its hold path, which is bit 8
-  of the real part of an odd bin. Tile ``j`` after a core reset uses output
-  buffer ``j`` mod 2, so every run sends tiles through buffer 0. Dense tiles at
-  threshold -32768 through both buffers under high, alternating, random and
-  long-stalled ``m_axis_tready``, and tiles whose boundary ticks decide the
-  widening at ticks 16 and 111, all pass with the mutant. The inverse wire
-  transform appears never to use a read that the wrapper holds.
-* ``u_specmul.busy`` stuck at 0 in the drained state. The spectrum multiply
-  works only during forward frames, while the engine is busy as well, and
-  ``DRAINED`` read right after each of 300 window accesses never differs. We
-  take the term as redundant from the ports.
-* The lost resets of ``u_oct.clock_on_q`` and ``u_engine.u_rotator4.valid_2_q``.
-  Both flip-flops take a defined value within a clock of the core reset, and
-  runs from zero, all-one and random initial values pass.
-* In control logic, ``tile_open_q`` in the clock enable and in the start
-  condition of ``u_iwt``, the busy terms of its read pipeline, and
-  ``write_0`` held in the enable of ``u_oct_ram0``. They govern a clock
-  enable, the start of a tile and a memory enable, and no run shows them. We
-  have not tried a dedicated test.
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 12 of 12 runs pass, 17.5 s of RTL simulation
+   * - line coverage
+     - 99.6% (1,543 of 1,549 lines)
+   * - branch coverage
+     - 99.4% (674 of 678 branches)
+   * - mutants, all modules
+     - 26 of 30 caught
+   * - mutants, control logic
+     - 15 of 20 caught
+
+Nine mutants survive. We compared every output port of each one with the clean
+RTL in every cycle of the twelve runs, from all-one initial values, and for the
+two lost resets also from all-zero and random ones. Eight never differ, and the
+reasons below hold for any input. The ninth only moves a tile by one cycle.
+
+* ``u_oct.u_oct_ram0.rdata_q[40]`` stuck at 0 on its hold path (mutant 3).
+  ``u_iwt`` takes each read word into its landing register on the edge after
+  the wrapper loads it, and the hold path acts only from that edge on. No word
+  that the wrapper holds for longer is ever used.
+* The lost reset of ``u_oct.clock_on_q`` (mutant 8). Every term of its input
+  comes from a flip-flop with its own reset, so the gate of ``u_oct`` closes
+  after one ``clk`` edge of a core reset instead of staying open. The edges
+  that go missing change nothing, because in reset every flip-flop of
+  ``u_oct`` is either reset or already at rest. A wrapper's ``read_pending``
+  that starts at 1 after power-up reloads ``rdata_q`` once, and a true read
+  overwrites it before ``u_iwt`` takes it.
+* The lost reset of ``u_engine.u_rotator4.valid_2_q`` (mutant 10). The engine's
+  gate is held open in reset, and the input of the flip-flop, ``valid_1_q``, is
+  held at 0 by its own reset. The reset synchronizer releases the core reset on
+  the second ``clk`` edge after ``rst_n`` rises, so the flip-flop is 0 at every
+  release.
+* ``u_specmul.busy`` stuck at 0 in the drained state (mutant 23), and the settle
+  count of ``u_specmul`` loaded with 13 instead of 12 (mutant 95). The count
+  restarts with each forward output of the engine. The engine stays busy for
+  the eight inverse frames after the last forward output, 1,024 cycles, so
+  ``engine_busy`` covers the count in the drained state and in the clock enable
+  of ``u_specmul``, which are its only uses.
+* The read terms of ``u_iwt.pipe_busy`` stuck at 0 (mutant 104), and
+  ``~tile_open_q`` stuck at 1 in the start condition of ``u_iwt`` (mutant
+  105). The reader starts with the tile, and each read it issues passes through
+  the issue, tag and landing flags until the last word of the last tick closes
+  the tile. While ``tile_open_q`` is 1 the pipeline is therefore busy, and while
+  it is 0 the reader, hold, issue and tag flags are all 0. Both mutants remove
+  terms that are redundant under these two rules, which held in every run,
+  re-read ticks included.
+* ``u_iwt.tile_open_q`` inverted in the clock enable of ``u_iwt`` (mutant 100).
+  While a tile is open the other terms keep the gate open, so the mutant only
+  opens it while the output side is idle. A tile that finds the output side
+  idle then starts one cycle earlier, and its header and every later beat leave
+  one cycle sooner. The Azov-DECON interface, section Latency and rate, bounds
+  the latency and fixes no cycle, so no run checks it. The cost is idle power,
+  which the bench does not measure.
+* ``u_oct.write_0`` stuck at 1 in the enable of ``u_oct_ram0`` (mutant 110).
+  Every cycle without a write becomes a read at the address of ``u_iwt``. These
+  reads change only the macro pins and the wrapper's read register, which still
+  holds the word of the true read on the edge where ``u_iwt`` takes it. The
+  Azov-DECON specification, section Memories, asks for ``A_MEN`` low in an
+  idle memory, and that is not visible at the ports.
+
+No run was added for these mutants. Each would need a check of an internal
+signal or of an exact cycle count, and the testbench checks only what the
+specification states at the ports.
 
 Project checks
 --------------
