@@ -191,8 +191,13 @@ $(FINAL_GDS): $(FINAL_ODB) scripts/stream_gds.py
 	  -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd out_file=$@ 2>&1 | tee $(FINAL_DIR)/gds.log
 
 # ECO
-# Optional: a repair round on the routed block, written as a new final database.
-$(BUILD_DIR)/eco/inputs.sha: flow/eco.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) FORCE
+# Optional: a repair round on the routed block, written as a new final database. It times the
+# final with the parasitics of a full sign-off run on that same final (signoff run ... --out
+# $(BUILD_DIR)/signoff/full).
+ECO_SPEF_FILES := $(BUILD_DIR)/signoff/full/parasitics/slow_1p08V_125C.spef \
+  $(BUILD_DIR)/signoff/full/parasitics/fast_1p32V_m40C.spef
+
+$(BUILD_DIR)/eco/inputs.sha: flow/eco.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(ECO_SPEF_FILES) FORCE
 	$(stamp)
 
 eco: $(BUILD_DIR)/eco/inputs.sha

@@ -6,9 +6,11 @@ set_clock_uncertainty -setup 0.25 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
 
 # TEST CONTROLS
-# Shift mode holds test_mode high, which opens every clock gate and holds every reset inactive.
+# Shift mode holds test_mode high, which opens the units' root clock gates and holds every
+# reset inactive.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode holds scan_en high, so only the chains are timed between registers.
+# Shift mode holds scan_en high, which opens the register clock gates, so only the chains are
+# timed between registers.
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common.sdc

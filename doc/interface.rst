@@ -97,12 +97,12 @@ Ports
      - in
      - 1
      - static
-     - scan test: every clock gate open, every reset inactive
+     - scan test: the units' root clock gates open, every reset inactive
    * - ``scan_en``
      - in
      - 1
      - static
-     - scan shift enable
+     - scan shift enable, which also opens every register clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8

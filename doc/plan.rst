@@ -430,8 +430,11 @@ insertion delay ahead of ordinary flip-flops. Below the root gates, synthesis
 gates registers by their enables. At least 90% of flip-flops sit behind a gate.
 An idle unit holds its operand registers, and its memories have ``A_MEN`` low.
 
-Every flip-flop is a scan flip-flop. In ``shift``, ``test_mode`` forces every
-clock gate on and every reset inactive. There are eight chains, seven on
+Every flip-flop is a scan flip-flop. ``test_mode`` forces the units' root clock
+gates on and every reset inactive. The register clock gates that synthesis adds
+take ``scan_en`` as their test enable, so in ``shift`` every flip-flop is clocked,
+while in capture and in functional operation under ``test_mode`` each register
+keeps its enable. There are eight chains, seven on
 ``clk`` and one on ``hclk``, so no chain crosses a domain and no lockup latch
 is needed. No chain ends on the first stage of a synchronizer.
 

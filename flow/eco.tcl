@@ -16,22 +16,27 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-# PARASITICS
-# Written out and read back, because the timer does not take the extraction directly.
 set out_dir [file dirname $checkpoint(eco)]
 file mkdir $out_dir
 remove_fillers
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/before.spef
-}
+
+# PARASITICS
+# The sign-off's extraction of this final, one file a corner. extract_parasitics must not run
+# before the route, because it rewrites every net's wire as one ordered path, and the router
+# reads a turn into a pin's truncated end as a diagonal wire (DRT-1010).
+read_spef -corner slow $signoff_parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $signoff_parasitics/fast_1p32V_m40C.spef
 set ::clock_tree_built 1
 source $flow_root/flow/constraints.tcl
-report_tns
-report_wns
-report_worst_slack -min
+
+proc report_corner_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "%s %s: setup wns %.3f tns %.3f, hold worst %.3f tns %.3f" $label $corner \
+      [sta::worst_negative_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+report_corner_slack before
 
 # INCREMENTAL ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_layers -]
@@ -58,14 +63,33 @@ proc snapshot {} {
 set before [snapshot]
 
 # REPAIR
-# remove_buffers on this routed block crashes the global router (GRT-0703 with the
-# incremental route open, a fault in removeNet without it), and the repair's own
-# unbuffering crashes on extracted parasitics (stitchTrees), so no buffer is removed.
-repair_timing -setup -setup_margin 0.0 -repair_tns 50 -sequence "sizeup,swap,buffer"
+# remove_buffers crashes the global router on this block, and rebuffering stops at nets whose
+# global route the incremental router holds only in part (RSZ-0074), so setup is repaired by
+# sizing and pin swaps alone.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $hold_margin_ns
-detailed_placement
-set after [snapshot]
 
+# LEGALIZE
+# Cells with their old master are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set key inst,[$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $key]
+      && [lindex [dict get $before $key] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# The repair has already removed the wires of the nets it changed. What is left are the nets
+# of cells that legalization moved, and nets whose pins changed with their wires still on.
+set after [snapshot]
 set touched_insts {}
 dict for {key value} $after {
   if {[string match inst,* $key] && (![dict exists $before $key] || [dict get $before $key] ne $value)} {
@@ -91,15 +115,41 @@ foreach name [dict keys $touched_nets] {
   odb::dbWire_destroy [$net getWire]
   incr destroyed
 }
-puts "ECO: [llength $touched_insts] instances changed, $destroyed nets to route again"
+puts "ECO: [llength $touched_insts] instances new, resized or moved, [dict size $touched_nets] nets\
+  changed, $destroyed wires destroyed here"
 
 global_route -end_incremental
 
 # ROUTE
 set_thread_count $drt_threads
-detailed_route -output_drc $out_dir/drc.rpt -verbose 1
-check_antennas -report_file $out_dir/antennas.rpt
+detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1
+
+# ANTENNAS
+for {set round 1} {$round <= 3} {incr round} {
+  if {![check_antennas -report_file $out_dir/antennas_$round.rpt]} break
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1
+}
+set antenna_nets [check_antennas -report_file $out_dir/antennas.rpt]
+puts "Antenna violations after routing: $antenna_nets"
+
+set markers 0
+set report [open $out_dir/drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} { incr markers }
+}
+close $report
+puts "Router violations: $markers"
+
 global_connect
 if {![design_is_routed]} { error "unrouted nets remain after the ECO" }
-
 write_db $checkpoint(eco)
+
+# EXTRACTED SLACK
+# Only after the database is written, since the extraction rewrites the wires in memory.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$design.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/$design.spef
+}
+report_corner_slack after

@@ -59,16 +59,37 @@ proc source_port {iterm} {
 }
 
 # TEST ENABLES
-set gates 0
+# The units' root gates take test_mode. The gates that synthesis added come with their test
+# enable tied low, and join the scan enable tree below: shift then clocks every flop, and
+# capture and test_mode keep each register's functional enable.
+set root_gates 0
+set gate_enable_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
-  incr gates
-  set port [source_port [$inst findITerm SCE]]
-  if {$port ne "test_mode"} {
-    error "clock gate [$inst getName] has its SCE from '$port', not test_mode"
+  set enable [$inst findITerm SCE]
+  if {[string match */u_root_gate/u_cell [$inst getName]]} {
+    if {[source_port $enable] ne "test_mode"} {
+      error "root clock gate [$inst getName] has its SCE from '[source_port $enable]', not test_mode"
+    }
+    incr root_gates
+    continue
   }
+  set net [$enable getNet]
+  lassign [driver_of $net] kind driver
+  if {$kind ne "pin" || ![string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]]} {
+    error "clock gate [$inst getName] has its SCE on [$net getName], not on a tie-low cell"
+  }
+  $enable disconnect
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+  lassign [centre $inst] x y
+  set row [expr {$y / (200 * $dbu)}]
+  lappend gate_enable_pins [list $row [expr {$row % 2 ? -$x : $x}] $enable]
 }
-puts "Clock gates with SCE from test_mode: $gates"
+puts "Root clock gates with SCE from test_mode: $root_gates"
+puts "Register clock gates joining the scan enable tree: [llength $gate_enable_pins]"
 
 # FLOPS BY DOMAIN
 set domain_flops [dict create clk {} hclk {}]
@@ -253,6 +274,11 @@ proc build_tree {loads prefix} {
   }
   puts "Tree $prefix: $level levels"
   return $loads
+}
+
+# The register gates follow the flops, row by row and alternately west and east.
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 $gate_enable_pins]] {
+  lappend enable_pins [lindex $item 2]
 }
 
 set scan_enable_port [$block findBTerm scan_en]

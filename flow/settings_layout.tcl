@@ -21,6 +21,9 @@ set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_setup_margin_ns 0.05
 set drt_threads 8
 
+# ECO
+set signoff_parasitics $build_dir/signoff/full/parasitics
+
 # FINISH
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds]

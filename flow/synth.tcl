@@ -39,18 +39,16 @@ synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # CLOCK GATING
-# Each enable that holds at least clock_gate_min_flops registers gets its own gate. The test
-# enable is tied low here and joined to test_mode below, so that shift mode clocks every flop.
+# Each enable that holds at least clock_gate_min_flops registers gets its own gate. Its test
+# enable stays tied low here and joins the scan enable tree when the chains are stitched, so
+# that shift clocks every flop while test_mode alone keeps the functional enables.
 # The platform lists sg13g2_slgcp_1 as dont-use, which only keeps ABC and the resizer off it.
 clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
 
 set added_gates 0
 yosys cd $design
 foreach name [split [string trim [tee -q -s result.string select -list t:$clock_gate_cell]] "\n"] {
-  set name [string range $name [expr {[string first / $name] + 1}] end]
-  if {[string match */u_root_gate/u_cell $name]} continue
-  connect -port $name SCE test_mode
-  incr added_gates
+  if {![string match */u_root_gate/u_cell $name]} { incr added_gates }
 }
 yosys cd ..
 puts "Clock gates added by synthesis: $added_gates"
