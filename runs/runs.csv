@@ -19,3 +19,10 @@ power_cts,2026-12-20,uncommitted,cts,-,-,-,-,-,-,-,-,power_report on the first c
 final_first,2026-12-20,uncommitted,final,-1.283,-11.420,-,-0.260,0,0,1470900,65.0,routed from the global route without timing repair; extracted slack; sign-off placement grid macros routing antenna pass
 cts_fanout,2026-12-20,uncommitted,cts,-0.010,-0.010,-,0.050,-,-,1475782,65.0,clock nets over fanout 8 split before the pad rounds and test_mode given a tree; clk 1.773 to 2.342 ns and skew 0.569 ns
 final_second,2026-12-20,uncommitted,final,-1.480,-14.040,-,-0.120,0,0,1494600,65.0,repaired global route; extracted slack; 29 setup endpoints behind a rebuffer string; sign-off layout groups pass
+r2_signoff,2026-12-20,f59b6db,final,-0.724,-3.286,-,-0.329,0,-,-,65.0,full sign-off run on the second pass; 14 setup endpoints behind long nets; hold -0.297 ns fast; gate-level test_mode run fails on the synthesized netlist; LVS and routing pass
+eco_second,2026-12-20,f59b6db,eco,-0.420,-0.469,-,0.017,0,0,-,65.0,ECO on the r2 final with the sign-off's SPEF; sign-off slack group on the new final; hold met at every corner
+r3_place,2026-12-20,3adca58,place,0.000,0.000,-,-,-,-,1369603,60.0,third pass; registered clock-gate enables in u_engine and u_roi; short supply via stacks from the grid stage
+r3_scan_stitch,2026-12-20,3adca58,scan_stitch,-0.800,-3.280,-,-,-,-,1389209,61.0,third pass; chains stitched by location
+r3_cts,2026-12-20,3adca58,cts,0.000,0.000,-,0.050,-,-,1553091,65.0,third pass; clk insertion 2.564 ns and skew 0.564 ns by scripts/report_clock_tree.tcl (placement parasitics); 714 hold buffers
+r3_grt,2026-12-20,3adca58,grt,0.000,0.000,-,0.010,0,-,1559226,65.0,third pass; no overflow; -0.75 ns before repair
+r3_drt,2026-12-20,3adca58,drt,-,-,-,-,0,0,-,65.0,third pass; 0 router markers and 0 antenna violations; 87 minutes on 8 threads
