@@ -67,7 +67,7 @@ set gate_enable_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
   set enable [$inst findITerm SCE]
-  if {[string match */u_root_gate/u_cell [$inst getName]]} {
+  if {[string match */u_root_gate/u_cell [string map {\\ ""} [$inst getName]]]} {
     if {[source_port $enable] ne "test_mode"} {
       error "root clock gate [$inst getName] has its SCE from '[source_port $enable]', not test_mode"
     }
