@@ -46,10 +46,12 @@ pdngen
 # long as the strap, which walls off Metal2 to Metal4 for every vertical wire across it
 # (21,937 overflow at the first global route, run grt_via_rows). Each row is replaced by
 # short stacks, 4 um wide and about 30 um apart, of the via that already joins the rails
-# to TopMetal1, before placement sees the grid.
+# to TopMetal1, before placement sees the grid. Each stack sits on the manufacturing grid,
+# since its shapes are placed by their centre.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stack_pitch [expr {round(30 * $dbu)}]
+set grid [[ord::get_db_tech] getManufacturingGrid]
 set rows 0
 set stacks 0
 foreach name {VDD VSS} {
@@ -68,7 +70,8 @@ foreach name {VDD VSS} {
       incr rows
       set count [expr {max(1, ($x1 - $x0) / $stack_pitch)}]
       for {set index 0} {$index <= $count} {incr index} {
-        odb::dbSBox_create $swire $short [expr {$x0 + $index * ($x1 - $x0) / $count}] $y $shape
+        set x [expr {$grid * round(($x0 + $index * ($x1 - $x0) / $count) / double($grid))}]
+        odb::dbSBox_create $swire $short $x $y $shape
         incr stacks
       }
     }
