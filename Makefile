@@ -256,16 +256,23 @@ power-report:
 own-checks: scan-shift reset-xcheck power-report clock-tree
 
 # FULL SIGN-OFF (outside CI)
-# Rebuilds every stage to the GDS and the hand-off views, runs the whole sign-off in both
-# modes at every corner, then the project's own checks on the final netlist with the
-# sign-off's extracted parasitics. Every part runs; the target fails if any part fails.
+# Rebuilds every stage to the GDS, extracts it, runs the ECO round on it, writes the
+# hand-off views, runs the whole sign-off in both modes at every corner, then the project's
+# own checks on the final netlist with the sign-off's extracted parasitics. Every part
+# runs, and the target fails if any part fails.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/full
 SIGNOFF_SPEF_SLOW := $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SPEF_TYP := $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
 
-.PHONY: signoff signoff-run clock-tree-final power-final
+.PHONY: signoff signoff-parasitics signoff-run clock-tree-final power-final
+
+# The ECO times the routed block with the sign-off's own extraction of it.
+signoff-parasitics: $(FINAL_ODB) $(FINAL_GDS)
+	@mkdir -p $(BUILD_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD_DIR)/signoff/parasitics.log
 
 signoff-run: $(FINAL_ODB) $(FINAL_GDS)
+	@mkdir -p $(BUILD_DIR)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD_DIR)/signoff/full.log
 
 clock-tree-final: $(FINAL_ODB)
@@ -278,8 +285,8 @@ power-final: $(FINAL_ODB)
 signoff:
 	@mkdir -p $(BUILD_DIR)/signoff
 	@failed=0; \
-	for step in final views signoff-run scan-shift reset-xcheck clock-tree-final power-final; do \
+	for step in final signoff-parasitics eco views signoff-run scan-shift reset-xcheck clock-tree-final power-final; do \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed+1)); echo "make signoff: $$step failed"; fi; \
 	done; \
-	echo "make signoff: $$failed of 7 steps failed"; \
+	echo "make signoff: $$failed of 9 steps failed"; \
 	test $$failed -eq 0
