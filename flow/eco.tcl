@@ -63,9 +63,11 @@ proc snapshot {} {
 set before [snapshot]
 
 # REPAIR
-# remove_buffers crashes the global router on this block, and rebuffering stops at nets whose
-# global route the incremental router holds only in part (RSZ-0074), so setup is repaired by
-# sizing and pin swaps alone.
+# Slew and capacitance first, on the sign-off's parasitics. remove_buffers crashes the
+# global router on this block, and rebuffering stops at nets whose global route the
+# incremental router holds only in part (RSZ-0074), so setup is repaired by sizing and pin
+# swaps alone.
+repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $hold_margin_ns
 
