@@ -19,10 +19,23 @@ power_cts,2026-12-20,uncommitted,cts,-,-,-,-,-,-,-,-,power_report on the first c
 final_first,2026-12-20,uncommitted,final,-1.283,-11.420,-,-0.260,0,0,1470900,65.0,routed from the global route without timing repair; extracted slack; sign-off placement grid macros routing antenna pass
 cts_fanout,2026-12-20,uncommitted,cts,-0.010,-0.010,-,0.050,-,-,1475782,65.0,clock nets over fanout 8 split before the pad rounds and test_mode given a tree; clk 1.773 to 2.342 ns and skew 0.569 ns
 final_second,2026-12-20,uncommitted,final,-1.480,-14.040,-,-0.120,0,0,1494600,65.0,repaired global route; extracted slack; 29 setup endpoints behind a rebuffer string; sign-off layout groups pass
-r2_signoff,2026-12-20,f59b6db,final,-0.724,-3.286,-,-0.329,0,-,-,65.0,full sign-off run on the second pass; 14 setup endpoints behind long nets; hold -0.297 ns fast; gate-level test_mode run fails on the synthesized netlist; LVS and routing pass
+r2_signoff,2026-12-20,f59b6db,final,-0.724,-3.286,-,-0.329,0,-,-,65.0,full sign-off run on the second pass; 14 setup endpoints behind long nets; hold -0.297 ns fast; gate-level test_mode run fails on the synthesized netlist; LVS and routing pass; the decks extra0 and extra4 were stopped after 3.5 hours
 eco_second,2026-12-20,f59b6db,eco,-0.420,-0.469,-,0.017,0,0,-,65.0,ECO on the r2 final with the sign-off's SPEF; sign-off slack group on the new final; hold met at every corner
 r3_place,2026-12-20,3adca58,place,0.000,0.000,-,-,-,-,1369603,60.0,third pass; registered clock-gate enables in u_engine and u_roi; short supply via stacks from the grid stage
 r3_scan_stitch,2026-12-20,3adca58,scan_stitch,-0.800,-3.280,-,-,-,-,1389209,61.0,third pass; chains stitched by location
 r3_cts,2026-12-20,3adca58,cts,0.000,0.000,-,0.050,-,-,1553091,65.0,third pass; clk insertion 2.564 ns and skew 0.564 ns by scripts/report_clock_tree.tcl (placement parasitics); 714 hold buffers
 r3_grt,2026-12-20,3adca58,grt,0.000,0.000,-,0.010,0,-,1559226,65.0,third pass; no overflow; -0.75 ns before repair
 r3_drt,2026-12-20,3adca58,drt,-,-,-,-,0,0,-,65.0,third pass; 0 router markers and 0 antenna violations; 87 minutes on 8 threads
+r3_signoff,2026-12-20,3adca58,final,-0.949,-5.305,-,-0.067,0,-,-,65.0,full sign-off run on the third pass stopped after 85 minutes by a kill meant for the second pass; through sdc: 130 slew and 45 capacitance pins over and clock pin slew 525 ps; LVS routing antenna grid placement pass; rtl gatesim mutants ir power and the decks did not report
+r3eco_check,2026-12-20,6644b33,eco,-0.504,-0.902,-,0.009,0,0,-,65.0,ECO round on the third pass's final; sign-off slack electrical and clocks groups; hold met at every corner; 105 slew and 34 capacitance pins over
+r4_place,2026-12-20,7f0dbc5,place,0.000,0.000,-,-,-,-,1371145,60.0,fourth pass; register clock gates with their test enable tied low until stitching
+r4_scan_stitch,2026-12-20,7f0dbc5,scan_stitch,-0.540,-3.960,-,-,-,-,1389441,61.0,fourth pass; 182 register clock gates join the scan enable tree
+r4_cts,2026-12-20,7f0dbc5,cts,0.000,0.000,-,0.040,-,-,1551059,65.0,fourth pass; clk insertion 2.534 ns and skew 0.568 ns on placement estimates
+r4_grt,2026-12-20,7f0dbc5,grt,0.000,0.000,-,-0.070,0,-,1558630,65.0,fourth pass; no overflow; -0.25 ns before repair
+r4_drt,2026-12-20,7f0dbc5,drt,-,-,-,-,0,0,-,65.0,fourth pass; 0 router markers and 0 antenna violations
+r4_gatesim_grt,2026-12-20,7f0dbc5,grt,-,-,-,-,-,-,-,-,sign-off gatesim on the synthesized and global-route netlists; 24 of 24 items including test_mode
+r4_signoff,2026-12-20,7f0dbc5,final,-1.244,-2.066,-,-0.155,0,-,-,65.0,sign-off of the fourth pass without the kit's decks and the RTL-only mutants and coverage; IR 0.35% VDD and 0.10% VSS; gatesim 24 of 24
+r4_clock_tree_final,2026-12-20,7f0dbc5,final,-,-,-,-,-,-,-,-,scripts/report_clock_tree.tcl on the routed fourth pass with the sign-off's slow SPEF; clk insertion 3.255 ns and skew 1.204 ns
+r4_power_final,2026-12-20,7f0dbc5,final,-,-,-,-,-,-,-,-,scripts/power_report on the routed fourth pass with the sign-off's typical SPEF: idle 2.051 mW one group 40.797 mW full load 76.978 mW (2.7% and 53.0%); 99.4% of flops gated
+r4_scan_shift,2026-12-20,7f0dbc5,final,-,-,-,-,-,-,-,-,scripts/scan_shift_sim on the final netlist: 8 chains shift (7 x 1651 or 1652 on clk and 131 on hclk)
+r4_reset_xcheck,2026-12-20,7f0dbc5,rtl,-,-,-,-,-,-,-,-,scripts/reset_xcheck: no control output unknown after reset

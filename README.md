@@ -8,58 +8,68 @@ inverse transforms, and sends the samples above a per-group threshold out on a
 second stream. Registers and the spectrum load use AHB-Lite. The block is hardened
 flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
-![Placement of azov_decon](runs/placement.png)
+![Routed layout of azov_decon, fourth back-end pass](runs/layout.png)
 
-The block is **not signed off**: no full `signoff run` has completed yet. The
-function figures come from commit `83d3e4d`; the layout figures name their run
-in [runs/runs.csv](runs/runs.csv) and its records.
+The block is **not signed off**. Three back-end passes have reached a routed
+GDS. A full `signoff run` completed on the second (`r2_signoff`, SIGNOFF FAIL),
+with two of the kit's DRC decks stopped after 3.5 hours; the full run on the
+third was stopped partway, and the fourth ran every check but the decks. The
+function figures come from commit `3adca58`, the proposed RTL freeze; the
+flow of the current commit built the fourth pass (`7f0dbc5`) except for the
+grid's on-grid via stacks (`d1346b8`). Every figure below names the run that
+made it; the runs are listed in [runs/runs.csv](runs/runs.csv) with a record
+for each run that decided something. What fails stands in `signoff/pending`.
 
-| target | limit | measured | source |
+| target | limit | measured | run |
 |---|---|---|---|
-| tile period at saturation | at most 2,200 cycles | 2,048 | bench `workload` |
-| latency, last beat to first output | at most 2,400 cycles | 2,234 | bench `workload` |
-| `clk` setup, slow corner, OCV | met | +0.391 ns at placement (ideal clocks); -0.22 ns at global route | `rtl_margin`; `r2_grt` |
-| `hclk` setup, slow corner, OCV | met | +3.48 ns at placement | `place_rtl4` |
-| hold, slow and fast corners | met | repaired at the clock tree with 0.05 ns margin; not signed off | `cts_pad_floor` |
-| `clk` insertion delay and skew | 2.7 ns, 0.6 ns | 2.450 ns, 0.569 ns (placement parasitics) | `r2_cts` |
-| static IR drop per rail | 3% | not measured yet | |
-| idle and one-group power | 15% and 60% of full load | 2.6% and 52.8% of 71.5 mW (clock-tree database, placement parasitics, typical corner) | `power_cts` |
-| flip-flops behind clock gates | at least 90% | 99.3% | `power_cts` |
+| tile period at saturation | at most 2,200 cycles | 2,048 | bench `workload`, `r4_signoff` |
+| latency, last beat to first output | at most 2,400 cycles | 2,234 | bench `workload`, `r4_signoff` |
+| `clk` setup, slow corner, extracted | met | -1.244 ns on 6 endpoints before the ECO; -0.504 ns on 5 after the ECO round on the third pass | `r4_signoff`, `r3eco_check` |
+| hold, every corner, extracted | met | -0.155 ns on 30 endpoints (fast) before the ECO; met after the ECO round on the third pass | `r4_signoff`, `r3eco_check` |
+| slew and capacitance | Liberty's | 71 slew and 45 capacitance pins over at the slow corner | `r4_signoff` |
+| clock pin slew at typical | 150 ps | 384 ps on 73 pins | `r4_signoff` |
+| `clk` insertion delay and skew | 2.7 ns, 0.6 ns | 3.255 ns and 1.204 ns routed; 2.534 ns and 0.568 ns on placement estimates | `r4_clock_tree_final`, `r4_cts` |
+| static IR drop per rail | 3% | 0.35% on VDD, 0.10% on VSS, fed over every TopMetal1 strap | `r4_signoff` |
+| idle and one-group power | 15% and 60% of full load | 2.7% and 53.0% of 77.0 mW (standard cells, typical corner, routed netlist with the sign-off's extraction) | `r4_power_final` |
+| flip-flops behind clock gates | at least 90% | 99.4% (11,620 of 11,694) | `r4_power_final` |
 | utilization at the floorplan, aspect | 53%, 1.4:1 | 52.9%, 1.40 | `place_rtl4` |
-| cells (planned about 32,000) | estimate | 59,446 | synthesis of `04ed54b` |
-| testbench runs | all pass | 12 of 12 | `signoff --only bench` |
-| mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 | `signoff --only mutants` |
-| line and branch coverage | 90% | 99.6% and 99.4% | `signoff --only coverage` |
-| scan shift through every chain | every chain | 8 chains (7 x 1,439 or 1,440 on `clk`, 131 on `hclk`) | `make scan-shift` |
-| no control output unknown after reset | none | none | `make reset-xcheck` |
+| cells (planned about 32,000) | estimate | 61,129 after synthesis | synthesis of `3adca58` |
+| testbench, RTL and gate level | every run passes | 16 of 16 items on RTL; 24 of 24 on the synthesized and scan-stitched netlists | `r4_signoff`, `r4_gatesim_grt` |
+| mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 | `mut1` |
+| line and branch coverage | 90% | 99.6% and 99.4% | `mut1`, `r3_signoff` |
+| scan shift through every chain | every chain | 8 chains (7 of 1,651 or 1,652 flops on `clk`, 131 on `hclk`) | `r4_scan_shift` |
+| no control output unknown after reset | none | none | `r4_reset_xcheck` |
+| DRC and LVS | clean | LVS clean on the second, third and fourth passes; the back-end deck found off-grid supply stacks on the second, and two decks did not finish | `r2_signoff`, `r3_signoff`, `r4_signoff` |
 
 ## Closed and open
 
 Closed: the specification, reference model and full-size RTL; the testbench,
-bit-exact on every run, with the mutant and coverage bars met; constraints for
-`func` and `shift`; the flow through global placement within 5% of the clock
-period; scan stitching, clock tree and global routing without overflow; the
-project's own scan, reset, clock-tree and power checks.
+bit-exact on every run at RTL and gate level, with the mutant and coverage
+bars met; constraints for `func` and `shift`; the flow from synthesis to GDS
+(scan stitching, clock tree, global routing without overflow, detailed routing
+with 0 markers and 0 antenna violations, fill and stream); a scripted ECO
+round on the routed block that times it with the sign-off's own extraction;
+the hand-off views; LVS, routing, antenna, grid, placement, macros,
+crossings, equivalence and constraint checks of the sign-off.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- the first full `signoff run`. A trial pass from an uncommitted intermediate
-  RTL reached a GDS with zero router markers, and the sign-off placement,
-  grid, macros, routing and antenna groups passed on it (`final_first`), with
-  -1.28 ns of extracted setup and -0.26 ns of hold. The second pass, from
-  commit `f59b6db`, reached zero router markers in detailed routing when
-  these figures were taken;
-- setup after global routing (-0.22 ns) and hold at sign-off;
-- IR drop, and the power figures on the routed netlist with extracted
-  parasitics;
+- setup and hold at the slow and fast corners, which the ECO round closes on
+  hold but leaves -0.5 ns of setup on a few nets that run round the middle SRAM
+  row;
+- slew and capacitance on the same kind of nets, and on SRAM inputs;
+- the clock tree once routed: the tree is balanced on placement estimates, and
+  its wires detour round the SRAMs, so insertion and skew exceed their limits
+  and leaf clock pins see slow edges;
+- DRC: the off-grid supply stacks are fixed in the flow, but no routed pass has
+  been built with that fix, and two of the kit's decks did not finish in the
+  time of a run;
 - the cell count, near twice the planned 32,000, which the specification
-  corrects from the first synthesis rather than cutting function;
-- the grid's full-length via rows, which the global route stage replaces by
-  short stacks (see `runs/grt_first.rst`); the grid script should draw them so.
+  corrects from the first synthesis rather than cutting function.
 
-Commit `83d3e4d` is proposed as the RTL freeze. It adds a reset to the output
-stream's `tlast` and `tuser` registers after the four-state check found them
-unknown, so the back-end pass from `f59b6db` lacks that fix.
+Commit `3adca58` is proposed as the RTL freeze. It registers the enables of two
+late clock-gate paths (the tile information in `u_engine`, and a ready term
+in `u_roi`). Later changes are to the flow, not the RTL.
 
 ## Tools
 
@@ -75,6 +85,12 @@ signoff/azov_decon.toml` signs the block off.
 | `make ci` | the test command: model self-test, function sign-off, flow to global placement with its checks, early sign-off |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `report` | one flow stage each, rerun when its inputs' content changes |
 | `make flow-ci` | the flow through global placement with the floorplan, scan and constraint checks |
+| `make scan-stitch`, `cts`, `grt`, `drt`, `final` | the layout stages, to the final database and GDS |
+| `make eco` | a repair round on the routed block, timed with the sign-off's extraction in `build/signoff/full` |
+| `make views` | abstract LEF, netlist, SDC, and SPEF and Liberty for the slow and fast corners, one corner a session |
+| `make scan-shift`, `reset-xcheck`, `clock-tree-final`, `power-final` | the project's own checks on the final netlist |
+| `make signoff` | every stage from a clean checkout, the ECO, the views, the full sign-off run and the own checks; takes hours and runs outside CI |
+| `make pictures-layout` | the layout picture in `runs/` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
 `build/` holds every result and is not committed.
