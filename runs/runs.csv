@@ -39,3 +39,5 @@ r4_clock_tree_final,2026-12-20,7f0dbc5,final,-,-,-,-,-,-,-,-,scripts/report_cloc
 r4_power_final,2026-12-20,7f0dbc5,final,-,-,-,-,-,-,-,-,scripts/power_report on the routed fourth pass with the sign-off's typical SPEF: idle 2.051 mW one group 40.797 mW full load 76.978 mW (2.7% and 53.0%); 99.4% of flops gated
 r4_scan_shift,2026-12-20,7f0dbc5,final,-,-,-,-,-,-,-,-,scripts/scan_shift_sim on the final netlist: 8 chains shift (7 x 1651 or 1652 on clk and 131 on hclk)
 r4_reset_xcheck,2026-12-20,7f0dbc5,rtl,-,-,-,-,-,-,-,-,scripts/reset_xcheck: no control output unknown after reset
+r4_record,2026-12-20,7f0dbc5,final,-1.244,-,-,-0.155,-,-,1558800,-,signoff run --record on the fourth pass (placement grid parasitics slack clocks electrical ir power goals); wrote runs/signoff.csv
+r4_rtlcheck,2026-12-20,7f0dbc5,final,-,-,-,-,-,-,-,-,sign-off rtl group on the fourth pass's final with hresetn declared asynchronous in design.json: 7 of 7; 61 compare points on random simulation only

@@ -34,8 +34,9 @@ and without mutants and coverage, whose RTL is that of the third
    * - rtl
      - did not report
      - one item fails: ``hresetn`` was declared a synchronous reset in the
-       design file, and the RTL takes it asynchronously; corrected in the
-       design file after the run
+       design file, and the RTL takes it asynchronously; with the design file
+       corrected, 7 of 7 on the same final (``r4_rtlcheck``), 61 of 37,548
+       compare points resting on 20,000 random cycles rather than a proof
    * - ir
      - did not report
      - pass, 0.35% on VDD and 0.10% on VSS at 93.6 mW

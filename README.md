@@ -93,7 +93,9 @@ signoff/azov_decon.toml` signs the block off.
 | `make pictures-layout` | the layout picture in `runs/` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-`build/` holds every result and is not committed.
+`build/` holds every result and is not committed. `runs/signoff.csv` holds the
+main figures for the sign-off's record check; `signoff run --record` writes it,
+and the committed copy comes from the fourth pass before any ECO (`r4_record`).
 
 ## Layout of the repository
 
