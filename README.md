@@ -34,7 +34,7 @@ for each run that decided something. What fails stands in `signoff/pending`.
 | flip-flops behind clock gates | at least 90% | 99.4% (11,620 of 11,694) | `r4_power_final` |
 | utilization at the floorplan, aspect | 53%, 1.4:1 | 52.9%, 1.40 | `place_rtl4` |
 | cells (planned about 32,000) | estimate | 61,129 after synthesis | synthesis of `3adca58` |
-| testbench, RTL and gate level | every run passes | 16 of 16 items on RTL; 24 of 24 on the synthesized and scan-stitched netlists | `r4_signoff`, `r4_gatesim_grt` |
+| testbench, RTL and gate level | every run passes | 16 of 16 items on RTL; 24 of 24 on the synthesized and final netlists | `r4_signoff` |
 | mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 | `mut1` |
 | line and branch coverage | 90% | 99.6% and 99.4% | `mut1`, `r3_signoff` |
 | scan shift through every chain | every chain | 8 chains (7 of 1,651 or 1,652 flops on `clk`, 131 on `hclk`) | `r4_scan_shift` |
@@ -49,8 +49,9 @@ bars met; constraints for `func` and `shift`; the flow from synthesis to GDS
 (scan stitching, clock tree, global routing without overflow, detailed routing
 with 0 markers and 0 antenna violations, fill and stream); a scripted ECO
 round on the routed block that times it with the sign-off's own extraction;
-the hand-off views; LVS, routing, antenna, grid, placement, macros,
-crossings, equivalence and constraint checks of the sign-off.
+the hand-off views; the LVS, routing, antenna, grid, placement, macros,
+crossings, equivalence, RTL-to-netlist, IR, power and constraint checks of the
+sign-off on the fourth pass.
 
 Open, each with its figure in `signoff/pending`:
 
