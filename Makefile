@@ -333,11 +333,12 @@ SIGNOFF_SPEF_TYP := $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
 
 .PHONY: signoff signoff-run clock-tree-final power-final
 
-# The full run records its main figures in runs/signoff.csv, which is committed from the
-# run that judged the release.
+# The full run applies the release bars (nothing may be open, and an extra bench does not
+# count towards the mutation check) and records its main figures in runs/signoff.csv,
+# which is committed from the run that judged the release.
 signoff-run: $(FINAL_ODB) $(FINAL_GDS)
 	@mkdir -p $(BUILD_DIR)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD_DIR)/signoff/full.log
+	signoff run $(SIGNOFF_CONFIG) -j 4 --release --record --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD_DIR)/signoff/full.log
 
 clock-tree-final: $(FINAL_ODB)
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(SIGNOFF_SPEF_SLOW) $(RUN_OPENROAD) scripts/report_clock_tree.tcl 2>&1 | tee $(FINAL_DIR)/clock_tree.txt
