@@ -331,14 +331,19 @@ SIGNOFF_DIR := $(BUILD_DIR)/signoff/full
 SIGNOFF_SPEF_SLOW := $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SPEF_TYP := $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
 
-.PHONY: signoff signoff-run clock-tree-final power-final
+.PHONY: signoff signoff-run signoff-record clock-tree-final power-final
 
-# The full run applies the release bars (nothing may be open, and an extra bench does not
-# count towards the mutation check) and records its main figures in runs/signoff.csv,
-# which is committed from the run that judged the release.
+# The full run applies the release bars: nothing may be open, an extra bench does not count
+# towards the mutation check, and the main figures must lie near the committed
+# runs/signoff.csv. That record is written by a full run of its own (signoff-record), since
+# the command takes no --record together with --release.
 signoff-run: $(FINAL_ODB) $(FINAL_GDS)
 	@mkdir -p $(BUILD_DIR)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j 4 --release --record --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD_DIR)/signoff/full.log
+	signoff run $(SIGNOFF_CONFIG) -j 4 --release --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD_DIR)/signoff/full.log
+
+signoff-record: $(FINAL_ODB) $(FINAL_GDS)
+	@mkdir -p $(BUILD_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out $(BUILD_DIR)/signoff/record 2>&1 | tee $(BUILD_DIR)/signoff/record.log
 
 clock-tree-final: $(FINAL_ODB)
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(SIGNOFF_SPEF_SLOW) $(RUN_OPENROAD) scripts/report_clock_tree.tcl 2>&1 | tee $(FINAL_DIR)/clock_tree.txt
