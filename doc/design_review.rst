@@ -188,7 +188,7 @@ independently of the design work. The findings and where each stands:
        one-group power.
      - major
      - Idle and one-group power are read with the testbench's activity on the new tree: 4.8% and 54.1% of full load on the routed database with the sign-off's extraction, against 2.4% and 52.9% on the ninth pass. The always-on part doubles the idle share, which stays well inside 15%.
-     - ``r16_power``, ``rel1_routed_power``
+     - ``r16_power``, ``rel1_routed_power``, ``rel1_final_power``
    * - CT-4
      - The stage count was ambiguous, and stages added after the tree builder
        (split leaves, buffers for sinks on branch nets, pads) were not counted.
@@ -247,8 +247,8 @@ independently of the design work. The findings and where each stands:
      - The trunk shares the channel with the crossing logic and runs along the
        delay-line SRAM's pin edge.
      - note
-     - Global routing has no overflow, detailed routing ends with no marker and no antenna violation, and the sign-off's routing and LVS checks pass on the final. The kit's DRC decks have not run on this layout.
-     - ``r16_grt``, ``rel1_drt``, ``rel1_final_subset``; DRC decks: open
+     - Global routing has no overflow, detailed routing ends with no marker and no antenna violation, and on the final the sign-off's routing, antenna and LVS checks pass and every kit DRC deck gives 0 markers.
+     - ``r16_grt``, ``rel1_drt``, ``rel1_record``
    * - CT-13
      - The share of flip-flops behind clock gates must be counted through the
        copies.

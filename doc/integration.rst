@@ -5,11 +5,13 @@ Azov-DECON integration notes
 with seven SRAM macros inside, its supply pins on TopMetal1 and its signal
 pins on three edges. These notes give the chip what it needs to place, supply,
 clock, time and test the block. Each figure names the run it came from in the
-run table. Most are read from the final of the clean-checkout run (run
+run table. They are read from the final of the clean-checkout run (run
 ``rel1_final``), built with the clock trunk, by ``make integration-figures``
-(run ``rel1_final_integration``), and are refreshed from each new final. A
-figure not yet measured on this final names the run of the earlier final it
-comes from and says so.
+(run ``rel1_final_integration``) and by the full sign-off run on that final
+(run ``rel1_record``). A second clean checkout, built from an empty build
+folder, gave the same final byte for byte (run ``rel2_final``), and the own
+checks on the record run's extraction gave the same figures
+(``rel1_record_own``).
 
 Views
 -----
@@ -49,8 +51,8 @@ it times all 329 port checks on 183 pins (``rel1_views``).
 The netlist, SPEF and SDC views reproduce the block's sign-off. On the earlier
 final of the ninth pass, timed flat, they gave its sign-off's own figures,
 0.081 ns of setup slack at slow and 0.035 ns of hold slack at fast
-(``r9_eco``). On this final the sign-off's slack check passes
-(``rel1_final_subset``), and the views have not been timed flat. The SDC views
+(``r9_eco``). On this final the sign-off's slack check passes in both modes
+at every corner (``rel1_record``), and the views have not been timed flat. The SDC views
 name registers inside the block, so they serve a flat analysis of the block,
 not the chip's SDC.
 
@@ -193,9 +195,9 @@ Keep-outs
   diffusion area (``ANTENNADIFFAREA``) of the cells on its net, so the chip's
   antenna check and repair see the gates behind the boundary. The block's own
   wire from a pin to those gates is not listed.
-* The block draws no metal fill, and the kit's density rules have not been
-  run on it (``r8_verdict``), nor on this final. Fill over the block is the
-  chip's, on the merged GDS.
+* The block draws no metal fill, and the sign-off's DRC run, whose kit decks
+  give 0 markers on this final, leaves out the density rules
+  (``rel1_record``). Fill over the block is the chip's, on the merged GDS.
 
 Supplies
 --------
@@ -230,14 +232,14 @@ The chip's TopMetal2 runs east to west across the straps and joins each strap
 of both nets with TopVia2 where it crosses it, anywhere between y = 14.90 and
 1689.88 um.
 
-No IR run exists on this final, and the IR figures below were not rerun on
-it: they are the eighth pass's (``r8_verdict``), whose grid had the straps of
-the table above. The sign-off configuration names no supply sources, so the
-block's IR figure feeds each net over its block pins on their highest layer.
-The run held each whole TopMetal1 strap at the supply (the 46 ``VDD`` straps
-were its 46 sources), and the figure is therefore the drop below TopMetal1
-alone. It was taken at the typical corner (1.2 V) at 92.79 mW, of which the
-SRAMs draw 16.43 mW, during the full-load window of the workload run.
+The IR figures below come from the sign-off's static IR analysis of this
+final (``rel1_record``). The sign-off configuration names no supply sources,
+so the analysis feeds each net over its block pins on their highest layer: it
+held each whole TopMetal1 strap at the supply (the 46 ``VDD`` and 47 ``VSS``
+pin shapes were its sources), and the figure is therefore the drop below
+TopMetal1 alone. It was taken at the typical corner (1.2 V) at 94.44 mW, of
+which the SRAMs draw 16.43 mW, during the full-load window of the workload
+run.
 
 .. list-table::
    :header-rows: 1
@@ -250,24 +252,24 @@ SRAMs draw 16.43 mW, during the full-load window of the workload run.
      - left for the chip
      - run
    * - ``VDD``
-     - 0.427% (5.13 mV)
-     - (24.46, 1477.49)
+     - 0.344% (4.12 mV)
+     - (34.87, 1477.88), in ``u_ict_ram0``
      - 3%
-     - 2.57% (30.9 mV)
-     - ``r8_verdict``
+     - 2.66% (31.9 mV)
+     - ``rel1_record``
    * - ``VSS``
-     - 0.096% (1.16 mV)
-     - (24.36, 227.18)
+     - 0.069% (0.82 mV)
+     - (34.88, 226.90), in ``u_oct_ram0``
      - 3%
-     - 2.90% (34.8 mV)
-     - ``r8_verdict``
+     - 2.93% (35.2 mV)
+     - ``rel1_record``
 
 What is left covers TopMetal1 along the straps, the chip's grid and its pads
 or bumps. The straps take little of it when they are joined at both ends or
 more often. A 4 um TopMetal1 strap has 5.25 mohm/um at the kit's 0.021 ohm
-per square, and at the IR run's 92.79 mW each ``VDD`` strap carries about
-1.7 mA over its 1675 um. Joined at both ends it drops about 1.8 mV (0.15%) at
-its middle, and joined at one end about 7.4 mV (0.6%). TopMetal2 across the
+per square, and at the IR run's 94.44 mW each ``VDD`` strap carries about
+1.7 mA over its 1675 um. Joined at both ends it drops about 1.9 mV (0.16%) at
+its middle, and joined at one end about 7.5 mV (0.63%). TopMetal2 across the
 block every 100 um makes it negligible.
 
 Clocks
@@ -363,7 +365,7 @@ the pins with edges no slower:
 All from ``rel1_final_integration``. A slower edge lengthens the insertion
 delay and the skew, and raises the slew at the registers' clock pins. On this
 final every clock pin inside the block meets the 150 ps limit at typical, and
-the sign-off's clocks group passes (``rel1_final_subset``).
+the sign-off's clocks group passes, with 84.46 ps at worst (``rel1_record``).
 
 Port timing
 -----------
@@ -592,10 +594,9 @@ domain and none has a lockup latch.
      - ``rel1_final_scan_shift``
 
 Every chain shifted through its full length in 1,700 cycles at 40 ns on the
-final netlist (``rel1_final_scan_shift``). On this final the sign-off's slack
-check passes (``rel1_final_subset``), but its shift-mode slack was not read.
-On the earlier final of the ninth pass, shift mode had 6.097 ns of setup slack
-at slow and 0.035 ns of hold slack at fast (``r9_eco``).
+final netlist (``rel1_final_scan_shift``). In the sign-off's slack check,
+shift mode has 6.008 ns of setup slack at slow and 0.032 ns of hold slack at
+fast (``rel1_record``).
 
 SRAMs
 -----
@@ -646,13 +647,12 @@ These views rest on the SRAMs' abstract or typical-only models and are
 estimates for that part:
 
 * GDS: the SRAMs are the kit's layout. LVS and DRC treat them as black
-  boxes, so nothing inside them is checked. LVS passes on this final
-  (``rel1_final_subset``), and the DRC decks last ran on the eighth pass
-  (``r8_verdict``).
-* Power and IR: the SRAMs' share (16.43 mW of 92.79 mW) comes from their
+  boxes, so nothing inside them is checked. On this final LVS is clean and
+  the kit's DRC decks give 0 markers outside them (``rel1_record``).
+* Power and IR: the SRAMs' share (16.43 mW of 94.44 mW) comes from their
   Liberty at the typical corner only, and the IR analysis puts it on each
   instance through its LEF supply pins, so no drop inside an SRAM is known
-  (``r8_verdict``, on the eighth pass's final and not rerun on this final).
+  (``rel1_record``).
 * Fast-corner timing, in the SPEF and SDC views and in ``azov_decon_fast.lib``:
   the SRAMs' fast Liberty is characterized at -55 C, the standard cells at
   -40 C.
@@ -670,17 +670,16 @@ Not signed off
      - figure
      - run
    * - full sign-off run on this final
-     - not run. The parasitics, clocks, slack, electrical, routing, antenna,
-       LVS, equivalence, structure, crossings and corners checks pass. The function checks, placement, macros, grid,
-       power in the sign-off's own form and the project checks were not read.
-       The last full run (eighth pass) ended SIGNOFF OPEN.
-     - ``rel1_final_subset``, ``r8_verdict``
-   * - IR and the kit's DRC decks on this final
-     - not run, 0.43% and 0 markers on the eighth pass
-     - ``r8_verdict``
+     - the record run ended SIGNOFF FAIL with 28 checks passed and one
+       failed: the equivalence check left two clock gate copies without a
+       partner, so the clock pins of ``u_rsp_ram`` and ``u_oct_ram0`` were
+       not proved. Seven runs of that check alone on the same files proved
+       every register and macro input. The release run's verdict is in the
+       README.
+     - ``rel1_record``, ``rel1_equiv_only``
    * - density
-     - not run, as the block draws no fill
-     - ``r8_verdict``
+     - not checked, as the block draws no fill
+     - ``rel1_record``
    * - capture mode
      - not timed, as the only modes are ``func`` and ``shift``
      - 
@@ -689,7 +688,5 @@ Not signed off
        2.0 ns
      - ``rel1_final_integration``, ``rel1_views``
    * - RTL against netlist
-     - on the eighth pass's final, 61 compare points rest on random
-       simulation, not a proof. The equivalence check passes on this final,
-       but its compare points were not read.
-     - ``r8_verdict``, ``rel1_final_subset``
+     - 61 of 37,554 compare points rest on 20,000 random cycles, not a proof
+     - ``rel1_record``

@@ -402,7 +402,8 @@ Known misses
 ------------
 
 The bench, coverage and mutation checks of the sign-off give these figures on
-the frozen RTL. The mutation figures are those of the main testbench alone.
+the frozen RTL. The coverage and mutation figures are those of the main
+testbench alone, which is what binds at a release.
 
 .. list-table::
    :header-rows: 1
@@ -412,16 +413,19 @@ the frozen RTL. The mutation figures are those of the main testbench alone.
      - run
    * - bench
      - every run passes (16 of 16 items)
-     - ``r8_verdict``
+     - ``rel1_record``
+   * - gate-level simulation
+     - every run passes on the synthesised and final netlists (24 of 24)
+     - ``rel1_record``
    * - line and branch coverage
-     - passes (3 of 3 items); the percentages are not recorded in a run
-     - ``r8_verdict``
+     - 99.6% of lines (1,543 of 1,549) and 99.4% of branches (674 of 678)
+     - ``rel1_record``
    * - mutants, all modules
      - 26 of 30 caught
-     - ``mutants_check``
+     - ``rel1_record``, ``mutants_check``
    * - mutants, control logic
      - 15 of 20 caught
-     - ``mutants_check``
+     - ``rel1_record``, ``mutants_check``
 
 Nine mutants survive (3, 8, 10, 23, 95, 100, 104, 105 and 110). For eight of
 them the reasons below show that no output port can differ from the clean RTL
@@ -476,7 +480,7 @@ as well, but it is not kept as a run.
 The sign-off configuration lists the idle build as an extra bench with the
 idle run. With it the mutation check catches mutants 100 and 110 in the idle
 run, and control logic rises to 17 of 20 caught with all modules still at 26
-of 30 (run ``mutants_check_extra``). An extra bench does not count at a
+of 30 (runs ``mutants_check_extra`` and ``rel1_record``). An extra bench does not count at a
 release, so a release reads the figures of the main testbench above. The idle
 build reports each violation as a ``BENCH FAIL`` line that names the cell: the
 root gate of ``u_iwt`` with ``GATE`` at 1 for mutant 100, and ``A_MEN`` of the
@@ -530,7 +534,21 @@ column. Only the failures that name a run are recorded in the run table.
      - a database with rotated macros, an SDC with a misspelled port and one
        without the output delays; a copy of the floorplan with the die widened
        to 2400 um (run ``fp_fixed``)
+   * - ``make check-views``
+     - the abstract and both Liberty views load together in a wrapper, every
+       port of the ``func`` constraints is timed against its budget with each
+       library's own arcs, and each library gives the mean register clock
+       arrival
+     - a truncated fast Liberty view, a missing slow view, a fast view with
+       the ``hsel`` arcs removed, views without the recorded clock arrival
+       (record Hand-off views)
+   * - ``make integration-figures``
+     - reads the pins, straps, SRAM ties, clock arrivals, pin slews and port
+       slacks of the integration notes from the final and the sign-off's
+       extraction; every pin in one group, every input read
+     - a missing or truncated SPEF, and the extraction of another final (run
+       ``r9_eco_integration``)
 
-The ratio limits of the power check have not been seen to trip. On the ninth
-pass's final, idle is 2.4% and one group 52.9% of full load (run
-``r9_eco_power``).
+The ratio limits of the power check have not been seen to trip. On the
+release final, idle is 4.8% and one group 54.1% of full load (runs
+``rel1_final_power`` and ``rel1_record_own``).

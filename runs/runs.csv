@@ -107,10 +107,10 @@ rel1_routed_clock_tree,2026-12-21,c8dc1ef,routed,-,-,-,-,-,-,-,-,scripts/report_
 rel1_routed_subset,2026-12-21,c8dc1ef,routed,0.261,0.000,-,-0.032,0,0,-,65.0,signoff run --only parasitics clocks slack electrical on the routed database before its ECO: clock pin slew met (the pending slew row has nothing left to hold and fails for that); setup +0.261 ns; hold -0.032 ns fast on 2 SRAM address endpoints; 179 slew pins over (worst clock_gate_copy93/SCE 4.962 ns against 2.507 at slow) and 4 capacitance pins (352 fF against 300)
 rel1_routed_power,2026-12-21,c8dc1ef,routed,-,-,-,-,-,-,-,-,scripts/power_report on the routed database before its ECO with the sign-off's typical SPEF: idle 3.766 mW one group 42.092 mW full load 77.849 mW (4.8% and 54.1%); 99.4% of flops gated; passes
 rel1_routed_scan_shift,2026-12-21,c8dc1ef,routed,-,-,-,-,-,-,-,-,scripts/scan_shift_sim on the routed netlist before its ECO: 8 chains shift (11563 flops on clk in 7 and 131 on hclk); passes
-rel1_eco,2026-12-21,c8dc1ef,eco,-,-,-,-,-,-,-,-,clean-checkout run: ECO pass 1 (6 driver buffers, 67 SRAM pin buffers, 51 hold buffers, 10 diodes; hold +0.044 ns fast by its own extraction) then pass 2 stopped in detailed route with DRT-0206 (checkConnectivity) on two clock trunk nets with the double-width rule; make signoff went on to rebuild the ECO for the next step and was stopped; no final
+rel1_eco,2026-12-21,c8dc1ef,eco,-,-,-,-,-,-,-,-,"clean-checkout run: ECO pass 1 (6 driver buffers,  67 SRAM pin buffers,  51 hold buffers,  10 diodes; hold +0.044 ns fast by its own extraction) then pass 2 stopped in detailed route with DRT-0206 (checkConnectivity) on two clock trunk nets with the double-width rule; make signoff went on to rebuild the ECO for the next step and was stopped; no final"
 r9_eco_views,2026-12-21,c8dc1ef,eco,0.081,0.000,-,0.035,-,-,-,-,make views and make check-views on the r9_eco final: nine views (GDS LEF netlist SPEF and Liberty at slow and fast and SDC for func and shift); VIEWS CHECK PASS 329 of 329 port checks on 183 pins; fails on a truncated or missing Liberty view and on one with arcs removed; flat timing of the views equals the sign-off's slack; see the record Hand-off views
 ci_a70900c,2026-12-21,a70900c,ci,-,-,-,-,-,-,-,-,.ci/run from a fresh clone with an empty HOME: ci 4 passed 0 failed
-rel1_final,2026-12-21,ef5d806,eco,0.000,0.000,-,0.050,0,-,-,65.3,clean-checkout run resumed on ef5d806 from its routed stage (every earlier stage kept by content): ECO pass 1 (6 driver buffers, 67 SRAM pin buffers, 51 hold buffers; the 6 trunk nets routed again without their rule) and pass 2 (5 hold buffers); hold +0.050 ns fast by its own extraction; final and GDS
+rel1_final,2026-12-21,ef5d806,eco,0.000,0.000,-,0.050,0,-,-,65.3,"clean-checkout run resumed on ef5d806 from its routed stage (every earlier stage kept by content): ECO pass 1 (6 driver buffers,  67 SRAM pin buffers,  51 hold buffers; the 6 trunk nets routed again without their rule) and pass 2 (5 hold buffers); hold +0.050 ns fast by its own extraction; final and GDS"
 rel1_final_subset,2026-12-21,953ba87,final,0.218,0.000,-,0.032,0,0,-,65.3,signoff run --only parasitics clocks slack electrical routing antenna lvs equiv structure crossings corners on the rel1 final with an empty pending list for these groups: parasitics clocks slack electrical routing antenna equiv structure crossings corners and lvs pass (SIGNOFF PARTIAL with 11 passed); setup +0.218 ns and hold +0.032 ns
 rel1_final_clock_tree,2026-12-21,953ba87,final,-,-,-,-,-,-,-,-,scripts/report_clock_tree.tcl on the rel1 final with the sign-off's slow SPEF: clk 2.021 to 2.575 ns (skew 0.555) and hclk 0.696 to 1.116 ns; 0 clock pins on branch nets; clk tree 3584 buffers and inverters and 290 clock gates and 833 dummy loads; CLOCK TREE CHECK PASSED
 rel1_final_power,2026-12-21,953ba87,final,-,-,-,-,-,-,-,-,scripts/power_report on the rel1 final with the sign-off's typical SPEF: idle 3.761 mW one group 42.096 mW full load 77.865 mW (4.8% and 54.1%); clock 3.460 31.931 mW idle and full load; 99.4% of flops gated; passes
@@ -118,3 +118,8 @@ rel1_final_scan_shift,2026-12-21,953ba87,final,-,-,-,-,-,-,-,-,scripts/scan_shif
 rel1_views,2026-12-21,ef5d806,final,-,-,-,-,-,-,-,-,make views and make check-views in the clean-checkout run on the rel1 final: nine views; VIEWS CHECK PASS 329 of 329 port checks on 183 pins; clk mean register arrival 2.164 ns slow and 0.967 ns fast
 rel1_final_integration,2026-12-21,d973928,final,-,-,-,-,-,-,-,-,scripts/integration_figures on the rel1 final with the sign-off's extraction (rel1_final_subset): clk 2.021 to 2.575 ns slow and 0.896 to 1.158 ns fast; hclk 0.696 to 1.116 ns slow and 0.301 to 0.484 ns fast; passes
 ci_9f9d0aa,2026-12-21,9f9d0aa,ci,-,-,-,-,-,-,-,-,.ci/run from a fresh clone with an empty HOME: ci 4 passed 0 failed
+rel2_final,2026-12-21,603249d,final,0.000,0.000,-,0.050,0,-,-,65.3,make signoff THREADS=8 from a fresh clone of 603249d with build/ linked to an empty folder: synthesis to the final GDS from 04:12 to 06:43 and the views by 06:48; every stage's database from the floorplan to the final (ODB DEF and netlist) and the Liberty LEF netlist and SDC views byte-identical to those of rel1_final (the GDS and SPEF differ only in their time stamps); VIEWS CHECK PASS 329 of 329; scan shift and reset check pass
+rel2_release_error,2026-12-21,9a9b25f,final,-,-,-,-,-,-,-,-,the same make signoff (checkout moved to 9a9b25f whose Makefile added --release to the full run): SIGNOFF ERROR at once since the command takes no --record with --release (CI and releases compare figures with the record); clock-tree-final power-final and integration-figures then failed for want of the sign-off's extraction; fixed in b1bf9cb
+rel1_record,2026-12-21,603249d,final,0.218,0.000,2.223,0.032,0,0,1563184,65.3,signoff run --record -j 4 (make signoff from a clean clone of 603249d on the kept stages of rel1_final) from 04:14 to 08:00: SIGNOFF FAIL with 28 passed and equiv failed (2 of 2012 macro inputs not proved: A_CLK of u_rsp_ram and u_oct_ram0 behind clock_gate_copy21 and clock_gate_copy9 which found no partner; 11697 registers compared); every kit deck 0 markers; LVS clean; IR 0.34% VDD 0.07% VSS; 94.44 mW; coverage 99.6% lines 99.4% branches; mutants 26 of 30 and 17 of 20 (15 of 20 by the main bench); clock slew 84.46 ps; writes runs/signoff.csv
+rel1_equiv_only,2026-12-21,603249d,final,-,-,-,-,-,-,-,-,"signoff run --only equiv on the same final and synthesised netlist (byte-identical files) six times at -j 1 2 and 4 and once as --only equiv, rtl -j 4 between 06:31 and 08:12: 7 of 7 pass (11701 of 11701 registers and 2012 of 2012 macro inputs proved in 68 to 144 s); the equiv of rel1_record took 36 minutes beside the deck jobs and a routing run and compared 4 registers fewer"
+rel1_record_own,2026-12-21,603249d,final,-,-,-,-,-,-,-,-,make signoff's own steps on the rel1_record extraction: scan shift (8 chains) and reset check pass; clock tree clk 2.021 to 2.575 ns (0.555) and hclk 0.696 to 1.116 ns; power idle 3.761 one group 42.096 full load 77.865 mW (4.8% and 54.1%) with 99.4% of flops gated; integration figures pass; 1 of 9 steps failed (the record run)

@@ -8,68 +8,69 @@ inverse transforms, and sends the samples above a per-group threshold out on a
 second stream. Registers and the spectrum load use AHB-Lite. The block is hardened
 flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
-![Routed layout of azov_decon, the final of the clean-checkout run with the clock trunk (rel1_final)](runs/layout.png)
+![Routed layout of azov_decon, the final of the clock trunk (rel1_final, rebuilt byte for byte from an empty build folder in rel2_final)](runs/layout.png)
 
-The block is **not signed off**: the full sign-off run on the current flow's
-final has not finished. The flow builds the clock tree as a trunk to four taps
-(the specification's Clock tree section, and the record
-[Clock trunk](runs/clock_trunk.rst)). A clean-checkout `make signoff`, started
-on `c8dc1ef` and resumed on `ef5d806` from its routed stage with every
-earlier stage kept by content, built the final (`rel1_final`). On that final
-the sign-off's parasitics, clocks, slack, electrical, routing, antenna, LVS,
-equivalence, structure, crossings and corners checks pass
-(`rel1_final_subset`, setup +0.218 ns and hold +0.032 ns), the `clk` tree meets its insertion and skew limits
-(2.575 ns and 0.555 ns), and the project's clock tree, power and scan shift
-checks pass. `signoff/pending` is empty. The full run on this final, the kit's
-DRC decks and the function checks among it, takes about three more hours and
-has not run.
+## Status
 
-Earlier passes stand behind the other figures. The eighth back-end pass, built
-from `f0a53fb`, with its ECO passes from `6855e74` (`r8_eco`), `362d370`
-(`r8_eco_pass2`) and `6416dd2` (`r8_eco_pass3`): the full `signoff run` of
-the configuration at `8ade6c9`, every check in both modes at every corner
-with every kit deck, ran on the `r8_eco_pass2` final and reached its verdict
-(record [Sign-off verdict](runs/signoff_verdict.rst)). The ninth pass, built
-from `362d370` on the eighth pass's placement, and its two ECO passes from
-`6416dd2` (`r9_eco`): on its final the sign-off's parasitics, slack,
-electrical, clocks, corners, routing, antenna, LVS, equivalence and structure
-checks ran, not the whole run (record [Clock leaves](runs/clock_leaves.rst)).
+Release 1.0 is the final of the clock trunk, finished by the flow of `ef5d806`
+and unchanged since: every frozen input of the flow (RTL, constraints, flow
+scripts, `design.json` and the sign-off configuration) is the same at the
+current commit. A clean checkout of `603249d` with an empty build folder
+rebuilt it byte for byte in about two and a half hours on eight threads (`rel2_final`).
+
+The block is **not yet signed off**. The full sign-off run on this final
+that wrote the record (`rel1_record`, `signoff run --record`) passed 28
+checks, every kit deck included, and failed one: the equivalence check left
+two clock gate copies without a partner, so the clock pins of two SRAMs were
+not proved equal to the synthesised netlist. Seven runs of that check alone on
+the same files proved every register and macro input (`rel1_equiv_only`),
+so the check's verdict on these files changes from run to run; the record
+[Release sign-off](runs/signoff_release.rst) gives the detail. The release
+run, `make signoff` with `signoff run --release` on the same final in the
+clean checkout, was started on `118b3fb` and has not ended
+(`rel2_release`). `signoff/pending` is empty. The project's own checks pass
+on this final.
+
 Every figure names the run that made it; the runs are listed in the
 [run table](runs/runs.csv) with a record for each run that decided
-something. What fails stands in `signoff/pending`.
+something. `runs/signoff.csv` comes from `rel1_record`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile period at saturation | at most 2,200 cycles | 2,048 | bench `workload`, `r8_verdict` |
-| latency, last beat to first output | at most 2,400 cycles | 2,234 | bench `workload`, `r8_verdict` |
-| `clk` setup, every corner, extracted | met | met on the trunk's final (slack check passes in both modes at every corner) | `rel1_final_subset` |
-| hold, every corner, extracted | met | met on the trunk's final (+0.050 ns at fast by the ECO's own extraction; the sign-off's slack check passes) | `rel1_final`, `rel1_final_subset` |
-| slew and capacitance | Liberty's | met on the trunk's final (179 slew and 4 capacitance pins over before its ECO) | `rel1_final_subset`, `rel1_routed_subset` |
-| clock pin slew at typical | 150 ps | met on the trunk's final, with no clock pin on a branch net (162.66 ps on 1 pin on the ninth pass) | `rel1_final_subset`, `rel1_final_clock_tree`, `r9_eco` |
-| `clk` insertion delay and skew | 2.7 ns, 0.6 ns | 2.575 ns and 0.555 ns on the trunk's final, with the sign-off's extraction and the 5% late derate (2.981 ns and 0.963 ns on the ninth pass) | `rel1_final_clock_tree`, `r9_eco_clock_tree` |
-| static IR drop per rail | 3% | 0.43% on the worst rail, fed over every TopMetal1 strap | `r8_verdict` |
-| idle and one-group power | 15% and 60% of full load | 4.8% and 54.1% of 77.9 mW on the trunk's final (standard cells, typical corner, the sign-off's extraction); 2.4% and 52.9% on the ninth pass | `rel1_final_power`, `r9_eco_power` |
-| flip-flops behind clock gates | at least 90% | 99.4% (11,620 of 11,694) | `rel1_final_power` |
+| tile period at saturation | at most 2,200 cycles | 2,048 | bench `workload`, `rel1_record` |
+| latency, last beat to first output | at most 2,400 cycles | 2,234 | bench `workload`, `rel1_record` |
+| `clk` setup, every corner, both modes, extracted | met | +0.218 ns (`func`, slow); `shift` +6.008 ns | `rel1_record` |
+| hold, every corner, both modes, extracted | met | +0.032 ns (fast) | `rel1_record` |
+| slew, capacitance, fanout | Liberty's, 8 | met, 0 pins over | `rel1_record` |
+| clock pin slew at typical | 150 ps | 84.46 ps at worst, no clock pin on a branch net | `rel1_record`, `rel1_record_own` |
+| `clk` insertion delay and skew, slow | 2.7 ns, 0.6 ns | 2.575 ns and 0.555 ns (2.981 ns and 0.963 ns on the ninth pass) | `rel1_record_own`, `r9_eco_clock_tree` |
+| static IR drop per rail | 3% | 0.34% on `VDD`, 0.07% on `VSS`, fed over every TopMetal1 strap | `rel1_record` |
+| idle and one-group power | 15% and 60% of full load | 4.8% and 54.1% of 77.9 mW (standard cells, typical, the sign-off's extraction) | `rel1_record_own` |
+| flip-flops behind clock gates | at least 90% | 99.4% (11,620 of 11,694) | `rel1_record_own` |
+| die area | at most 4,070,000 um2 | 4,069,378 um2 (2387.04 x 1704.78 um) | `rel1_record` |
 | utilization at the floorplan, aspect | 53%, 1.4:1 | 52.95%, 1.40 | `fp_fixed` |
-| cells (planned about 32,000) | estimate | 61,122 after synthesis | `r8_verdict` |
-| testbench, RTL and gate level | every run passes | 16 of 16 items on RTL; 24 of 24 on the synthesized and final netlists | `r8_verdict` |
-| mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 17 of 20 with the idle checks as an extra bench (15 of 20 with the main bench alone, which is what a release counts) | `mutants_check_extra`, `mutants_check` |
-| line and branch coverage | 90% | passes (3 of 3 items); the percentages are not recorded in a run | `r8_verdict` |
-| scan shift through every chain | every chain | 8 chains (11,563 flops on `clk` in 7, 131 on `hclk`) | `rel1_final_scan_shift` |
-| no control output unknown after reset | none | none | `r8_reset_xcheck` |
-| DRC and LVS | clean | LVS clean on the trunk's final; the kit's DRC decks gave 0 markers on the eighth pass (density rules not run, as the block draws no fill) and have not run on the trunk's final | `rel1_final_subset`, `r8_verdict` |
+| cells (planned about 32,000) | estimate | 61,122 after synthesis | `rel1_record` |
+| testbench, RTL and gate level | every run passes | 16 of 16 on RTL; 24 of 24 on the synthesised and final netlists | `rel1_record` |
+| line and branch coverage | 90% | 99.6% and 99.4% | `rel1_record` |
+| mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 by the main bench (17 of 20 with the idle checks) | `rel1_record` |
+| RTL and synthesised netlist against the final | proved | RTL: 61 of 37,554 points on random cycles; synthesised: failed on 2 SRAM clock pins in the record run, proved in seven runs alone | `rel1_record`, `rel1_equiv_only` |
+| scan shift through every chain | every chain | 8 chains (11,563 flops on `clk` in 7, 131 on `hclk`) | `rel1_record_own` |
+| no control output unknown after reset | none | none | `rel1_record_own` |
+| DRC and LVS | clean | every kit deck 0 markers (density not checked, as the block draws no fill); LVS clean | `rel1_record` |
 
 ## Power and clock figures
 
-From the trunk's final with the sign-off's extraction (record
-[Power and clock figures](runs/power_clock.rst)). Power is the standard
-cells' at the typical corner in the testbench runs named.
+From the final with the sign-off's extraction at the typical corner (record
+[Power and clock figures](runs/power_clock.rst)); power is the standard
+cells' in the testbench runs named. The record run gave the same figures
+again (`rel1_record_own`).
 
 | figure | value | run |
 |---|---|---|
 | idle power (`+test=idle`) | 3.761 mW, 4.8% of full load (limit 15%) | `rel1_final_power` |
 | one-group power (`+test=one_group`) | 42.096 mW, 54.1% of full load (limit 60%) | `rel1_final_power` |
 | two groups at full load (`+test=workload`) | 77.865 mW | `rel1_final_power` |
+| whole block at full load, SRAMs included (sign-off's power check) | 94.44 mW, of which SRAMs 16.43 mW and clock network 31.93 mW | `rel1_record` |
 | clock network power, full load and idle | 31.931 mW and 3.460 mW | `rel1_final_power` |
 | flip-flops behind clock gates | 99.4% (limit at least 90%) | `rel1_final_power` |
 | `clk` insertion at slow and fast, skew | 2.021 to 2.575 ns (0.555 ns); 0.896 to 1.158 ns (0.262 ns) | `rel1_final_clock_tree`, `rel1_final_integration` |
@@ -81,41 +82,39 @@ cells' at the typical corner in the testbench runs named.
 
 Closed: the specification, reference model and full-size RTL (frozen at
 `3adca58`); the testbench, bit-exact on every run at RTL and gate level, with
-the mutant and coverage bars met; constraints for `func` and `shift`; the
+the coverage and mutant bars met; constraints for `func` and `shift`; the
 outline fixed as numbers and held by the floorplan check (`fp_fixed`); the
-flow from synthesis to GDS, rebuilt from a clean checkout; the clock trunk,
-whose final meets the insertion, skew and clock pin slew limits; the ECO in
-two passes, after which setup, hold and every slew and capacitance limit are
-met on the trunk's final; the hand-off views and their check (`rel1_views`);
-the clocks, slack, electrical, routing, antenna, LVS, equivalence,
-structure, crossings and corners checks of the sign-off on the trunk's final; a full
-sign-off run with a verdict on the eighth pass (`r8_verdict`).
+flow from synthesis to GDS, rebuilt byte for byte from an empty build folder
+(`rel2_final`); the clock trunk, whose final meets the insertion, skew and
+clock pin slew limits; the ECO in two passes, after which setup, hold and
+every slew and capacitance limit are met; the hand-off views and their check
+(`rel1_views`, and again in `rel2_final`); the integration notes
+(`doc/integration.rst`); every sign-off check but `equiv` in the full run on
+this final, every kit deck included (`rel1_record`).
 
 Open:
 
-- the full sign-off run on the trunk's final, from the clean checkout: the
-  kit's DRC decks, the function checks (bench, coverage, mutants, gate
-  simulation), grid, placement, macros, power, IR and the project checks
-  (goals, record, rebuilt) have not run on it, and `runs/signoff.csv` still
-  holds the eighth pass's figures;
-- the release: release 1.0 waits for the full sign-off run on the trunk's
-  final;
+- the sign-off: the record run failed the equivalence check on two SRAM clock
+  pins that seven runs of the check alone proved; the release run
+  (`rel2_release`) has not ended, so release 1.0 is not signed off;
 - mutants 100 and 110 (idle clock gating and SRAM enables) are caught only by
   the idle checks, an extra bench, which a release does not count;
 - the cell count, near twice the planned 32,000, which the specification
   corrects from the first synthesis rather than cutting function.
 
 Known weaknesses: the IR figure feeds the grid over every TopMetal1 strap (no
-pads are named as sources); the tree stage connects clock gate copies to their
-gates' enable nets without buffering them; the tree builder leaves 833 dummy
-loads on the `clk` tree, which toggle at idle; 61 of the `rtl` group's compare points rest on
-random simulation, not a proof; placement still estimates wires with the
-platform's values (the fitted ones serve from the tree stage on); the ECO's
-delay-cell step for leftover hold misses has been run on a database (one
-cell, +0.40 ns, in the record Second ECO pass on the eighth pass) but no
-routed pass has needed it yet; the ECO's second pass
-times the slow corner with the nominal extraction and so takes SRAM inputs
-above 88% of their slew limit as over it.
+pads or bumps are named as sources), so it is the drop below TopMetal1 alone;
+the tree stage connects clock gate copies to their gates' enable nets without
+buffering them, and the ECO mends what that leaves; the tree builder leaves
+833 dummy loads on the `clk` tree, which toggle at idle; the ECO routes the
+trunk's nets again without their double-width rule; 61 of the `rtl` check's
+compare points rest on random simulation, not a proof; the Liberty views are
+models, whose input setup reads up to 0.42 ns better than flat timing;
+placement still estimates wires with the platform's values (the fitted ones
+serve from the tree stage on); the ECO's second pass times the slow corner
+with the nominal extraction and so takes SRAM inputs above 88% of their slew
+limit as over it; the sign-off's equivalence verdict on this final changed
+between runs.
 
 The RTL is frozen at `3adca58`, which registers the enables of two late
 clock-gate paths (the tile information in `u_engine`, and a ready term in
@@ -139,13 +138,14 @@ signoff/azov_decon.toml` signs the block off.
 | `make routed-parasitics`, `eco`, `final` | the sign-off's extraction of the routed block, two ECO passes timed with it and with the first pass's own, and the final database and GDS |
 | `make views`, `check-views` | GDS, abstract LEF, netlist, SPEF and Liberty for the slow and fast corners (one corner a session), SDC for `func` and `shift`; then the abstract and both Liberty views timed together in a wrapper |
 | `make scan-shift`, `clock-tree-final`, `power-final`, `reset-xcheck` | the project's own checks: the first three on the final netlist, the last on the RTL |
-| `make signoff` | every stage from a clean checkout, the ECO, the views and their check, the full sign-off run and the own checks; takes hours, runs outside CI, and keeps each stage by content so that a stopped run resumes |
+| `make signoff` | every stage from a clean checkout, the ECO, the views and their check, the full sign-off run with the release bars (`--release`, which compares its figures with `runs/signoff.csv`) and the own checks; takes hours, runs outside CI, and keeps each stage by content so that a stopped run resumes |
+| `make signoff-record` | a full sign-off run of its own that writes `runs/signoff.csv` (`--record`) |
 | `make pictures-layout` | the layout picture in `runs/` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
 `build/` holds every result and is not committed. `runs/signoff.csv` holds the
-main figures for the sign-off's record check; `signoff run --record` writes it,
-and the committed copy comes from the full run `r8_verdict`.
+main figures for the sign-off's record check; `make signoff-record` writes it,
+and the committed copy comes from the full run `rel1_record`.
 
 ## Layout of the repository
 
