@@ -205,9 +205,9 @@ Latency and rate
 
 From the last beat of a tile to its header, with no other tile in the block and
 ``m_axis_tready`` high, the latency is at most 2,400 ``clk`` cycles (about 2,252
-by design, 2,234 measured in run ``r8_verdict``). With tiles offered back to
+by design, 2,234 measured in runs ``r8_verdict`` and ``rel1_record``). With tiles offered back to
 back, a tile is taken every 2,200 cycles or fewer (about 2,060 by design, 2,048
-measured in run ``r8_verdict``). The design figures are derived in the
+measured in runs ``r8_verdict`` and ``rel1_record``). The design figures are derived in the
 Azov-DECON specification, section Cycle budgets.
 
 Registers
