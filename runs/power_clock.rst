@@ -71,3 +71,12 @@ The slow-corner figures come from the clock tree report with the constraints'
 5% late derate (``rel1_final_clock_tree``), the fast ones from the
 integration figures (``rel1_final_integration``). The power report gives the
 clock network's power as one figure for both clocks.
+
+The full sign-off run on this final (``rel1_record``), with its own extraction,
+gave the same figures again from the same scripts (``rel1_record_own``). Its
+own power check, which counts the SRAMs too, reads 94.44 mW over the
+workload run's full-load window at the typical corner: 16.43 mW in the SRAMs,
+31.93 mW in the clock network, 34.42 mW sequential, 11.66 mW combinational
+and 0.024 mW of leakage. Its clocks check reads the mean register arrival of
+``clk`` at 2.216 ns (slow), 1.433 ns (typical) and 0.985 ns (fast), and the
+worst register clock pin slew at 84.46 ps at typical against 150 ps.
