@@ -79,3 +79,10 @@ the checks, and ``rst_n`` reads 1.9 ns better since a model cannot keep its
 ``-ignore_clock_latency``. Flat timing of the views (netlist, SPEF and
 ``func`` SDC) gave the sign-off's own slack on that final, +0.081 ns setup at
 slow and +0.035 ns hold at fast.
+
+The rebuild from an empty build folder (run ``rel2_final``) wrote the nine
+views again from its own final, which is byte-identical to ``rel1_final``:
+the LEF, both Liberty views, the netlist and both SDC views are
+byte-identical to those of ``rel1_views`` and have the sizes above, and the
+GDS and both SPEF files have the same sizes and differ only in their time
+stamps. Its views check passes all 329 port checks on 183 pins.
