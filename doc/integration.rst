@@ -9,9 +9,10 @@ run table. They are read from the final of the clean-checkout run (run
 ``rel1_final``), built with the clock trunk, by ``make integration-figures``
 (run ``rel1_final_integration``) and by the full sign-off run on that final
 (run ``rel1_record``). A second clean checkout, built from an empty build
-folder, gave the same final byte for byte (run ``rel2_final``), and the own
-checks on the record run's extraction gave the same figures
-(``rel1_record_own``).
+folder, gave the same final byte for byte (run ``rel2_final``), and that final
+is release 1.0, signed off with the release bars (SIGNOFF PASS, run
+``rel2_release``). The own checks on the extractions of both full runs gave
+the same figures (``rel1_record_own``, ``rel2_release_own``).
 
 Views
 -----
@@ -659,8 +660,8 @@ estimates for that part:
 * Netlist simulation: the kit's SRAM model ignores ``A_DLY`` and ``B_DLY``, so
   no simulation checks the tie-high.
 
-Not signed off
---------------
+Not signed off, and estimates
+-----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -669,14 +670,12 @@ Not signed off
    * - item
      - figure
      - run
-   * - full sign-off run on this final
-     - the record run ended SIGNOFF FAIL with 28 checks passed and one
-       failed: the equivalence check left two clock gate copies without a
-       partner, so the clock pins of ``u_rsp_ram`` and ``u_oct_ram0`` were
-       not proved. Seven runs of that check alone on the same files proved
-       every register and macro input. The release run's verdict is in the
-       README.
-     - ``rel1_record``, ``rel1_equiv_only``
+   * - sign-off
+     - none open: SIGNOFF PASS with the release bars. The record run on the
+       same final once left the clock pins of ``u_rsp_ram`` and
+       ``u_oct_ram0`` unproved in its equivalence check; the release run and
+       seven runs of that check alone proved them.
+     - ``rel2_release``, ``rel1_record``, ``rel1_equiv_only``
    * - density
      - not checked, as the block draws no fill
      - ``rel1_record``

@@ -120,6 +120,8 @@ rel1_final_integration,2026-12-21,d973928,final,-,-,-,-,-,-,-,-,scripts/integrat
 ci_9f9d0aa,2026-12-21,9f9d0aa,ci,-,-,-,-,-,-,-,-,.ci/run from a fresh clone with an empty HOME: ci 4 passed 0 failed
 rel2_final,2026-12-21,603249d,final,0.000,0.000,-,0.050,0,-,-,65.3,make signoff THREADS=8 from a fresh clone of 603249d with build/ linked to an empty folder: synthesis to the final GDS from 04:12 to 06:43 and the views by 06:48; every stage's database from the floorplan to the final (ODB DEF and netlist) and the Liberty LEF netlist and SDC views byte-identical to those of rel1_final (the GDS and SPEF differ only in their time stamps); VIEWS CHECK PASS 329 of 329; scan shift and reset check pass
 rel2_release_error,2026-12-21,9a9b25f,final,-,-,-,-,-,-,-,-,the same make signoff (checkout moved to 9a9b25f whose Makefile added --release to the full run): SIGNOFF ERROR at once since the command takes no --record with --release (CI and releases compare figures with the record); clock-tree-final power-final and integration-figures then failed for want of the sign-off's extraction; fixed in b1bf9cb
-rel1_record,2026-12-21,603249d,final,0.218,0.000,2.223,0.032,0,0,1563184,65.3,signoff run --record -j 4 (make signoff from a clean clone of 603249d on the kept stages of rel1_final) from 04:14 to 08:00: SIGNOFF FAIL with 28 passed and equiv failed (2 of 2012 macro inputs not proved: A_CLK of u_rsp_ram and u_oct_ram0 behind clock_gate_copy21 and clock_gate_copy9 which found no partner; 11697 registers compared); every kit deck 0 markers; LVS clean; IR 0.34% VDD 0.07% VSS; 94.44 mW; coverage 99.6% lines 99.4% branches; mutants 26 of 30 and 17 of 20 (15 of 20 by the main bench); clock slew 84.46 ps; writes runs/signoff.csv
+rel1_record,2026-12-21,603249d,final,0.218,0.000,-,0.032,0,0,1563184,65.3,signoff run --record -j 4 (make signoff from a clean clone of 603249d on the kept stages of rel1_final) from 04:14 to 08:00: SIGNOFF FAIL with 28 passed and equiv failed (2 of 2012 macro inputs not proved: A_CLK of u_rsp_ram and u_oct_ram0 behind clock_gate_copy21 and clock_gate_copy9 which found no partner; 11697 registers compared); every kit deck 0 markers; LVS clean; IR 0.34% VDD 0.07% VSS; 94.44 mW; coverage 99.6% lines 99.4% branches; mutants 26 of 30 and 17 of 20 (15 of 20 by the main bench); clock slew 84.46 ps; writes runs/signoff.csv
 rel1_equiv_only,2026-12-21,603249d,final,-,-,-,-,-,-,-,-,"signoff run --only equiv on the same final and synthesised netlist (byte-identical files) six times at -j 1 2 and 4 and once as --only equiv, rtl -j 4 between 06:31 and 08:12: 7 of 7 pass (11701 of 11701 registers and 2012 of 2012 macro inputs proved in 68 to 144 s); the equiv of rel1_record took 36 minutes beside the deck jobs and a routing run and compared 4 registers fewer"
 rel1_record_own,2026-12-21,603249d,final,-,-,-,-,-,-,-,-,make signoff's own steps on the rel1_record extraction: scan shift (8 chains) and reset check pass; clock tree clk 2.021 to 2.575 ns (0.555) and hclk 0.696 to 1.116 ns; power idle 3.761 one group 42.096 full load 77.865 mW (4.8% and 54.1%) with 99.4% of flops gated; integration figures pass; 1 of 9 steps failed (the record run)
+rel2_release,2026-12-21,118b3fb,final,0.218,0.000,-,0.032,0,0,1563184,65.3,make signoff THREADS=8 in the clone of rel2_final moved to 118b3fb (the committed record) with every stage kept by content: signoff run --release -j 4 from 08:01 to 08:55: SIGNOFF PASS with 30 checks passed and frozen rebuilt levels faults not applicable; equiv proves 11701 registers and 2012 macro inputs; record 23 of 23 within their bars; mutants 26 of 30 and 15 of 20 by the main bench (survivors 3 8 10 23 95 100 104 105 110); coverage 99.6% lines 99.4% branches; the kit's front back and wells decks 0 markers (the extra decks are not run at a release of over 10000 cells; they gave 0 markers in rel1_record); density not checked; IR 0.34% VDD; 94.44 mW
+rel2_release_own,2026-12-21,118b3fb,final,-,-,-,-,-,-,-,-,the same make signoff's own steps on the release run's extraction: views check 329 of 329; scan shift through 8 chains (11563 flops on clk in 7 and 131 on hclk); reset check; clock tree clk 2.021 to 2.575 ns (0.555) and hclk 0.696 to 1.116 ns with 0 clock pins on branch nets; power idle 4.8% one group 54.1% of 77.865 mW with 99.4% of flops gated; integration figures; make signoff: 0 of 9 steps failed; every figure equal to rel1_record_own

@@ -2,8 +2,9 @@ Release sign-off on the trunk's final
 =====================================
 
 The final of the clock trunk (``rel1_final``) was judged by a full sign-off
-run, rebuilt from an empty build folder, and judged again with the release
-bars. This record gives each run, what it read, and what it showed.
+run that wrote the record, rebuilt byte for byte from an empty build folder,
+and judged again with the release bars: **SIGNOFF PASS** (``rel2_release``).
+This record gives each run, what it read, and what it showed.
 
 Clean-checkout rebuild
 ----------------------
@@ -200,7 +201,59 @@ block leaves to the chip's fill.
 Release run
 -----------
 
-``rel2_release``: ``make signoff`` again in the clone of ``rel2_final``,
-moved to ``118b3fb`` (the committed record), with every stage kept by
-content, running ``signoff run --release -j 4`` from 08:01. Its verdict is
-added here when it ends.
+``rel2_release``: ``make signoff THREADS=8`` again in the clone of
+``rel2_final``, moved to ``118b3fb`` (the committed record), with every stage
+kept by content, so that it went straight to the views check and then ran
+``signoff run --release -j 4`` from 08:01 to 08:55 with nothing else running
+on the machine.
+
+Verdict: **SIGNOFF PASS**, 30 checks passed; ``frozen``, ``rebuilt``,
+``levels`` and ``faults`` did not apply, for the reasons above. ``record``
+compared 23 figures with ``runs/signoff.csv`` and found each within its bar
+(the record's figures were measured again exactly). The equivalence check
+proved all 11,701 registers and 2,012 macro inputs. At a release the
+mutation and coverage checks count the main bench alone: 26 of 30 mutants
+caught and 15 of 20 in control logic, with mutants 100 and 110 among the
+survivors, which the idle checks catch outside a release. The command runs
+the kit's front-end, back-end and wells decks at a release of over 10,000
+cells and leaves out its extra decks; these gave 0 markers on the same GDS
+in the record run. Density was not checked. Every other figure equals the
+record run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``lock``, ``design``, ``size``, ``structure``, ``crossings``
+     - pass
+   * - ``bench``, ``gatesim``, ``coverage``, ``mutants``
+     - pass (16, 24, 3 and 2 items)
+   * - ``equiv``, ``rtl``
+     - pass (6 and 7 items)
+   * - ``placement``, ``macros``, ``grid``, ``antenna``, ``routing``
+     - pass
+   * - ``drc``, ``lvs``
+     - pass; 0 markers, LVS clean
+   * - ``parasitics``, ``corners``, ``slack``, ``clocks``, ``electrical``
+     - pass; setup +0.218 ns, hold +0.032 ns, clock pin slew 84.46 ps
+   * - ``sdc``, ``constrained``, ``exceptions``
+     - pass
+   * - ``power``, ``ir``
+     - pass; 94.44 mW, 0.34% drop
+   * - ``goals``, ``record``
+     - pass
+
+The same ``make signoff`` then ran the project's own checks on the release
+run's extraction (``rel2_release_own``): the views check, the scan shift
+through all eight chains, the four-state reset check, the clock tree check,
+the power check and the integration figures all pass, with figures equal to
+those of ``rel1_record_own``. It ended with ``make signoff: 0 of 9 steps
+failed``.
+
+So the final that a clean checkout builds from an empty folder is signed off
+at the level with the release bars, with an empty pending list, and the
+project's own checks pass on it. The one miss of the record run, in the
+equivalence check, did not recur in this run or in seven runs of that check
+alone. It stays listed as a weakness: the check's verdict on the same files
+changed once, and its cause was not found.

@@ -10,53 +10,51 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
 ![Routed layout of azov_decon, the final of the clock trunk (rel1_final, rebuilt byte for byte from an empty build folder in rel2_final)](runs/layout.png)
 
-## Status
+## Status: release 1.0, signed off
 
-Release 1.0 is the final of the clock trunk, finished by the flow of `ef5d806`
-and unchanged since: every frozen input of the flow (RTL, constraints, flow
-scripts, `design.json` and the sign-off configuration) is the same at the
-current commit. A clean checkout of `603249d` with an empty build folder
-rebuilt it byte for byte in about two and a half hours on eight threads (`rel2_final`).
-
-The block is **not yet signed off**. The full sign-off run on this final
-that wrote the record (`rel1_record`, `signoff run --record`) passed 28
-checks, every kit deck included, and failed one: the equivalence check left
-two clock gate copies without a partner, so the clock pins of two SRAMs were
-not proved equal to the synthesised netlist. Seven runs of that check alone on
-the same files proved every register and macro input (`rel1_equiv_only`),
-so the check's verdict on these files changes from run to run; the record
-[Release sign-off](runs/signoff_release.rst) gives the detail. The release
-run, `make signoff` with `signoff run --release` on the same final in the
-clean checkout, was started on `118b3fb` and has not ended
-(`rel2_release`). `signoff/pending` is empty. The project's own checks pass
-on this final.
+Release 1.0 is the final of the clock trunk. `make signoff` in a clean
+checkout, with `build/` a link to an empty folder, rebuilt it from nothing
+byte for byte in about two and a half hours on eight threads (`rel2_final`,
+checkout of `603249d`). The same checkout, moved to `118b3fb` to take the
+committed record, ran the full sign-off with the release bars: **SIGNOFF
+PASS** at the level `azov_decon`, 30 checks passed and none open, with an
+empty `signoff/pending` (`rel2_release`, `signoff run --release`). The
+project's own checks pass on the same final: scan shift through every chain,
+the four-state reset check, the clock tree's insertion and skew, power ratios
+and gated share, the views check and the integration figures
+(`rel2_release_own`; `make signoff: 0 of 9 steps failed`). The figures below
+come from that run and from the record run on the same final (`rel1_record`),
+and this README's figures hold for every commit from `118b3fb` on, whose
+later changes are documents and records only. The record
+[Release sign-off](runs/signoff_release.rst) gives every run.
 
 Every figure names the run that made it; the runs are listed in the
 [run table](runs/runs.csv) with a record for each run that decided
-something. `runs/signoff.csv` comes from `rel1_record`.
+something. `runs/signoff.csv` comes from `rel1_record`, and the release run
+found each of its 23 figures within its bar.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile period at saturation | at most 2,200 cycles | 2,048 | bench `workload`, `rel1_record` |
-| latency, last beat to first output | at most 2,400 cycles | 2,234 | bench `workload`, `rel1_record` |
-| `clk` setup, every corner, both modes, extracted | met | +0.218 ns (`func`, slow); `shift` +6.008 ns | `rel1_record` |
-| hold, every corner, both modes, extracted | met | +0.032 ns (fast) | `rel1_record` |
-| slew, capacitance, fanout | Liberty's, 8 | met, 0 pins over | `rel1_record` |
-| clock pin slew at typical | 150 ps | 84.46 ps at worst, no clock pin on a branch net | `rel1_record`, `rel1_record_own` |
-| `clk` insertion delay and skew, slow | 2.7 ns, 0.6 ns | 2.575 ns and 0.555 ns (2.981 ns and 0.963 ns on the ninth pass) | `rel1_record_own`, `r9_eco_clock_tree` |
-| static IR drop per rail | 3% | 0.34% on `VDD`, 0.07% on `VSS`, fed over every TopMetal1 strap | `rel1_record` |
-| idle and one-group power | 15% and 60% of full load | 4.8% and 54.1% of 77.9 mW (standard cells, typical, the sign-off's extraction) | `rel1_record_own` |
-| flip-flops behind clock gates | at least 90% | 99.4% (11,620 of 11,694) | `rel1_record_own` |
-| die area | at most 4,070,000 um2 | 4,069,378 um2 (2387.04 x 1704.78 um) | `rel1_record` |
+| tile period at saturation | at most 2,200 cycles | 2,048 | bench `workload`, `rel2_release` |
+| latency, last beat to first output | at most 2,400 cycles | 2,234 | bench `workload`, `rel2_release` |
+| `clk` setup, every corner, both modes, extracted | met | +0.218 ns (`func`, slow); `shift` +6.008 ns | `rel2_release`, `rel1_record` |
+| hold, every corner, both modes, extracted | met | +0.032 ns (fast) | `rel2_release` |
+| slew, capacitance, fanout | Liberty's, 8 | met, 0 pins over | `rel2_release` |
+| clock pin slew at typical | 150 ps | 84.46 ps at worst, no clock pin on a branch net | `rel2_release`, `rel2_release_own` |
+| `clk` insertion delay and skew, slow | 2.7 ns, 0.6 ns | 2.575 ns and 0.555 ns (2.981 ns and 0.963 ns on the ninth pass) | `rel2_release_own`, `r9_eco_clock_tree` |
+| static IR drop per rail | 3% | 0.34% on `VDD`, 0.07% on `VSS`, fed over every TopMetal1 strap | `rel2_release` |
+| idle and one-group power | 15% and 60% of full load | 4.8% and 54.1% of 77.9 mW (standard cells, typical, the sign-off's extraction) | `rel2_release_own` |
+| flip-flops behind clock gates | at least 90% | 99.4% (11,620 of 11,694) | `rel2_release_own` |
+| die area | at most 4,070,000 um2 | 4,069,378 um2 (2387.04 x 1704.78 um) | `rel2_release` |
 | utilization at the floorplan, aspect | 53%, 1.4:1 | 52.95%, 1.40 | `fp_fixed` |
-| cells (planned about 32,000) | estimate | 61,122 after synthesis | `rel1_record` |
-| testbench, RTL and gate level | every run passes | 16 of 16 on RTL; 24 of 24 on the synthesised and final netlists | `rel1_record` |
-| line and branch coverage | 90% | 99.6% and 99.4% | `rel1_record` |
-| mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 by the main bench (17 of 20 with the idle checks) | `rel1_record` |
-| RTL and synthesised netlist against the final | proved | RTL: 61 of 37,554 points on random cycles; synthesised: failed on 2 SRAM clock pins in the record run, proved in seven runs alone | `rel1_record`, `rel1_equiv_only` |
-| scan shift through every chain | every chain | 8 chains (11,563 flops on `clk` in 7, 131 on `hclk`) | `rel1_record_own` |
-| no control output unknown after reset | none | none | `rel1_record_own` |
-| DRC and LVS | clean | every kit deck 0 markers (density not checked, as the block draws no fill); LVS clean | `rel1_record` |
+| cells (planned about 32,000) | estimate | 61,122 after synthesis | `rel2_release` |
+| testbench, RTL and gate level | every run passes | 16 of 16 on RTL; 24 of 24 on the synthesised and final netlists | `rel2_release` |
+| line and branch coverage | 90% | 99.6% and 99.4% by the main bench | `rel2_release` |
+| mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 by the main bench, which binds at a release (17 of 20 with the idle checks) | `rel2_release`, `rel1_record` |
+| RTL and synthesised netlist against the final | proved | synthesised netlist: every register and macro input proved (the record run left two SRAM clock pins unproved once); RTL: 61 of 37,554 points on 20,000 random cycles | `rel2_release`, `rel1_record`, `rel1_equiv_only` |
+| scan shift through every chain | every chain | 8 chains (11,563 flops on `clk` in 7, 131 on `hclk`) | `rel2_release_own` |
+| no control output unknown after reset | none | none | `rel2_release_own` |
+| DRC and LVS | clean | the kit's decks 0 markers (front-end, back-end and wells at the release; the extra decks, which a release of this size leaves out, in the record run; density not checked, as the block draws no fill); LVS clean | `rel2_release`, `rel1_record` |
 
 ## Power and clock figures
 
@@ -80,25 +78,25 @@ again (`rel1_record_own`).
 
 ## Closed and open
 
-Closed: the specification, reference model and full-size RTL (frozen at
-`3adca58`); the testbench, bit-exact on every run at RTL and gate level, with
-the coverage and mutant bars met; constraints for `func` and `shift`; the
-outline fixed as numbers and held by the floorplan check (`fp_fixed`); the
-flow from synthesis to GDS, rebuilt byte for byte from an empty build folder
-(`rel2_final`); the clock trunk, whose final meets the insertion, skew and
-clock pin slew limits; the ECO in two passes, after which setup, hold and
-every slew and capacitance limit are met; the hand-off views and their check
-(`rel1_views`, and again in `rel2_final`); the integration notes
-(`doc/integration.rst`); every sign-off check but `equiv` in the full run on
-this final, every kit deck included (`rel1_record`).
+Closed: the sign-off of release 1.0, SIGNOFF PASS with the release bars from
+a clean checkout (`rel2_release`), with the project's own checks passing on
+the same final (`rel2_release_own`); the specification, reference model and
+full-size RTL (frozen at `3adca58`); the testbench, bit-exact on every run at
+RTL and gate level, with the coverage and mutant bars met; constraints for
+`func` and `shift`; the outline fixed as numbers and held by the floorplan
+check (`fp_fixed`) and the goal of at most 4.07 mm2; the flow from synthesis
+to GDS, rebuilt byte for byte from an empty build folder (`rel2_final`); the
+clock trunk, whose final meets the insertion, skew and clock pin slew limits;
+the ECO in two passes; the hand-off views and their check (`rel1_views`,
+`rel2_final`, `rel2_release_own`); the integration notes
+(`doc/integration.rst`) and the power and clock figures
+([Power and clock figures](runs/power_clock.rst)).
 
-Open:
+Open (nothing that the sign-off judges; `signoff/pending` is empty):
 
-- the sign-off: the record run failed the equivalence check on two SRAM clock
-  pins that seven runs of the check alone proved; the release run
-  (`rel2_release`) has not ended, so release 1.0 is not signed off;
-- mutants 100 and 110 (idle clock gating and SRAM enables) are caught only by
-  the idle checks, an extra bench, which a release does not count;
+- mutants 100 and 110 (idle clock gating and SRAM enables) survive the main
+  bench; the idle checks, an extra bench, catch both, but a release does not
+  count an extra bench;
 - the cell count, near twice the planned 32,000, which the specification
   corrects from the first synthesis rather than cutting function.
 
