@@ -402,8 +402,9 @@ Known misses
 ------------
 
 The bench, coverage and mutation checks of the sign-off give these figures on
-the frozen RTL. The coverage and mutation figures are those of the main
-testbench alone, which is what binds at a release.
+the frozen RTL, the same in the record run and in the release run. The
+coverage and mutation figures are those of the main testbench alone, which is
+what binds at a release.
 
 .. list-table::
    :header-rows: 1
@@ -413,19 +414,19 @@ testbench alone, which is what binds at a release.
      - run
    * - bench
      - every run passes (16 of 16 items)
-     - ``rel1_record``
+     - ``rel2_release``, ``rel1_record``
    * - gate-level simulation
      - every run passes on the synthesised and final netlists (24 of 24)
-     - ``rel1_record``
+     - ``rel2_release``, ``rel1_record``
    * - line and branch coverage
      - 99.6% of lines (1,543 of 1,549) and 99.4% of branches (674 of 678)
-     - ``rel1_record``
+     - ``rel2_release``, ``rel1_record``
    * - mutants, all modules
      - 26 of 30 caught
-     - ``rel1_record``, ``mutants_check``
+     - ``rel2_release``, ``rel1_record``, ``mutants_check``
    * - mutants, control logic
      - 15 of 20 caught
-     - ``rel1_record``, ``mutants_check``
+     - ``rel2_release``, ``rel1_record``, ``mutants_check``
 
 Nine mutants survive (3, 8, 10, 23, 95, 100, 104, 105 and 110). For eight of
 them the reasons below show that no output port can differ from the clean RTL
