@@ -331,7 +331,7 @@ SIGNOFF_DIR := $(BUILD_DIR)/signoff/full
 SIGNOFF_SPEF_SLOW := $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SPEF_TYP := $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
 
-.PHONY: signoff signoff-run signoff-record clock-tree-final power-final
+.PHONY: signoff signoff-run signoff-record clock-tree-final power-final floorplan-final
 
 # The full run applies the release bars: nothing may be open, an extra bench does not count
 # towards the mutation check, and the main figures must lie near the committed
@@ -345,6 +345,10 @@ signoff-record: $(FINAL_ODB) $(FINAL_GDS)
 	@mkdir -p $(BUILD_DIR)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out $(BUILD_DIR)/signoff/record 2>&1 | tee $(BUILD_DIR)/signoff/record.log
 
+# The floorplan check (outline, utilization, macros, pins, scan) on the final database.
+floorplan-final: $(FINAL_ODB)
+	PLACED_ODB=$(FINAL_ODB) $(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FINAL_DIR)/check_floorplan.txt
+
 clock-tree-final: $(FINAL_ODB)
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(SIGNOFF_SPEF_SLOW) $(RUN_OPENROAD) scripts/report_clock_tree.tcl 2>&1 | tee $(FINAL_DIR)/clock_tree.txt
 
@@ -355,11 +359,11 @@ power-final: $(FINAL_ODB)
 signoff:
 	@mkdir -p $(BUILD_DIR)/signoff
 	@failed=0; \
-	for step in final views check-views signoff-run scan-shift reset-xcheck clock-tree-final power-final integration-figures; do \
+	for step in final views check-views signoff-run scan-shift reset-xcheck clock-tree-final power-final floorplan-final integration-figures; do \
 	  if ! $(MAKE) --no-print-directory $$step; then \
 	    failed=$$((failed+1)); echo "make signoff: $$step failed"; \
 	    if [ $$step = final ]; then echo "make signoff: no final, so the other steps are not run"; break; fi; \
 	  fi; \
 	done; \
-	echo "make signoff: $$failed of 9 steps failed"; \
+	echo "make signoff: $$failed of 10 steps failed"; \
 	test $$failed -eq 0

@@ -249,7 +249,11 @@ run's extraction (``rel2_release_own``): the views check, the scan shift
 through all eight chains, the four-state reset check, the clock tree check,
 the power check and the integration figures all pass, with figures equal to
 those of ``rel1_record_own``. It ended with ``make signoff: 0 of 9 steps
-failed``.
+failed``. The floorplan check (utilization and aspect at the floorplan, the
+fixed core and die, the die area goal, macros and halos, pins by edge, scan
+on every flip-flop) was not among those nine steps; it was run afterwards on
+the same final database and passes (``rel2_release_floorplan``), and ``make
+signoff`` runs it since as its step ``floorplan-final``.
 
 So the final that a clean checkout builds from an empty folder is signed off
 at the level with the release bars, with an empty pending list, and the

@@ -22,7 +22,8 @@ empty `signoff/pending` (`rel2_release`, `signoff run --release`). The
 project's own checks pass on the same final: scan shift through every chain,
 the four-state reset check, the clock tree's insertion and skew, power ratios
 and gated share, the views check and the integration figures
-(`rel2_release_own`; `make signoff: 0 of 9 steps failed`). The figures below
+(`rel2_release_own`; `make signoff: 0 of 9 steps failed`), and the floorplan
+check, run on the same final after it (`rel2_release_floorplan`). The figures below
 come from that run and from the record run on the same final (`rel1_record`),
 and this README's figures hold for every commit from `118b3fb` on, whose
 later changes are documents and records only. The record
@@ -46,7 +47,7 @@ found each of its 23 figures within its bar.
 | idle and one-group power | 15% and 60% of full load | 4.8% and 54.1% of 77.9 mW (standard cells, typical, the sign-off's extraction) | `rel2_release_own` |
 | flip-flops behind clock gates | at least 90% | 99.4% (11,620 of 11,694) | `rel2_release_own` |
 | die area | at most 4,070,000 um2 | 4,069,378 um2 (2387.04 x 1704.78 um) | `rel2_release` |
-| utilization at the floorplan, aspect | 53%, 1.4:1 | 52.95%, 1.40 | `fp_fixed` |
+| utilization at the floorplan, aspect | 53%, 1.4:1 | 52.95%, 1.40 | `rel2_release_floorplan`, `fp_fixed` |
 | cells (planned about 32,000) | estimate | 61,122 after synthesis | `rel2_release` |
 | testbench, RTL and gate level | every run passes | 16 of 16 on RTL; 24 of 24 on the synthesised and final netlists | `rel2_release` |
 | line and branch coverage | 90% | 99.6% and 99.4% by the main bench | `rel2_release` |
@@ -135,7 +136,7 @@ signoff/azov_decon.toml` signs the block off.
 | `make scan-stitch`, `cts`, `grt`, `drt`, `routed` | the layout stages, to the routed database and GDS |
 | `make routed-parasitics`, `eco`, `final` | the sign-off's extraction of the routed block, two ECO passes timed with it and with the first pass's own, and the final database and GDS |
 | `make views`, `check-views` | GDS, abstract LEF, netlist, SPEF and Liberty for the slow and fast corners (one corner a session), SDC for `func` and `shift`; then the abstract and both Liberty views timed together in a wrapper |
-| `make scan-shift`, `clock-tree-final`, `power-final`, `reset-xcheck` | the project's own checks: the first three on the final netlist, the last on the RTL |
+| `make scan-shift`, `clock-tree-final`, `power-final`, `floorplan-final`, `reset-xcheck` | the project's own checks: the first four on the final, the last on the RTL |
 | `make signoff` | every stage from a clean checkout, the ECO, the views and their check, the full sign-off run with the release bars (`--release`, which compares its figures with `runs/signoff.csv`) and the own checks; takes hours, runs outside CI, and keeps each stage by content so that a stopped run resumes |
 | `make signoff-record` | a full sign-off run of its own that writes `runs/signoff.csv` (`--record`) |
 | `make pictures-layout` | the layout picture in `runs/` |
