@@ -25,8 +25,9 @@ and gated share, the views check and the integration figures
 (`rel2_release_own`; `make signoff: 0 of 9 steps failed`), and the floorplan
 check, run on the same final after it (`rel2_release_floorplan`). The figures below
 come from that run and from the record run on the same final (`rel1_record`),
-and this README's figures hold for every commit from `118b3fb` on, whose
-later changes are documents and records only. The record
+and this README's figures hold for every commit from `118b3fb` on: later
+commits change documents, records and the Makefile's list of sign-off steps,
+and no input of a flow stage or of the sign-off. The record
 [Release sign-off](runs/signoff_release.rst) gives every run.
 
 Every figure names the run that made it; the runs are listed in the
@@ -61,8 +62,8 @@ found each of its 23 figures within its bar.
 
 From the final with the sign-off's extraction at the typical corner (record
 [Power and clock figures](runs/power_clock.rst)); power is the standard
-cells' in the testbench runs named. The record run gave the same figures
-again (`rel1_record_own`).
+cells' in the testbench runs named. The record run and the release run gave
+the same figures again (`rel1_record_own`, `rel2_release_own`).
 
 | figure | value | run |
 |---|---|---|
