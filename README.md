@@ -12,7 +12,8 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
 ## Status: release 1.0, signed off
 
-Release 1.0 is the final of the clock trunk. `make signoff` in a clean
+Release 1.0 is commit `118b3fb` (tag `v1.0`), judged by the run
+`rel2_release`, and its layout is the final of the clock trunk. `make signoff` in a clean
 checkout, with `build/` a link to an empty folder, rebuilt it from nothing
 byte for byte in about two and a half hours on eight threads (`rel2_final`,
 checkout of `603249d`). The same checkout, moved to `118b3fb` to take the
