@@ -126,3 +126,4 @@ rel1_record_own,2026-12-21,603249d,final,-,-,-,-,-,-,-,-,make signoff's own step
 rel2_release,2026-12-21,118b3fb,final,0.218,0.000,-,0.032,0,0,1563184,65.3,make signoff THREADS=8 in the clone of rel2_final moved to 118b3fb (the committed record) with every stage kept by content: signoff run --release -j 4 from 08:01 to 08:55: SIGNOFF PASS with 30 checks passed and frozen rebuilt levels faults not applicable; equiv proves 11701 registers and 2012 macro inputs; record 23 of 23 within their bars; mutants 26 of 30 and 15 of 20 by the main bench (survivors 3 8 10 23 95 100 104 105 110); coverage 99.6% lines 99.4% branches; the kit's front back and wells decks 0 markers (the extra decks are not run at a release of over 10000 cells; they gave 0 markers in rel1_record); density not checked; IR 0.34% VDD; 94.44 mW
 rel2_release_own,2026-12-21,118b3fb,final,-,-,-,-,-,-,-,-,the same make signoff's own steps on the release run's extraction: views check 329 of 329; scan shift through 8 chains (11563 flops on clk in 7 and 131 on hclk); reset check; clock tree clk 2.021 to 2.575 ns (0.555) and hclk 0.696 to 1.116 ns with 0 clock pins on branch nets; power idle 4.8% one group 54.1% of 77.865 mW with 99.4% of flops gated; integration figures; make signoff: 0 of 9 steps failed; every figure equal to rel1_record_own
 rel2_release_floorplan,2026-12-21,118b3fb,final,-,-,-,-,-,-,-,52.95,scripts/check_floorplan.tcl on the release final (PLACED_ODB of rel2_release) run after that make signoff: utilization at the floorplan 52.95% and aspect 1.40; core and die equal to the fixed numbers; die 4069378 um2; 7 macros in place with their halos; 0 cells in keep-outs; 0 of 183 pins off their side; routing to Metal5; 11694 of 11694 flops on scan; FLOORPLAN CHECK PASSED; make signoff runs it since as floorplan-final
+ci_04ceccd,2026-12-21,04ceccd,ci,-,-,-,-,-,-,-,-,.ci/run from a fresh clone with an empty HOME and an empty build folder: ci 4 passed 0 failed
