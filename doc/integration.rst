@@ -678,7 +678,12 @@ Not signed off, and estimates
      - ``rel2_release``, ``rel1_record``, ``rel1_equiv_only``
    * - density
      - not checked, as the block draws no fill
-     - ``rel1_record``
+     - ``rel2_release``, ``rel1_record``
+   * - static IR drop
+     - 0.34% on ``VDD``, below TopMetal1 alone: the analysis held every
+       TopMetal1 strap at the supply, so the straps, the chip's grid and its
+       pads or bumps are not in the figure (section Supplies)
+     - ``rel2_release``, ``rel1_record``
    * - capture mode
      - not timed, as the only modes are ``func`` and ``shift``
      - 
