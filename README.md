@@ -12,8 +12,13 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
 ## Status: release 1.0, signed off
 
-Release 1.0 is commit `118b3fb` (tag `v1.0`), judged by the run
-`rel2_release`, and its layout is the final of the clock trunk. `make signoff` in a clean
+| release | commit | judging run | what changed |
+|---|---|---|---|
+| 1.0 | `118b3fb` | `rel2_release` (SIGNOFF PASS, release bars) | first release: the final of the clock trunk |
+| 1.1 | not yet | none | clock power recovery on the frozen RTL, in progress on main |
+
+Release 1.0 is commit `118b3fb`, judged by the run `rel2_release`, and its
+layout is the final of the clock trunk. It stays buildable from that commit. `make signoff` in a clean
 checkout, with `build/` a link to an empty folder, rebuilt it from nothing
 byte for byte in about two and a half hours on eight threads (`rel2_final`,
 checkout of `603249d`). The same checkout, moved to `118b3fb` to take the
