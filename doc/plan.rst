@@ -475,7 +475,8 @@ figures below (run ``r16_grt``).
      - four ``sg13g2_buf_16``: at the pin, at the junction, at the turn and at the tap
    * - longest nets
      - 729 um from the buffer at the pin to the junction, and 655 um from the
-       junction to the two turns; each turn buffer drives one 585 um arm
+       junction to the four turn buffers, two at each turn; each turn buffer
+       drives one 585 um arm
    * - delay of a trunk stage at the slow corner
      - 0.15 to 0.19 ns, 0.68 to 0.69 ns from the pin to a tap (run ``r16_grt``)
 
@@ -490,28 +491,101 @@ own. The flow checks that no register gate drives another gate. The clock gate
 cell (``sg13g2_slgcp_1``) drives weakly, so each copy stands at the centre of its
 loads, and the taps hold only the roots of the local trees.
 
-The tree builder then builds only the nets below the taps: each tap net, every
-gated net and ``hclk``, with the kit's fanout of 8 and clusters no wider than
-60 um. A leaf wider than 200 um is split. Every register and SRAM clock pin
-must see at most 150 ps at the typical corner, and none may hang on a branch
-net of the tree, beside the buffers or gates of the next level, since such a
-net's long wire gives its far pins a slow edge. The tree stage groups the clock
-pins left on a branch net by place in eights, each group behind a leaf buffer of
-its own, and the clock tree report fails on any pin that remains. Registers that arrive early, mostly those behind one
-gate or none, are padded with buffers from the top of their branch down until
-every sink lies within 0.3 ns of the latest. The pads are judged on global-route
-parasitics, because on placement estimates some padded branches came out later once
-globally routed, five pads deep on the latest sink (run ``r14_grt``).
+Below the taps the flow grows every tree itself. On release 1.0 the tree
+builder's binary branching gave 3,584 buffers and inverters, almost all
+``sg13g2_buf_16``, and 833 dummy loads for 11,571 sinks, so that the ``clk``
+network drew 31.93 mW of the 77.87 mW of the standard cells at full load (run
+``rel1_record``). Split by class at global route, 16.5 mW of it went to 2,551
+leaf buffers and 5.3 mW to the 665 buffers above them (run
+``rel10_grt_power``, in the record Clock power).
 
-The deepest path has 14 stages: four trunk buffers, two buffer levels of the
-tap's tree, the root gate, two buffer levels, the register gate, three buffer
-levels and the buffer of a split leaf. At 0.13 to 0.33 ns a stage at the slow
-corner (the gates and the stages that drive 500 um are the slow ones) that
-gives 2.59 ns at global route, with the earliest sink at 2.12 ns (run
-``r16_grt``). Routed, with the sign-off's extraction, the sinks arrive from
-2.019 to 2.574 ns, so the skew is 0.555 ns (run ``rel1_routed_clock_tree``),
-and from 2.021 to 2.575 ns on the final after the ECO (run
-``rel1_final_clock_tree``).
+A tree is grown from its sinks up. The sinks of a net are shared out by place
+into groups of at most eight, the kit's fanout limit, whose half-perimeter is
+at most 300 um. Each group gets a leaf buffer at its centre, and the leaf
+buffers are grouped by place in eights in the same way until at most eight are
+left. A clock gate drives its tree through one buffer beside it, since
+``sg13g2_slgcp_1`` keeps its edge within 150 ps only up to about 35 fF. A root
+gate's copy drives at most eight register gates, so that buffer drives them
+directly. Where gates and registers share a tap net, or ``hclk``, each kind
+gets a tree of its own and the tap drives the tops of both, so no register
+hangs on a branch net. No dummy load is left anywhere.
+
+Each buffer then takes the smallest size whose output edge at the typical
+corner stays within a bound for its load, pins and estimated wire. The bound
+is 100 ps for a leaf, which leaves room for the router's detours and the
+sign-off's extraction under the 150 ps limit on a clock pin. Above the leaves
+it is 60 ps, since a stage's delay at the slow corner grows with its input
+edge: a level of ``sg13g2_buf_4`` held to 100 ps costs 0.26 ns a stage, and
+held to 60 ps about 0.19 ns, as fast as the ``sg13g2_buf_16`` stages of 1.0.
+Where a load exceeds what ``sg13g2_buf_16`` drives within the bound, the
+largest size is taken and the edge is slower. ``scripts/clock_tree_sizing.py``
+derives the bounds from the kit's Liberty and the fitted wire values, and
+fails if the tree stage's table differs from it.
+
+.. list-table:: Largest load for each bound, typical corner, 100 ps input edge
+   :header-rows: 1
+
+   * - cell
+     - input pin
+     - 60 ps
+     - 100 ps
+     - 150 ps
+   * - ``sg13g2_buf_1``
+     - 2.3 fF
+     - 12 fF
+     - 22 fF
+     - 35 fF
+   * - ``sg13g2_buf_2``
+     - 2.7 fF
+     - 23 fF
+     - 44 fF
+     - 69 fF
+   * - ``sg13g2_buf_4``
+     - 3.9 fF
+     - 42 fF
+     - 85 fF
+     - 136 fF
+   * - ``sg13g2_buf_8``
+     - 8.7 fF
+     - 90 fF
+     - 176 fF
+     - 277 fF
+   * - ``sg13g2_buf_16``
+     - 17.3 fF
+     - 178 fF
+     - 349 fF
+     - 549 fF
+
+Eight scan flip-flops present 24 fF. Spread at the density of the whole
+design they take about 60 um, with about 120 um of wire, 43 fF in all, which a
+``sg13g2_buf_2`` drives within 100 ps. The registers of one gate copy lie
+further apart, up to the 300 um span, which needs up to 120 fF and a
+``sg13g2_buf_8``. A level above drives eight leaf buffers over about three
+times the span, 75 to 190 fF, and takes a ``sg13g2_buf_8`` or
+``sg13g2_buf_16`` at 60 ps. A group of 256 registers under one gate copy thus
+has three levels below the gate: the buffer beside it, four buffers and 32
+leaves. The derivation gives about 1.6 uW a register below the gate at full
+activity, against 2.8 to 4.4 uW with the leaves of 1.0, so about 19 mW for the
+whole block at full activity, and less at the workload, whose gates are often
+closed.
+
+Pads are ``sg13g2_buf_1``, which drive one pin in 0.15 to 0.18 ns at the slow
+corner. Registers that arrive early, mostly those behind one gate or none,
+are padded from the top of their branch down until every sink lies within
+0.3 ns of the latest. The pads are judged on global-route parasitics, because
+on placement estimates some padded branches came out later once globally
+routed (run ``r14_grt``).
+
+The deepest path has 12 stages: four trunk buffers, a pad and one level of
+the tap's tree, the root gate and the buffer beside it, the register gate and
+the buffer beside it, and two levels below that. At global route the sinks
+arrive from 2.120 to 2.577 ns at the slow corner, a skew of 0.457 ns, against
+2.117 to 2.591 ns for the tree of 1.0 rebuilt the same way (runs ``cp2_grt``
+and ``rel10_grt``). The ``clk`` tree has 2,431 buffers and no dummy load, and
+the power script puts the ``clk`` network at 12.3 mW at full load, against
+33.0 mW for 1.0 at the same stage. Keeping the tree builder and only sizing its
+buffers gave 13.9 mW but 2.79 ns, since its binary branches cost stages (run
+``cp1_grt``). The record Clock power gives the split by class.
 
 A root gate now takes its clock at the end of the tap's tree, about 1.0 ns
 after the pin edge at the slow corner (run ``r16_grt``), where it took it about 0.3 ns after the
@@ -520,9 +594,25 @@ pin edge before. Its enable still comes from a register at the end of the tree
 less the register's clock-to-output, the enable net and the gate's setup,
 where it had about 5.8 ns. A register gate takes its clock about 1.6 to 1.9 ns
 after the pin edge (run ``r16_grt``), so its enable has 0.7 to 1.0 ns less than a path between
-registers. The sign-off's gating checks read both at the slow corner. A copy in another quarter
-lengthens its enable net, which the flow buffers like any other net. The
-length of those nets has not been measured.
+registers. The sign-off's gating checks read both at the slow corner.
+
+Every copy shares its gate's enable and test enable, so those nets reach
+across the region with more loads than a cell may drive. On 1.0 they went
+unbuffered into routing, which left 179 slew and 4 capacitance misses on them
+that the ECO mended (run ``rel1_routed_subset``). The tree stage now rebuilds
+each such net, and the synchronized core reset, as a tree of the same kind as
+the clock's: loads in groups of at most eight within the span, a buffer at
+each group's centre, levels of eight above, and a buffer beside a driver that
+cannot be sized when the top of the tree lies far from it. Each buffer is
+sized for its load to 150 ps at the typical corner. Only nets that reach a
+gate copy are rebuilt: the scan enable keeps the tree that the scan stitch
+builds, except for the leaf nets that a register gate's copy joins.
+``test_mode`` reaches the reset through the reset synchronizer's OR gate,
+ahead of the tree. The core reset
+(``core_rst_n``) reaches 429 flip-flops, which the placement's repair had
+strung through 73 buffers of size 1 and 2 behind an ``sg13g2_inv_1`` with
+edges up to 1.35 ns at the slow corner. Those buffers are removed, the tree
+has three levels, and the inverter is sized like the buffers.
 
 Timing budgets
 --------------

@@ -272,22 +272,255 @@ foreach net $trunk_nets {
 }
 estimate_parasitics -placement
 
-# LOCAL TREES
-# Only the nets below the taps get trees, so the trunk keeps its buffers and their places.
-repair_clock_inverters
-set tree_nets [lmap region {nw ne sw se} {set tap_net($region)}]
-lappend tree_nets [[$block findBTerm hclk] getNet]
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[$inst findITerm GCLK] getNet]
+# SIZE BY LOAD
+# Each new buffer takes the smallest size whose output edge at the typical corner stays within
+# the bound for its load (pins and estimated wire), from the table in the settings.
+proc driver_pin {inst} {
+  set master [[$inst getMaster] getName]
+  return [get_pins "[$inst getName]/[expr {[string match *_inv_* $master] ? "Y" : "X"}]"]
+}
+
+# A resized cell drops the estimate of the nets on its pins, so each wire is read once, before
+# any cell of the tree changes, and the pins are read as they stand.
+proc read_wires {insts} {
+  foreach inst $insts {
+    set net [get_nets -of_objects [driver_pin $inst]]
+    set ::wire_ff($inst) [expr {[$net wire_capacitance [sta::find_scene slow] max] * 1e15}]
   }
 }
-clock_tree_synthesis -sink_clustering_enable -no_insertion_delay \
-  -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
-  -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter_um \
-  -distance_between_buffers $cts_buffer_distance_um \
-  -apply_ndr none
+
+proc load_ff {inst} {
+  set net [get_nets -of_objects [driver_pin $inst]]
+  return [expr {$::wire_ff($inst) + [$net pin_capacitance [sta::find_scene slow] max] * 1e15}]
+}
+
+# column 0: within 60 ps, 1: within 100 ps, 2: within 150 ps
+proc size_by_load {inst column} {
+  global buffer_loads_ff inverter_loads_ff
+  set table [expr {[string match *_inv_* [[$inst getMaster] getName]] ? $inverter_loads_ff : $buffer_loads_ff}]
+  set load [load_ff $inst]
+  set choice ""
+  foreach {cell loads} $table {
+    set choice $cell
+    if {$load <= [lindex $loads $column]} break
+  }
+  if {$choice ne [[$inst getMaster] getName]} {
+    $inst swapMaster [[ord::get_db] findMaster $choice]
+    return 1
+  }
+  return 0
+}
+
+# FANOUT TREES
+# A tree is grown from the loads up: the loads are shared out by place into groups of at most
+# eight that lie within the leaf span, each group gets a buffer at its centre, and the buffers
+# are grouped by place in eights until at most eight loads are left, at least min_levels up.
+# Clock gates as loads are not held to the span, since their nets are branches, not leaves.
+# Returns the new buffers and the loads left for the driver.
+proc new_buffer {name x y {type SIGNAL}} {
+  global block
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType $type
+  [$buffer findITerm X] connect $net
+  return $buffer
+}
+
+proc grow_tree {loads prefix {type SIGNAL} {min_levels 0} {spanned 1}} {
+  global cts_cluster_size clock_leaf_span_um dbu
+  set bound [expr {$spanned ? $clock_leaf_span_um * $dbu : 0}]
+  set buffers {}
+  set level 0
+  while {[llength $loads]} {
+    set items [lmap iterm $loads {concat [pin_centre $iterm] [list $iterm]}]
+    if {$level >= $min_levels && [llength $items] <= $cts_cluster_size
+        && ($level > 0 || !$bound || [spread $items] <= $bound)} break
+    # Only the lowest level is held to the span: the levels above it grow wider by design.
+    set groups {}
+    foreach part [bisect $items [expr {int(ceil(double([llength $items]) / $cts_cluster_size))}]] {
+      lappend groups {*}[expr {$level || !$bound ? [list $part] : [split_wide $part $bound]}]
+    }
+    incr level
+    set inputs {}
+    foreach group $groups {
+      set buffer [new_buffer ${prefix}_${level}_[llength $inputs] {*}[centre $group] $type]
+      foreach item $group { connect_clock [lindex $item 2] [[$buffer findITerm X] getNet] }
+      lappend inputs [$buffer findITerm A]
+      lappend buffers $buffer
+    }
+    set loads $inputs
+  }
+  return [list $buffers $loads]
+}
+
+# Hangs loads on a net through a buffer beside its driver point.
+proc root_buffer {net loads name x y {type SIGNAL}} {
+  set buffer [new_buffer $name $x $y $type]
+  foreach iterm $loads { connect_clock $iterm [[$buffer findITerm X] getNet] }
+  connect_clock [$buffer findITerm A] $net
+  return $buffer
+}
+
+# A data net rebuilt as a tree. A driver that cannot be sized gets a buffer beside it when its
+# loads lie far apart. Returns the buffers.
+proc buffer_tree {net loads prefix} {
+  global clock_leaf_span_um dbu
+  lassign [grow_tree $loads $prefix] buffers loads
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  set items [lmap iterm $loads {concat [pin_centre $iterm] [list $iterm]}]
+  if {$driver ne "" && ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]
+      && [spread [concat $items [list [concat [pin_centre $driver] [list $driver]]]]] > $clock_leaf_span_um * $dbu} {
+    lappend buffers [root_buffer $net $loads ${prefix}_root {*}[pin_centre $driver]]
+  } else {
+    foreach iterm $loads { connect_clock $iterm $net }
+  }
+  return $buffers
+}
+
+# Half the perimeter of the box round a list of {x y iterm} items, in database units.
+proc spread {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Splits items until each group lies within the bound.
+proc split_wide {items bound} {
+  if {[llength $items] <= 1 || [spread $items] <= $bound} { return [list $items] }
+  return [concat {*}[lmap part [bisect $items 2] {split_wide $part $bound}]]
+}
+
+proc size_tree {buffers} {
+  read_wires $buffers
+  set resized 0
+  foreach buffer $buffers {
+    incr resized [size_by_load $buffer 2]
+  }
+  return $resized
+}
+
+# RESET TREE
+# The placement's repair strings the synchronized core reset through chains of small buffers
+# with edges over 1 ns at the slow corner. Those buffers go, and the net is built again as a
+# tree, whose root inverter is then sized for its load too.
+set reset_net [$block findNet core_rst_n]
+if {$reset_net eq "NULL"} { error "no core reset net core_rst_n" }
+proc reset_loads {net} {
+  set loads {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend loads {*}[reset_loads [[$inst findITerm X] getNet]]
+      lappend ::reset_buffers $inst
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set reset_buffers {}
+set loads [reset_loads $reset_net]
+foreach buffer $reset_buffers {
+  set output [[$buffer findITerm X] getNet]
+  odb::dbInst_destroy $buffer
+  if {![llength [$output getITerms]]} { odb::dbNet_destroy $output }
+}
+foreach iterm $loads { connect_clock $iterm $reset_net }
+set reset_tree [buffer_tree $reset_net $loads reset_tree]
+estimate_parasitics -placement
+set reset_root [lindex [lmap iterm [$reset_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+read_wires [list $reset_root]
+set resized [size_tree $reset_tree]
+incr resized [size_by_load $reset_root 2]
+puts "Reset tree: [llength $loads] loads, [llength $reset_buffers] placement buffers removed,\
+  [llength $reset_tree] buffers, $resized resized"
+
+# ENABLE TREES
+# Every copy of a gate shares its enable and test enable, so those nets now reach across the
+# region with more loads than a cell may drive. Each such net becomes a tree as above.
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  foreach pin {GATE SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} { dict set enable_nets [$net getName] $net }
+  }
+}
+set enable_buffers {}
+set rebuilt 0
+dict for {name net} $enable_nets {
+  set loads [net_loads $net]
+  set items [lmap iterm $loads {concat [pin_centre $iterm] [list $iterm]}]
+  if {[llength $loads] <= $cts_cluster_size && [spread $items] <= $clock_leaf_span_um * $dbu} continue
+  lappend enable_buffers {*}[buffer_tree $net $loads enable_tree[incr rebuilt]]
+}
+estimate_parasitics -placement
+set resized [size_tree $enable_buffers]
+puts "Enable trees: $rebuilt nets, [llength $enable_buffers] buffers, $resized resized"
+detailed_placement
+estimate_parasitics -placement
+
+# LOCAL TREES
+# Every net below the taps gets a tree of eight loads a buffer (the kit's fanout limit), grown
+# from the sinks up as for the data nets above. A clock gate drives its tree through one buffer
+# beside it, since sg13g2_slgcp_1 meets the slew bound only for about 35 fF. Where clock gates
+# and registers share a net, each kind gets a tree of its own, so that no register hangs on a
+# net that also feeds the next level.
+proc is_sink {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {![regexp {^sg13g2_(buf|inv)_} $master] && ![string match sg13g2_slgcp* $master]}]
+}
+
+proc clock_tree {net prefix root_point} {
+  global cts_cluster_size
+  set loads [net_loads $net]
+  set sinks [lmap iterm $loads {expr {[is_sink $iterm] ? $iterm : [continue]}}]
+  set branches [lmap iterm $loads {expr {[is_sink $iterm] ? [continue] : $iterm}}]
+  set buffers {}
+  set top {}
+  foreach {kind pins} [list s $sinks g $branches] {
+    if {![llength $pins]} continue
+    set mixed [expr {[llength $sinks] && [llength $branches]}]
+    lassign [grow_tree $pins ${prefix}_$kind CLOCK [expr {$mixed && $kind eq "s"}] [expr {$kind eq "s"}]] new top_loads
+    lappend buffers {*}$new
+    lappend top {*}$top_loads
+  }
+  if {[llength $top] > $cts_cluster_size} {
+    lassign [grow_tree $top ${prefix}_t CLOCK 1 0] new top
+    lappend buffers {*}$new
+  }
+  if {[llength $root_point]} {
+    lappend buffers [root_buffer $net $top ${prefix}_root {*}$root_point CLOCK]
+  } else {
+    foreach iterm $top { connect_clock $iterm $net }
+  }
+  return $buffers
+}
+
+# Plain names: a gate's own name holds escaped brackets, which get_pins takes for a pattern.
+set local_buffers {}
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set gclk [$inst findITerm GCLK]
+  lappend local_buffers {*}[clock_tree [$gclk getNet] clock_gate[incr gates] [pin_centre $gclk]]
+}
+foreach region {nw ne sw se} {
+  lappend local_buffers {*}[clock_tree $tap_net($region) clock_tap_$region {}]
+}
+set hclk_port [$block findBTerm hclk]
+set box [$hclk_port getBBox]
+set x [expr {max([$core xMin], min(([$box xMin] + [$box xMax]) / 2, [$core xMax]))}]
+set y [expr {max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - $row_height))}]
+lappend local_buffers {*}[clock_tree [$hclk_port getNet] clock_hclk [list $x $y]]
+puts "Local tree buffers: [llength $local_buffers]"
 detailed_placement
 estimate_parasitics -placement
 
@@ -378,203 +611,44 @@ proc pad_net {net floor ceiling shift} {
   return $padded
 }
 
-# A few nets of the tree come out with 16 loads, twice the kit's fanout limit. Their loads
-# are split west to east into groups of eight, each behind a buffer of its own.
-proc tree_nets {net} {
-  set nets [list $net]
+# SIZES
+# Every buffer below the taps takes the size that its load needs: a leaf, which drives only
+# clock pins, within 100 ps, any other within 60 ps. The deepest are sized first, so that each
+# level sees the input pins of the sizes below it.
+proc tree_drivers {net depth} {
+  set drivers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set below [through_net $iterm]
-    if {$below ne "" && $below ne "NULL"} { lappend nets {*}[tree_nets $below] }
-  }
-  return $nets
-}
-
-set split 0
-foreach clock {clk hclk} {
-  foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$below eq "" || $below eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      set leaf [expr {![llength [lsearch -all -inline -not -exact \
+        [lmap load [net_loads $below] {through_net $load}] ""]]}]
+      lappend drivers [list $depth $inst $leaf]
     }
-    if {[llength $loads] <= $cts_cluster_size} continue
-    set loads [lsort -integer -index 0 $loads]
-    for {set first 0} {$first < [llength $loads]} {incr first $cts_cluster_size} {
-      set group [lrange $loads $first [expr {$first + $cts_cluster_size - 1}]]
-      set sum_x 0
-      set sum_y 0
-      set pins {}
-      foreach item $group {
-        lassign $item x y name
-        incr sum_x $x
-        incr sum_y $y
-        lappend pins [get_pins $name]
-      }
-      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
-        -buffer_name clock_split -location [list [expr {double($sum_x) / [llength $group] / $dbu}] \
-        [expr {double($sum_y) / [llength $group] / $dbu}]]
-    }
-    incr split
+    lappend drivers {*}[tree_drivers $below [expr {$depth + 1}]]
   }
+  return $drivers
 }
-puts "Clock nets split for fanout: $split"
-detailed_placement
+# Clock nets get wire estimates only once their clocks propagate.
 estimate_parasitics -placement
-source $flow_root/flow/constraints.tcl
-
-# COMPACT LEAVES
-# The tree builder clusters sinks before the SRAMs are accounted for, so a leaf net can hold
-# registers on both sides of an SRAM or across the die: its far registers then see a slow
-# edge (clock pin slew up to 302 ps on the eighth pass, limit 150 ps). The sinks of sibling
-# leaf nets, the leaves under one parent net, are first shared out again by place, by
-# bisection along the longer side into as many groups as there are leaves, and each leaf
-# buffer moves to the centre of its group. No sink changes depth. A leaf that is still wider
-# than the bound gets a buffer for each part of it instead, which adds one stage to its sinks.
-
-# Half the perimeter of the box round a list of {x y iterm} items, in database units.
-proc spread {items} {
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+set drivers {}
+foreach region {nw ne sw se} {
+  lappend drivers {*}[tree_drivers $tap_net($region) 0]
 }
-
-# Splits items until each group lies within the bound.
-proc split_wide {items bound} {
-  if {[llength $items] <= 1 || [spread $items] <= $bound} { return [list $items] }
-  return [concat {*}[lmap part [bisect $items 2] {split_wide $part $bound}]]
+lappend drivers {*}[tree_drivers [[$block findBTerm hclk] getNet] 0]
+read_wires [lmap entry $drivers {lindex $entry 1}]
+set resized 0
+foreach entry [lsort -integer -decreasing -index 0 $drivers] {
+  lassign $entry depth inst leaf
+  incr resized [size_by_load $inst [expr {$leaf ? 1 : 0}]]
 }
-
-# Leaf nets of a clock, as a dict from parent net name to the leaf buffers under it.
-proc leaf_groups {clock} {
-  global block
-  set groups {}
-  foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
-    set driver ""
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-      set below [through_net $iterm]
-      if {$below ne "" && $below ne "NULL"} { set leaf 0; break }
-    }
-    if {!$leaf || $driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
-    set parent [[$driver findITerm A] getNet]
-    if {$parent eq "NULL"} continue
-    dict lappend groups [$parent getName] $driver
-  }
-  return $groups
+set sizes {}
+foreach entry $drivers {
+  dict incr sizes [[[lindex $entry 1] getMaster] getName]
 }
-
-proc leaf_sinks {buffer} {
-  set items {}
-  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lappend items [concat [pin_centre $iterm] [list $iterm]]
-  }
-  return $items
-}
-
-set bound [expr {$clock_leaf_span_um * $dbu}]
-set regrouped 0
-set moved_sinks 0
-set widened 0
-foreach clock {clk hclk} {
-  dict for {parent buffers} [leaf_groups $clock] {
-    if {[llength $buffers] < 2} continue
-    set items {}
-    set widest 0
-    foreach buffer $buffers {
-      set sinks [leaf_sinks $buffer]
-      if {[llength $sinks] > 1} { set widest [expr {max($widest, [spread $sinks])}] }
-      lappend items {*}$sinks
-    }
-    if {$widest <= $bound || [llength $items] < [llength $buffers]} continue
-    set parts [bisect $items [llength $buffers]]
-    if {[tcl::mathfunc::max {*}[lmap part $parts {llength $part}]] > $cts_cluster_size} continue
-    set new_widest [tcl::mathfunc::max {*}[lmap part $parts {expr {[llength $part] > 1 ? [spread $part] : 0}}]]
-    if {$new_widest >= $widest} continue
-    # Each part takes the nearest buffer still free.
-    set free $buffers
-    foreach part $parts {
-      lassign [centre $part] cx cy
-      set best ""
-      set best_distance ""
-      foreach buffer $free {
-        lassign [$buffer getLocation] bx by
-        set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
-        if {$best eq "" || $distance < $best_distance} { set best $buffer; set best_distance $distance }
-      }
-      set free [lsearch -all -inline -not -exact $free $best]
-      set net [[$best findITerm X] getNet]
-      foreach item $part {
-        set iterm [lindex $item 2]
-        if {[$iterm getNet] ne $net} {
-          $iterm disconnect
-          $iterm connect $net
-          incr moved_sinks
-        }
-      }
-      set width [[$best getMaster] getWidth]
-      $best setLocation [expr {$cx - $width / 2}] $cy
-      $best setPlacementStatus PLACED
-    }
-    incr regrouped
-  }
-}
-# The sinks moved in the database alone, so the estimates are made again before the resizer
-# inserts anything (EST-0104).
-detailed_placement
-estimate_parasitics -placement
-foreach clock {clk hclk} {
-  dict for {parent buffers} [leaf_groups $clock] {
-    foreach buffer $buffers {
-      set sinks [leaf_sinks $buffer]
-      set parts [split_wide $sinks $bound]
-      if {[llength $parts] < 2} continue
-      set net [[$buffer findITerm X] getNet]
-      foreach part $parts {
-        lassign [centre $part] cx cy
-        set pins [lmap item $part {get_pins "[[[lindex $item 2] getInst] getName]/[[[lindex $item 2] getMTerm] getName]"}]
-        insert_buffer -buffer_cell $clock_leaf_buffer -net [get_nets [$net getName]] -load_pins $pins \
-          -buffer_name clock_leaf -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
-      }
-      incr widened
-    }
-  }
-}
-# No sink may hang on a branch net, beside the buffers or gates of the next level, because it
-# sees that net's long wire: on the ninth pass one such register, 680 um from its driver, was
-# the only clock pin over 150 ps. The sinks left on a branch net are grouped by place in
-# eights, and each group gets a leaf buffer of its own, which puts it at about the depth of
-# the leaves below that branch.
-set branch_sinks 0
-foreach clock [expr {$clock_branch_sink_buffers ? {clk hclk} : {}}] {
-  foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
-    set driver ""
-    set sinks {}
-    set branches 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-      set below [through_net $iterm]
-      # The tree builder's dummy loads drive nothing.
-      if {$below eq "NULL"} continue
-      if {$below ne ""} { incr branches; continue }
-      lappend sinks [concat [pin_centre $iterm] [list $iterm]]
-    }
-    if {!$branches || $driver eq "" || ![llength $sinks]} continue
-    foreach group [bisect $sinks [expr {int(ceil(double([llength $sinks]) / $cts_cluster_size))}]] {
-      lassign [centre $group] x y
-      set pins [lmap item $group {get_pins "[[[lindex $item 2] getInst] getName]/[[[lindex $item 2] getMTerm] getName]"}]
-      insert_buffer -buffer_cell $clock_leaf_buffer -net [get_nets [$net getName]] -load_pins $pins \
-        -buffer_name clock_branch_sink -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      incr branch_sinks [llength $group]
-    }
-  }
-}
-puts "Leaf groups shared out again: $regrouped ($moved_sinks sinks moved), wide leaves split: $widened,\
-  sinks on branch nets buffered: $branch_sinks"
+puts "Clock buffers sized by load: $resized of [llength $drivers] changed, now $sizes"
 detailed_placement
 estimate_parasitics -placement
 source $flow_root/flow/constraints.tcl

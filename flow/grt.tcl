@@ -65,4 +65,8 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+# WORST PATHS
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
+
 write_db $checkpoint(grt)

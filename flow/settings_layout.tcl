@@ -11,19 +11,28 @@ set clock_trunk_cell sg13g2_buf_16
 set clock_gate_max_sinks 256
 # Liberty's fanout limit of 8 binds the tree as well.
 set cts_cluster_size 8
-set cts_cluster_diameter_um 60
-set cts_buffer_distance_um 500
 set clock_layers {Metal4 Metal5}
 set clock_window_ns 0.3
-set clock_pad_cell sg13g2_buf_4
-set clock_pad_delay_ns 0.17
+# A pad drives one pin, which a buf_1 does within 0.15 to 0.18 ns at the slow corner.
+set clock_pad_cell sg13g2_buf_1
+set clock_pad_delay_ns 0.15
 set clock_latency_limit_ns 2.7
 set clock_skew_limit_ns 0.6
-# A leaf net's sinks lie within this half-perimeter, or the net is split.
-set clock_leaf_span_um 200
-set clock_leaf_buffer sg13g2_buf_8
-# 1: every sink on a branch net gets a buffer at its pin (tree stage).
-set clock_branch_sink_buffers 1
+# A leaf net's sinks lie within this half-perimeter. Eight registers of one gate copy take 60 to
+# 200 um, and a buf_8 still meets the leaf bound at 300 um.
+set clock_leaf_span_um 300
+# Largest load in fF at which each size keeps its output edge within 60, 100 and 150 ps at the
+# typical corner, for an input edge of 100 ps (the plan's Clock tree section). Leaves are held
+# to 100 ps, the levels above them to 60 ps, which keeps a stage as fast as a large buffer's
+# at the slow corner, and other nets to 150 ps.
+set buffer_loads_ff {
+  sg13g2_buf_1 {12 22 35} sg13g2_buf_2 {23 44 69} sg13g2_buf_4 {42 85 136} sg13g2_buf_8 {90 176 277}
+  sg13g2_buf_16 {178 349 549}
+}
+set inverter_loads_ff {
+  sg13g2_inv_1 {9 20 34} sg13g2_inv_2 {20 41 68} sg13g2_inv_4 {40 82 136} sg13g2_inv_8 {80 165 272}
+  sg13g2_inv_16 {153 324 538}
+}
 
 # REPAIR
 set setup_margin_ns 0.1

@@ -38,6 +38,29 @@ switch $kind {
     read_spef $out_dir/azov_decon.spef
   }
   placement { estimate_parasitics -placement }
+  global_route {
+    source $flow_root/flow/settings_layout.tcl
+    source $flow_root/flow/layer_rc.tcl
+    set_wire_rc -signal -layers $signal_estimate_layers
+    set_wire_rc -clock -layers $clock_layers
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_layers -]
+    foreach {layer adjustment} $grt_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    # The grt checkpoint keeps its routes as guides, which load far faster than a new route.
+    # A database with a net that has no guide is routed again with the grt stage's settings.
+    set unguided 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getTermCount] > 1 && ![llength [$net getGuides]]} { incr unguided }
+    }
+    if {!$unguided && [grt::have_routes]} {
+      puts "GUIDES database"
+    } else {
+      puts "GUIDES routed, $unguided nets without guides"
+      global_route -congestion_iterations 50
+    }
+    estimate_parasitics -global_routing
+  }
   default { error "unknown parasitics $kind" }
 }
 
@@ -74,5 +97,8 @@ foreach {run vcd} $::env(POWER_VCDS) {
   read_vcd -scope azov_decon_tb/dut $vcd
   report_activity_annotation > $out_dir/$run.annotation.txt
   report_power -digits 6 -format json > $out_dir/$run.power.json
+  if {$run eq "full_load" && [catch {source $flow_root/scripts/clock_split.tcl} message]} {
+    puts "SPLIT ERROR [lindex [split $message \n] 0]"
+  }
   puts "POWER $run done"
 }

@@ -1,0 +1,104 @@
+Clock power
+===========
+
+Release 1.0 drew 31.93 mW in its ``clk`` network at full load, 41% of the
+standard cells' 77.87 mW (``rel1_record``). The power script now splits that
+network by class (``scripts/clock_split.tcl``, run from
+``scripts/power_report`` after the workload run). A cell is charged its
+internal and leakage power and the switching of its own clock pin. Wires and
+the sinks' clock pins are charged apart, each net at its driver's rate. The
+classes add up to OpenSTA's clock group within 0.01% on every database below,
+and the script fails on a difference over 1% (shown once on a copy of the
+report with the leaf buffers' internal power raised by 5%).
+
+The 1.0 flow was rebuilt from ``b3671cf`` into an empty folder (``rel10``), and
+each database was read at global route with the guides the stage stored, at
+the typical corner with the workload's activity from a gate-level run.
+
+Split at global route
+---------------------
+
+.. list-table:: ``clk`` network at full load, mW (count and sizes)
+   :header-rows: 1
+
+   * - class
+     - 1.0 (``rel10_grt_power``)
+     - tree builder, sized (``cp1_grt``)
+     - own trees, sized (``cp2_grt``)
+   * - trunk
+     - 0.206 (10 ``buf_16``)
+     - 0.206 (10 ``buf_16``)
+     - 0.210 (10 ``buf_16``)
+   * - tap trees
+     - 0.500 (24 ``buf_16``)
+     - 0.387 (24: 15 ``buf_16``, 5 ``buf_8``, 4 ``buf_4``)
+     - 0.260 (13: 12 ``buf_16``, 1 ``buf_8``)
+   * - root gates
+     - 0.275 (74)
+     - 0.271 (74)
+     - 0.272 (74)
+   * - register gates
+     - 0.570 (216)
+     - 0.554 (216)
+     - 0.552 (216)
+   * - gate trees
+     - 5.339 (665 ``buf_16``)
+     - 2.469 (652: 302 ``buf_8``, 140 ``buf_16``, 111 ``buf_4``, 99 smaller)
+     - 1.840 (381: 177 ``buf_8``, 148 ``buf_16``, 38 ``buf_4``, 18 smaller)
+   * - leaf buffers
+     - 16.510 (2,551: 2,254 ``buf_16``, 297 ``buf_8``)
+     - 2.251 (2,518: 1,695 ``buf_2``, 706 ``buf_1``, 117 larger)
+     - 1.929 (1,657: 1,007 ``buf_2``, 486 ``buf_4``, 163 ``buf_1``, 1 ``buf_8``)
+   * - pads
+     - 1.599 (334 ``buf_4``)
+     - 0.592 (350 ``buf_1``)
+     - 0.612 (370 ``buf_1``)
+   * - dummy loads
+     - 0.633 (833, 714 of them ``inv_1``)
+     - 0
+     - 0
+   * - sink clock pins
+     - 2.096 (11,571)
+     - 2.097
+     - 2.097
+   * - wire
+     - 5.317 (3,875 nets)
+     - 5.115 (3,845 nets)
+     - 4.564 (2,722 nets)
+   * - ``clk`` total
+     - 33.045
+     - 13.942
+     - 12.335
+
+The leaf buffers carried half of 1.0's clock power, almost all of it the
+internal power of ``sg13g2_buf_16`` cells driving four to eight clock pins.
+Sizing every buffer for its load takes that to 2 mW. The tree builder's
+binary branching still left 2,518 leaves with five sinks on average and deep
+paths, so the latest sink came at 2.79 ns, over the 2.7 ns limit (``cp1_grt``,
+slow corner, global-route parasitics). Growing the trees from the sinks up in
+eights took the leaves to 1,657 and the latest sink back to 2.577 ns, and cut
+the wire by a seventh.
+
+.. list-table:: Standard cells at the typical corner, global-route parasitics
+   :header-rows: 1
+
+   * - figure
+     - ``cp1_grt``
+     - ``cp2_grt``
+   * - full load (workload run)
+     - 60.710 mW
+     - 58.974 mW
+   * - idle, share of full load
+     - 2.562 mW, 4.2%
+     - 2.354 mW, 4.0%
+   * - one group, share of full load
+     - 33.010 mW, 54.4%
+     - 32.045 mW, 54.3%
+   * - flip-flops behind a clock gate
+     - 99.4%
+     - 99.4%
+
+Not yet measured: the split on the 1.0 final with the sign-off's typical
+extraction (the rebuild had not reached its final when this was written), and
+every figure of the new tree on a routed database. The sign-off's own power
+check has not run on the new tree.

@@ -18,7 +18,19 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 | 1.1 | not yet | none | clock power recovery on the frozen RTL, in progress on main |
 
 Release 1.0 is commit `118b3fb`, judged by the run `rel2_release`, and its
-layout is the final of the clock trunk. It stays buildable from that commit. `make signoff` in a clean
+layout is the final of the clock trunk. It stays buildable from that commit,
+and it is the release: every figure in the targets table below comes from it.
+
+Main's flow has moved on since, towards release 1.1, on the same frozen RTL.
+The tree stage now grows the local clock trees itself, in eights from the
+sinks up, sizes every tree buffer for its load from a derivation in the plan
+(`scripts/clock_tree_sizing.py`), leaves no dummy load, and rebuilds the core
+reset and the clock-gate copies' enable nets as buffered trees. At global
+route this puts the `clk` network at 12.3 mW at full load against 33.0 mW for
+the 1.0 flow rebuilt the same way, with the sinks at 2.120 to 2.577 ns
+(skew 0.457 ns) against 2.117 to 2.591 ns (`cp2_grt`, `rel10_grt`, record
+[Clock power](runs/clock_power.rst)). None of that is routed or signed off
+yet; main's flow has not been judged by the sign-off. `make signoff` in a clean
 checkout, with `build/` a link to an empty folder, rebuilt it from nothing
 byte for byte in about two and a half hours on eight threads (`rel2_final`,
 checkout of `603249d`). The same checkout, moved to `118b3fb` to take the
@@ -31,9 +43,9 @@ and gated share, the views check and the integration figures
 (`rel2_release_own`; `make signoff: 0 of 9 steps failed`), and the floorplan
 check, run on the same final after it (`rel2_release_floorplan`). The figures below
 come from that run and from the record run on the same final (`rel1_record`),
-and this README's figures hold for every commit from `118b3fb` on: later
-commits change documents, records and the Makefile's list of sign-off steps,
-and no input of a flow stage or of the sign-off. The record
+and this README's figures hold for `118b3fb`: commits after it change the
+tree stage and the global-route stage, so main no longer builds that
+layout. The record
 [Release sign-off](runs/signoff_release.rst) gives every run.
 
 Every figure names the run that made it; the runs are listed in the
