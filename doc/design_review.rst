@@ -263,3 +263,108 @@ independently of the design work. The findings and where each stands:
        clock pin may hang on a branch net. The tree stage gives each group of
        such pins a leaf buffer, and the clock tree report fails on any left.
      - ``r16_grt`` and ``rel1_routed_clock_tree`` (0 pins), ``rel1_routed_subset`` (no clock pin over 150 ps); the check fails on the ninth pass's final (58 pins, ``r9_eco_branch``)
+
+Clock power review
+------------------
+
+The low-power local trees and the reset and enable trees (Azov-DECON plan,
+Clock tree and the paragraph after it) were reviewed once more from the
+requirements and the plan alone, by a reviewer who had no part in the change.
+The findings and where each stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - covered by
+   * - LP-1
+     - Below a register gate at 1.9 ns, the gate, two 60 ps stages and a
+       100 ps leaf add up to about 2.8 ns, over the 2.7 ns limit.
+     - high
+     - A gate copy now drives one buffer and at most two levels below it, and
+       the latest sink arrives at 2.577 ns at global route, 0.014 ns earlier
+       than on the 1.0 tree rebuilt the same way. The routed figure is open.
+     - ``cp2_grt``, ``rel10_grt``; routed final open
+   * - LP-2
+     - The 0.3 ns padding window does not match a 0.46 to 0.5 ns spread, and
+       5% OCV on the 1.9 ns that branches do not share adds about 0.19 ns.
+     - high
+     - The window is a target for the pads, not the skew: on 1.0 the spread
+       was 0.475 ns at global route and 0.555 ns signed off. The sign-off's
+       timing applies the derates on every path, macro reads included, so OCV
+       is judged there rather than in the skew figure.
+     - ``cp2_grt`` (0.457 ns); routed final open
+   * - LP-3
+     - The 60 ps bound cannot be met at the top levels, where 190 fF and more
+       exceed what ``sg13g2_buf_16`` drives within it.
+     - medium
+     - The plan now says that the largest size is taken there and its edge is
+       slower. The stage tables of the latest and earliest sinks show those
+       stages.
+     - plan text; ``cp2_grt``
+   * - LP-4
+     - Register-gate enables lose time to the early gate clock and to the new
+       enable trees.
+     - high
+     - The gating checks are timed with every other setup check: the worst
+       setup path at global route is a data path with +0.058 ns, so no gating
+       check is worse.
+     - ``cp2_grt``; routed final open
+   * - LP-5
+     - Branches are balanced at the slow corner only, so hold at the fast
+       corner may suffer, on the delay line and on scan paths.
+     - medium
+     - Hold is repaired at both corners in the tree and global-route stages
+       and read at the fast corner: +0.047 ns at global route.
+     - ``cp2_grt``; sign-off open
+   * - LP-6
+     - Two trees at one tap may leave 16 tops, a pad on part of a leaf group
+       makes a branch net, and a ``sg13g2_buf_1`` pad into a ``sg13g2_buf_16``
+       breaks its own bound.
+     - medium
+     - Tops over eight are grouped once more before the tap drives them. The
+       clock tree report finds no clock pin on a branch net. A pad is sized
+       for delay, not load, which the plan states.
+     - ``cp2_grt`` (0 pins on branch nets); fanout by the sign-off open
+   * - LP-7
+     - The 19 mW estimate is at full activity and leaves out the trunk, the
+       gates and the pads, so it is not on the basis of the 31.93 mW.
+     - medium
+     - The estimate only chose the sizes. The power script measures the whole
+       network by class on the workload, the basis of the 31.93 mW.
+     - ``rel10_grt_power``, ``cp2_grt`` (12.3 mW)
+   * - LP-8
+     - With full-load power falling, the 15% and 60% limits tighten.
+     - medium
+     - Measured: idle 4.0% and one group 54.3% of full load.
+     - ``cp2_grt``
+   * - LP-9
+     - The trunk figures come from double-width nets that the ECO routes
+       again as plain nets.
+     - medium
+     - Open: the cause of the router's fault on those nets is being found, so
+       that the rule can stay.
+     - open
+   * - LP-10
+     - The trunk text reads as two turn buffers driving four arms.
+     - low
+     - Text corrected: the junction drives four turn buffers, two at each
+       turn, and each drives one arm.
+     - plan text
+   * - LP-11
+     - The plan does not say which enable nets are rebuilt, where
+       ``test_mode`` acts on the reset, or the reset tree's recovery.
+     - low
+     - Text added. Recovery and removal are read on the final.
+     - plan text; final open
+   * - LP-12
+     - The mean ``clk`` arrival for the views and the ``hclk`` tree figures
+       are missing, and every figure is from global route.
+     - low
+     - The integration notes and views are written from the 1.1 final. The
+       ``hclk`` tree arrives at 0.549 to 0.990 ns at global route.
+     - ``cp2_grt``; final open
