@@ -1,0 +1,140 @@
+Local clock trees
+=================
+
+The tree stage grows every tree below the four taps itself (Azov-DECON plan,
+Clock tree). This record compares it with the 1.0 tree, built by the tree
+builder and rebuilt from ``b3671cf`` into an empty folder (``rel10``). Every
+figure is from ``scripts/report_clock_tree.tcl`` at the slow corner.
+
+Two ways were judged at global route. The tree builder, kept and only
+sized (``cp1_grt``), met the power target but not the insertion limit. Growing
+the trees in eights (``cp2_grt``) met both and went on to detailed routing.
+
+.. list-table:: At global route, slow corner
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (``rel10_grt``)
+     - tree builder, sized (``cp1_grt``)
+     - own trees (``cp2_grt``)
+   * - ``clk`` sinks, earliest to latest
+     - 2.117 to 2.591 ns
+     - 2.301 to 2.790 ns
+     - 2.120 to 2.577 ns
+   * - ``clk`` skew
+     - 0.475 ns
+     - 0.488 ns
+     - 0.457 ns
+   * - ``hclk`` sinks
+     - 0.644 to 1.072 ns
+     - 0.751 to 1.195 ns
+     - 0.549 to 0.990 ns
+   * - ``clk`` tree buffers and inverters
+     - 3,584
+     - 3,554
+     - 2,431
+   * - dummy loads (``clk`` and ``hclk``)
+     - 833 and 13
+     - 0
+     - 0
+   * - clock pins on branch nets
+     - 0
+     - 0
+     - 0
+   * - ``clk`` network power, full load
+     - 33.045 mW
+     - 13.942 mW
+     - 12.335 mW
+
+The latest sink of the new tree sits twelve stages from the pin, against
+fourteen on 1.0, because a gate drives one buffer and two levels of eight
+below it rather than the tree builder's branches of two.
+
+::
+
+  clk stages to the latest sink, u_wt/bank2[86]_reg/CLK at 2.577 ns
+    cell             arrival_ns      x_um      y_um  wire_um  instance
+    port                      -    1198.4      24.4        0  clk
+    sg13g2_buf_16         0.156    1192.0      24.6      732  clk_trunk_root
+    sg13g2_buf_16         0.344    1192.0     750.3      338  clk_trunk_junction
+    sg13g2_buf_16         0.526    1180.0    1083.0      567  clk_trunk_nw
+    sg13g2_buf_16         0.723     606.4    1083.0      392  clk_tap_nw
+    sg13g2_buf_1          0.987     343.7    1211.5        8  clock_pad25420
+    sg13g2_buf_16         1.185     333.3    1207.7      271  clock_tap_nw_g_1_0
+    sg13g2_slgcp_1        1.478     466.5    1347.6       17  clock_gate_copy5
+    sg13g2_buf_16         1.679     469.6    1355.1      186  clock_gate195_root
+    sg13g2_slgcp_1        1.938     319.2    1321.1       11  clock_gate_copy3
+    sg13g2_buf_16         2.127     319.8    1317.3      219  clock_gate193_root
+    sg13g2_buf_8          2.313     107.8    1321.1      119  clock_gate193_s_2_0
+    sg13g2_buf_2          2.573     150.2    1397.1       61  clock_gate193_s_1_9
+
+  clk stages to the latest sink, u_engine/g_twiddle[0].u_rotator/u_multiplier/re_0_q[0]_reg/CLK at 2.591 ns
+    cell             arrival_ns      x_um      y_um  wire_um  instance
+    port                      -    1198.4      24.4        0  clk
+    sg13g2_buf_16         0.156    1192.0      24.6      732  clk_trunk_root
+    sg13g2_buf_16         0.341    1192.0     750.3      347  clk_trunk_junction
+    sg13g2_buf_16          0.53    1204.0    1079.2      580  clk_trunk_ne
+    sg13g2_buf_16         0.688    1777.6    1079.2      253  clk_tap_ne
+    sg13g2_buf_16         0.829    1620.2    1181.2      199  clkbuf_0_clk_tap_ne_net
+    sg13g2_buf_16         1.005    1646.1    1014.9      500  clkbuf_1_1__f_clk_tap_ne_net
+    sg13g2_slgcp_1        1.332    1826.4    1336.2        8  clock_gate_copy92
+    sg13g2_buf_16         1.511    1824.6    1340.0      152  clkbuf_0_clock_gate_copy92_gclk
+    sg13g2_buf_16         1.654    1948.0    1362.7      272  clkbuf_1_1__f_clock_gate_copy92_gclk
+    sg13g2_slgcp_1        1.893    2131.2    1453.4       12  _96521_
+    sg13g2_buf_16         2.083    2136.2    1453.4      241  clkbuf_0__47112_
+    sg13g2_buf_16         2.282    1998.4    1563.0      122  clock_split25186
+    sg13g2_buf_16         2.462    2026.7    1476.1       38  clkbuf_5_9__f__47112_
+    sg13g2_buf_8          2.589    2044.6    1453.4       93  clock_leaf25450
+
+The earliest sinks are those behind a gate copy with few registers, padded
+with ``sg13g2_buf_1`` cells above their gate::
+
+  clk stages to the earliest sink, u_oct/u_oct_ram0/read_pending_reg/CLK at 2.120 ns
+    cell             arrival_ns      x_um      y_um  wire_um  instance
+    port                      -    1198.4      24.4        0  clk
+    sg13g2_buf_16         0.156    1192.0      24.6      732  clk_trunk_root
+    sg13g2_buf_16         0.344    1192.0     750.3      331  clk_trunk_junction
+    sg13g2_buf_16         0.526    1180.0     425.2      571  clk_trunk_sw
+    sg13g2_buf_16         0.714     606.4     429.0      285  clk_tap_sw
+    sg13g2_buf_1          0.955     409.9     515.9        5  clock_pad25159
+    sg13g2_buf_16          1.16     401.9     512.2      302  clock_tap_sw_g_1_0
+    sg13g2_buf_1          1.344     428.6     236.2       12  clock_pad25343
+    sg13g2_buf_1          1.447     437.3     232.5        8  clock_pad25164
+    sg13g2_buf_1          1.552     433.9     236.2        3  clock_pad25165
+    sg13g2_buf_1          1.674     432.0     236.2       19  clock_pad25166
+    sg13g2_buf_1            1.8     417.6     232.5       10  clock_pad25167
+    sg13g2_slgcp_1        1.953     426.2     236.3        9  clock_gate_copy21
+    sg13g2_buf_1           2.12     426.2     243.8        5  clock_gate211_root
+
+  clk stages to the earliest sink, u_iwt/tag_2_address_q[4]_reg/CLK at 2.117 ns
+    cell             arrival_ns      x_um      y_um  wire_um  instance
+    port                      -    1198.4      24.4        0  clk
+    sg13g2_buf_16         0.156    1192.0      24.6      732  clk_trunk_root
+    sg13g2_buf_16         0.341    1192.0     750.3      344  clk_trunk_junction
+    sg13g2_buf_16          0.53    1204.0     425.2      580  clk_trunk_se
+    sg13g2_buf_16         0.682    1777.6     425.2       93  clk_tap_se
+    sg13g2_buf_16         0.821    1693.6     410.1      422  clkbuf_0_clk_tap_se_net
+    sg13g2_buf_16         1.055    1423.8     568.9      209  clkbuf_3_3_0_clk_tap_se_net
+    sg13g2_slgcp_1         1.28    1442.4     376.1        7  clock_gate_copy31
+    sg13g2_buf_16          1.45    1439.2     372.3      120  clkbuf_0_clock_gate_copy31_gclk
+    sg13g2_buf_16         1.591    1518.4     406.4       98  clkbuf_1_1__f_clock_gate_copy31_gclk
+    sg13g2_slgcp_1        1.828    1549.9     474.4        6  _96546_
+    sg13g2_buf_16         1.998    1541.4     478.2       51  clkbuf_0__47137_
+    sg13g2_buf_16         2.115    1578.4     470.6       43  clkbuf_1_1__f__47137_
+
+The worst setup path at global route is the one that bound 1.0, into
+``im_part_q[29]_reg`` at the slow corner, +0.058 ns (``cp2_grt``), and the
+worst hold is +0.047 ns at the fast corner, between two registers of the same
+multiplier::
+
+  Startpoint: u_engine/g_twiddle[0].u_rotator/u_multiplier/im_1_q[2]_reg
+  Endpoint: u_engine/g_twiddle[0].u_rotator/u_multiplier/im_part_q[29]_reg
+       1    0.045    0.296    0.300    8.997 ^ _54015_/Y (sg13g2_nand2_1)
+       1    0.216    0.690    0.663    9.660 ^ place21119/X (sg13g2_buf_2)
+                     0.716    0.112    9.772 ^ .../im_part_q[29]_reg/D (sg13g2_sdfrbpq_1)
+                              -0.496    9.830   library setup time
+                                        0.058   slack (MET)
+
+  Startpoint: u_engine/g_twiddle[0].u_rotator/u_multiplier/bypass_3_q[8]_reg
+  Endpoint: u_engine/g_twiddle[0].u_rotator/u_multiplier/bypass_4_q[8]_reg
+                                        0.047   slack (MET)
