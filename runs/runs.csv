@@ -128,7 +128,7 @@ rel2_release_own,2026-12-21,118b3fb,final,-,-,-,-,-,-,-,-,the same make signoff'
 rel2_release_floorplan,2026-12-21,118b3fb,final,-,-,-,-,-,-,-,52.95,scripts/check_floorplan.tcl on the release final (PLACED_ODB of rel2_release) run after that make signoff: utilization at the floorplan 52.95% and aspect 1.40; core and die equal to the fixed numbers; die 4069378 um2; 7 macros in place with their halos; 0 cells in keep-outs; 0 of 183 pins off their side; routing to Metal5; 11694 of 11694 flops on scan; FLOORPLAN CHECK PASSED; make signoff runs it since as floorplan-final
 ci_04ceccd,2026-12-21,04ceccd,ci,-,-,-,-,-,-,-,-,.ci/run from a fresh clone with an empty HOME and an empty build folder: ci 4 passed 0 failed
 rel10_grt,2026-12-21,b3671cf,grt,-,-,-,-,-,-,-,-,"make final THREADS=8 from a fresh copy of b3671cf (release 1.0's flow) with an empty build folder; scripts/report_clock_tree.tcl on its grt database with global-route parasitics: clk 2.117 to 2.591 ns (skew 0.475) and hclk 0.644 to 1.072 ns; 3584 buffers and inverters, 290 clock gates, 833 dummy loads; CLOCK TREE CHECK PASSED"
-rel10_grt_power,2026-12-21,uncommitted,grt,-,-,-,-,-,-,-,-,"scripts/power_report --stage grt with the new clock split on the rel10 grt database (stored guides): clk network 33.045 mW at full load, leaf buffers 16.510 (2551, 2254 of them buf_16), gate trees 5.339, wire 5.317, sink pins 2.096, pads 1.599, dummy loads 0.633 (833); classes within 0.01% of OpenSTA's clock group"
+rel10_grt_power,2026-12-21,209612d,grt,-,-,-,-,-,-,-,-,"scripts/power_report --stage grt with the new clock split on the rel10 grt database (stored guides): clk network 33.045 mW at full load, leaf buffers 16.510 (2551, 2254 of them buf_16), gate trees 5.339, wire 5.317, sink pins 2.096, pads 1.599, dummy loads 0.633 (833); classes within 0.01% of OpenSTA's clock group"
 cp1_grt,2026-12-21,uncommitted,grt,0.000,0.000,-,0.050,-,-,-,-,"attempt 1 of the clock power job: the tree builder kept with -dont_use_dummy_load, every tree buffer sized for its load (leaves 100 ps, above them 60 ps at typical), pads buf_1, reset and enable trees: clk 2.301 to 2.790 ns (skew 0.488) at global route, over the 2.7 ns limit; 3554 buffers and inverters; clk network 13.942 mW at full load; standard cells 60.710 mW, idle 4.2%, one group 54.4%"
-cp2_grt,2026-12-21,uncommitted,grt,0.058,0.000,-,0.047,-,-,-,-,"attempt 2: local trees grown by the tree stage in eights from the sinks up, one buffer beside each clock gate, sized as cp1; no dummy loads: clk 2.120 to 2.577 ns (skew 0.457) at global route; 2431 buffers and inverters, 0 clock pins on branch nets; clk network 12.335 mW at full load; standard cells 58.974 mW, idle 4.0%, one group 54.3%; worst setup path again im_1_q[2]_reg to im_part_q[29]_reg (+0.058 ns, last stage a buf_2 driving 216 fF)"
+cp2_grt,2026-12-21,209612d,grt,0.058,0.000,-,0.047,-,-,-,-,"attempt 2: local trees grown by the tree stage in eights from the sinks up, one buffer beside each clock gate, sized as cp1; no dummy loads: clk 2.120 to 2.577 ns (skew 0.457) at global route; 2431 buffers and inverters, 0 clock pins on branch nets; clk network 12.335 mW at full load; standard cells 58.974 mW, idle 4.0%, one group 54.3%; worst setup path again im_1_q[2]_reg to im_part_q[29]_reg (+0.058 ns, last stage a buf_2 driving 216 fF)"
 cp2_grt_tree,2026-12-21,209612d,grt,-,-,-,-,-,-,-,-,"scripts/report_clock_tree.tcl on the cp2 grt database with global-route parasitics: clk 2.120 to 2.577 ns (skew 0.457), hclk 0.549 to 0.990 ns; clk tree 2431 buffers and inverters, 290 clock gates, 0 dummy loads; 12 stages to the latest sink; CLOCK TREE CHECK PASSED"
