@@ -167,6 +167,15 @@ $(CTS_ODB): $(BUILD_DIR)/cts/inputs.sha
 clock-tree: $(CTS_ODB)
 	$(RUN_OPENROAD) scripts/report_clock_tree.tcl 2>&1 | tee $(BUILD_DIR)/cts/clock_tree.txt
 
+# A tree is judged at global route: its insertion, skew and power on the stage's own routes.
+.PHONY: clock-tree-grt power-grt
+clock-tree-grt: $(GRT_ODB)
+	CLOCK_ODB=$(GRT_ODB) CLOCK_PARASITICS=global_route $(RUN_OPENROAD) scripts/report_clock_tree.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/grt/clock_tree.txt
+
+power-grt: $(GRT_ODB)
+	scripts/power_report --stage grt --odb $(GRT_ODB) --out $(BUILD_DIR)/grt/power 2>&1 | tee $(BUILD_DIR)/grt/power.txt
+
 $(BUILD_DIR)/grt/inputs.sha: flow/grt.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(CTS_ODB) FORCE
 	$(stamp)
 

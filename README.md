@@ -153,6 +153,7 @@ signoff/azov_decon.toml` signs the block off.
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `report` | one flow stage each, rerun when its inputs' content changes |
 | `make flow-ci` | the flow through global placement with the floorplan, scan and constraint checks |
 | `make scan-stitch`, `cts`, `grt`, `drt`, `routed` | the layout stages, to the routed database and GDS |
+| `make clock-tree-grt`, `power-grt` | the clock tree report and the power script, with the clock network split by class, on the global-route database and its own routes |
 | `make routed-parasitics`, `eco`, `final` | the sign-off's extraction of the routed block, two ECO passes timed with it and with the first pass's own, and the final database and GDS |
 | `make views`, `check-views` | GDS, abstract LEF, netlist, SPEF and Liberty for the slow and fast corners (one corner a session), SDC for `func` and `shift`; then the abstract and both Liberty views timed together in a wrapper |
 | `make scan-shift`, `clock-tree-final`, `power-final`, `floorplan-final`, `reset-xcheck` | the project's own checks: the first four on the final, the last on the RTL |
