@@ -22,13 +22,76 @@ source $flow_root/flow/constraints.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_layers -]
 
+# STRADDLED REGISTERS
+# A register that placement put across an SRAM from the logic driving it gets a wire round the
+# SRAM's end at the close of that logic: on 1.0 the worst path ran through 22 levels into
+# im_part_q[29]_reg and then 278 fF from one buf_2. Where the paths from the register's output
+# have the slack to carry that wire instead, the register moves beside its source, and the
+# placement buffers that fed it alone go with it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+proc box_between {x1 y1 x2 y2} {
+  foreach box $::macro_boxes {
+    set x0 [$box xMin]; set y0 [$box yMin]; set x9 [$box xMax]; set y9 [$box yMax]
+    if {$x1 > $x0 && $x1 < $x9 && $x2 > $x0 && $x2 < $x9 && min($y1, $y2) < $y0 && max($y1, $y2) > $y9} { return 1 }
+    if {$y1 > $y0 && $y1 < $y9 && $y2 > $y0 && $y2 < $y9 && min($x1, $x2) < $x0 && max($x1, $x2) > $x9} { return 1 }
+  }
+  return 0
+}
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set moved_registers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set data [$inst findITerm D]
+  set source [$data getNet]
+  if {$source eq "NULL"} continue
+  set chain {}
+  while 1 {
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+        || [llength [$source getITerms]] != 2} break
+    lappend chain [$driver getInst]
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$driver eq ""} continue
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock] || [string match sg13g2_sdf* [$master getName]]} continue
+  lassign [iterm_point $driver] source_x source_y
+  if {![box_between $source_x $source_y {*}[iterm_point $data]]} continue
+  set data_slack [get_property [get_pins "[$inst getName]/D"] slack_max]
+  set output_slack [get_property [get_pins "[$inst getName]/Q"] slack_max]
+  if {$data_slack eq "" || $output_slack eq "" || $output_slack - $data_slack < $straddle_slack_ns} continue
+  if {[llength $chain]} {
+    set old_nets [lmap buffer $chain {[$buffer findITerm X] getNet}]
+    foreach buffer $chain { odb::dbInst_destroy $buffer }
+    $data disconnect
+    $data connect $source
+    foreach net $old_nets { odb::dbNet_destroy $net }
+  }
+  $inst setLocation [expr {$source_x - [$master getWidth] / 2}] $source_y
+  lappend moved_registers [format "%s (%.2f ns in, %.2f ns out)" [$inst getName] $data_slack $output_slack]
+}
+foreach entry $moved_registers {
+  puts "Register moved beside its source: $entry"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK TRUNK
 # The clk tree starts with a trunk laid out from the macros: up the channel between the two
 # spectrum SRAMs to a junction halfway between the centre lines of the north and south bands,
 # up and down from there to those lines, and west and east along them to four taps. Each tap
 # lies the same wire length and the same four buffers from the pin.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [expr {round($macro_halo_um * $dbu)}]

@@ -34,6 +34,10 @@ set inverter_loads_ff {
   sg13g2_inv_16 {153 324 538}
 }
 
+# A register across an SRAM from its logic moves beside that logic when its output paths have
+# this much more slack than its input path, enough for the wire round the SRAM.
+set straddle_slack_ns 1.0
+
 # REPAIR
 set setup_margin_ns 0.1
 set hold_margin_ns 0.05

@@ -138,3 +138,46 @@ multiplier::
   Startpoint: u_engine/g_twiddle[0].u_rotator/u_multiplier/bypass_3_q[8]_reg
   Endpoint: u_engine/g_twiddle[0].u_rotator/u_multiplier/bypass_4_q[8]_reg
                                         0.047   slack (MET)
+
+Straddled registers
+-------------------
+
+The path into ``im_part_q[29]_reg`` is long because placement put the
+register above the delay-line SRAM and the 22 levels of logic that feed it
+below, at y 840 um against 1,297 um with the SRAM from 1,107 to 1,244 um in
+between, so the router takes its data net round the SRAM's west end. The
+paths out of the register had 6.5 ns of slack before the tree, against 1.3 ns
+into it. The tree stage now moves each register that stands across an SRAM
+from the logic driving it beside that logic, with the placement buffers that
+fed it alone, where its output paths have at least 1 ns more slack than its
+input path. It moved 30 registers, all of them in the first twiddle
+multiplier (``cp3_grt``)::
+
+  Register moved beside its source: .../im_part_q[29]_reg (1.31 ns in, 6.49 ns out)
+  Register moved beside its source: .../im_part_q[28]_reg (1.44 ns in, 6.50 ns out)
+
+.. list-table:: At global route, slow corner, with ``scan_en`` held at 0 as in ``func``
+   :header-rows: 1
+
+   * - figure
+     - ``cp2_grt``
+     - ``cp3_grt``
+   * - into ``im_part_q[29]_reg``
+     - +0.06 ns
+     - +1.04 ns
+   * - worst setup
+     - +0.06 ns (``im_part_q[29]_reg``)
+     - +0.13 ns (the enable of the register gate ``_96616_``)
+   * - worst setup before the stage's repair (flow constraints)
+     - -0.90 ns
+     - -0.30 ns
+   * - ``clk`` sinks
+     - 2.120 to 2.577 ns
+     - 2.057 to 2.511 ns
+
+In the flow's own constraints, which leave ``scan_en`` free so that shift
+paths get hold repair, the worst path of ``cp3_grt`` is a ``scan_en`` path at
+-0.047 ns. The sign-off holds ``scan_en`` at 0 in ``func`` and times it at
+40 ns in ``shift``, so that path does not count there. The routed run of this
+session (``cp2``) was started before the move was judged, so it does not carry
+it.
