@@ -15,6 +15,69 @@ The 1.0 flow was rebuilt from ``b3671cf`` into an empty folder (``rel10``), and
 each database was read at global route with the guides the stage stored, at
 the typical corner with the workload's activity from a gate-level run.
 
+Split on the 1.0 final
+----------------------
+
+The rebuilt 1.0 final gives release 1.0's figures again: 77.865 mW for the
+standard cells at full load, 31.931 mW of it in the clock group, idle 4.8%
+and one group 54.1% (``rel10_final_power``, with the sign-off's typical
+extraction of that final, against ``rel1_final_power``).
+
+.. list-table:: ``clk`` network of the 1.0 final at full load, typical corner
+   :header-rows: 1
+
+   * - class
+     - cells
+     - sizes
+     - mW
+   * - trunk
+     - 10
+     - ``buf_16``
+     - 0.205
+   * - tap trees
+     - 24
+     - ``buf_16``
+     - 0.499
+   * - root gates
+     - 74
+     - ``slgcp_1``
+     - 0.275
+   * - register gates
+     - 216
+     - ``slgcp_1``
+     - 0.570
+   * - gate trees
+     - 665
+     - ``buf_16``
+     - 5.330
+   * - leaf buffers
+     - 2,551
+     - 2,254 ``buf_16``, 297 ``buf_8``
+     - 16.509
+   * - pads
+     - 334
+     - ``buf_4``
+     - 1.598
+   * - dummy loads
+     - 833
+     - 714 ``inv_1``, 59 other inverters, 60 buffers
+     - 0.634
+   * - sink clock pins
+     - 11,571
+     - 11,563 flip-flops, 8 SRAM pins
+     - 2.096
+   * - wire
+     - 3,875 nets
+     -
+     - 4.063
+   * - ``clk`` total
+     -
+     -
+     - 31.778
+
+The ``hclk`` network adds 0.166 mW, and the two port nets 0.013 mW, which
+makes OpenSTA's clock group of 31.931 mW.
+
 Split at global route
 ---------------------
 
@@ -98,7 +161,5 @@ the wire by a seventh.
      - 99.4%
      - 99.4%
 
-Not yet measured: the split on the 1.0 final with the sign-off's typical
-extraction (the rebuild had not reached its final when this was written), and
-every figure of the new tree on a routed database. The sign-off's own power
+Not yet measured: every figure of the new tree on a routed database. The sign-off's own power
 check has not run on the new tree.
