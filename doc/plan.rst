@@ -495,9 +495,9 @@ Below the taps the flow grows every tree itself. On release 1.0 the tree
 builder's binary branching gave 3,584 buffers and inverters, almost all
 ``sg13g2_buf_16``, and 833 dummy loads for 11,571 sinks, so that the ``clk``
 network drew 31.93 mW of the 77.87 mW of the standard cells at full load (run
-``rel1_record``). Split by class at global route, 16.5 mW of it went to 2,551
-leaf buffers and 5.3 mW to the 665 buffers above them (run
-``rel10_grt_power``, in the record Clock power).
+``rel1_record``). Split by class on the same final rebuilt, 16.5 mW of it went
+to 2,551 leaf buffers and 5.3 mW to the 665 buffers above them (run
+``rel10_final_power``, in the record Clock power).
 
 A tree is grown from its sinks up. The sinks of a net are shared out by place
 into groups of at most eight, the kit's fanout limit, whose half-perimeter is
