@@ -346,9 +346,12 @@ The findings and where each stands:
      - The trunk figures come from double-width nets that the ECO routes
        again as plain nets.
      - medium
-     - Open: the cause of the router's fault on those nets is being found, so
-       that the rule can stay.
-     - open
+     - Cause found, fix open: the ECO's first pass reroutes part of a trunk
+       arm and writes its wide Metal5 path back cut to one point, which the
+       second pass reads as open. Until the flow keeps new cells off the
+       trunk's tracks or routes a broken trunk net again, the ECO routes the
+       trunk as plain nets.
+     - ``ndr_eco`` (record Trunk rule in the ECO); fix open
    * - LP-10
      - The trunk text reads as two turn buffers driving four arms.
      - low

@@ -181,3 +181,120 @@ paths get hold repair, the worst path of ``cp3_grt`` is a ``scan_en`` path at
 40 ns in ``shift``, so that path does not count there. The routed run of this
 session (``cp2``) was started before the move was judged, so it does not carry
 it.
+
+On the routed final
+-------------------
+
+The grown trees (``cp2``, without the register move) went through detailed
+routing, the two ECO passes and the finish with the flow of ``209612d``
+(``cp2_final``), and were read with the sign-off's extraction of that final
+(``signoff run --only parasitics,clocks,slack,electrical,routing,antenna,placement``,
+``cp2_final_subset``): all seven groups pass, 39 of 39 slack items among
+them.
+
+.. list-table:: Final, sign-off extraction, slow corner
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (``rel1_final_clock_tree``)
+     - grown trees (``cp2_final``)
+   * - ``clk`` sinks, earliest to latest
+     - 2.021 to 2.575 ns
+     - 1.980 to 2.466 ns
+   * - ``clk`` skew
+     - 0.555 ns
+     - 0.485 ns
+   * - ``hclk`` sinks
+     - 0.696 to 1.116 ns
+     - 0.555 to 0.994 ns
+   * - SRAM clock pins
+     - 2.12 to 2.48 ns at global route
+     - 2.014 to 2.209 ns
+   * - ``clk`` tree
+     - 3,584 buffers and inverters, 833 dummy loads
+     - 2,431 buffers and inverters, no dummy load
+   * - clock pins on branch nets
+     - 0
+     - 0
+   * - worst setup, every mode and corner
+     - +0.218 ns
+     - +0.137 ns
+   * - worst hold
+     - +0.032 ns
+     - +0.024 ns
+   * - cell area
+     - 1,563,184 um2
+     - 1,442,300 um2
+
+Routing moved the latest sink 0.11 ns earlier than at global route and the
+skew up by 0.03 ns. The clock pins' slew at the typical corner is within the
+sign-off's 150 ps (the ``clocks`` group passes).
+
+::
+
+  clk stages to the latest sink, u_engine/g_stage[2].u_delay/line_q[13]_reg/CLK at 2.466 ns
+    cell             arrival_ns      x_um      y_um  wire_um  instance
+    port                      -    1198.4      24.4        0  clk
+    sg13g2_buf_16         0.158    1192.0      24.6      732  clk_trunk_root
+    sg13g2_buf_16         0.353    1192.0     750.3      347  clk_trunk_junction
+    sg13g2_buf_16         0.517    1204.0    1079.2      580  clk_trunk_ne
+    sg13g2_buf_16         0.687    1777.6    1079.2      185  clk_tap_ne
+    sg13g2_buf_1          0.915    1688.2     984.7        5  clock_pad25356
+    sg13g2_buf_16         1.097    1683.5     980.9      140  clock_tap_ne_g_1_0
+    sg13g2_slgcp_1        1.353    1601.7    1037.6       13  clock_gate_copy86
+    sg13g2_buf_16         1.561    1604.8    1041.4      347  clock_gate276_root
+    sg13g2_slgcp_1        1.862    1915.6    1003.6       12  clock_gate_copy39
+    sg13g2_buf_16         2.038    1920.6    1003.6      253  clock_gate229_root
+    sg13g2_buf_8           2.21    1719.6    1052.7       70  clock_gate229_s_2_0
+    sg13g2_buf_2          2.463    1671.4    1075.0       39  clock_gate229_s_1_2
+
+  clk stages to the earliest sink, u_wt/a_valid_q_reg/CLK at 1.980 ns
+    cell             arrival_ns      x_um      y_um  wire_um  instance
+    port                      -    1198.4      24.4        0  clk
+    sg13g2_buf_16         0.158    1192.0      24.6      732  clk_trunk_root
+    sg13g2_buf_16         0.353    1192.0     750.3      338  clk_trunk_junction
+    sg13g2_buf_16         0.518    1180.0    1083.0      567  clk_trunk_nw
+    sg13g2_buf_16         0.698     606.4    1083.0      456  clk_tap_nw
+    sg13g2_buf_1          0.892     931.2    1215.3       13  clock_pad25415
+    sg13g2_buf_1          0.995     930.2    1203.9        3  clock_pad25364
+    sg13g2_buf_1          1.092     928.3    1203.9        8  clock_pad25365
+    sg13g2_buf_1          1.191     929.8    1196.3        8  clock_pad25286
+    sg13g2_buf_1          1.294     931.2    1188.8       12  clock_pad25287
+    sg13g2_buf_1          1.396     927.9    1196.3        3  clock_pad25288
+    sg13g2_buf_1          1.497     931.7    1196.3        7  clock_pad25289
+    sg13g2_buf_1            1.6     925.9    1196.3       13  clock_pad25290
+    sg13g2_buf_1           1.71     928.8    1185.1       17  clock_pad25291
+    sg13g2_buf_1          1.825     924.0    1196.3       12  clock_pad25292
+    sg13g2_buf_1           1.98     929.3    1188.8       31  clock_tap_nw_s_1_3
+
+The earliest sink is an ungated register on the tap's own tree, padded by ten
+``sg13g2_buf_1`` cells, each about 0.1 ns at the slow corner rather than the
+0.15 ns the pad count assumes, since a pad drives only the next pad.
+
+The worst setup check of the final is no longer the path into
+``im_part_q[29]_reg`` but the enable of the register gate ``_96616_``, whose
+gate stands at its registers and whose enable logic ends on an
+``sg13g2_nor3_1`` driving 83 fF (slow corner, ``func``,
+``scripts/report_paths.tcl``)::
+
+  Startpoint: u_roi/pending_q[1]_reg
+  Endpoint: _96616_ (rising clock gating-check end-point clocked by clk)
+       1    0.083    1.621    1.445    8.846 ^ _96107_/Y (sg13g2_nor3_1)
+                     1.621    0.015    8.861 ^ _96616_/GATE (sg13g2_slgcp_1)
+                              1.310    9.643   clock network delay (propagated)
+                                       0.137   slack (MET)
+
+The worst hold is an SRAM address at the fast corner::
+
+  Startpoint: u_specmul/product_tag[0]_reg
+  Endpoint: u_specmul/u_fsb_ram/u_macro
+       1    0.068    0.094    0.093    1.244 ^ place21491/X (sg13g2_buf_2)
+                     0.131    0.014    1.259 ^ u_specmul/u_fsb_ram/u_macro/A_ADDR[0]
+                              0.263    1.235   library hold time
+                                       0.024   slack (MET)
+
+The core reset's tree gives +5.107 ns of recovery at the slow corner (worst
+at ``u_wt/a_valid_q_reg``) and +0.620 ns of removal at the fast corner (worst
+at ``u_iwt/operand_tick_q[0]_reg``), where 1.0 had +2.38 ns of recovery. The
+enable of a gate that stands far from its logic is now buffered as well: the
+tree stage rebuilds such a net with a buffer beside its driver.

@@ -135,3 +135,7 @@ cp2_grt_tree,2026-12-21,209612d,grt,-,-,-,-,-,-,-,-,"scripts/report_clock_tree.t
 cp3_grt,2026-12-21,8541f4f,grt,0.130,0.000,-,0.040,-,-,-,-,"cp2 with registers across an SRAM from their logic moved beside it (30 registers of the first twiddle multiplier): into im_part_q[29]_reg +1.04 ns (cp2 +0.06), worst func setup +0.13 ns at a register gate's enable, hold +0.04 ns, with scan_en held at 0; clk 2.057 to 2.511 ns (skew 0.454), 2386 buffers and inverters, 291 clock gates, 0 dummy loads, 0 clock pins on branch nets"
 rel10_final_power,2026-12-21,8541f4f,final,-,-,-,-,-,-,-,-,"scripts/power_report --stage final on the rel10 final (release 1.0's flow rebuilt from b3671cf) with the sign-off's typical extraction of it (signoff run --only parasitics): standard cells 77.865 mW at full load, clock group 31.931 mW, idle 4.8%, one group 54.1%, as rel1_final_power; clk network by class 31.778 mW: leaf buffers 16.509 (2551), gate trees 5.330 (665), wire 4.063, sink pins 2.096, pads 1.598, dummy loads 0.634 (833), gates 0.845, tap trees 0.499, trunk 0.205"
 ndr_eco,2026-12-21,b3671cf,eco,-,-,-,-,-,-,-,-,"make eco THREADS=4 on the rel10 routed stage with flow/eco.tcl of b3671cf less its section that takes the trunk rule off: pass 1 routes with 0 markers; pass 2 stops with DRT-0206 (clk_trunk_sw_net 1 pin and clk_trunk_junction_net 2 pins not visited); the pass-1 database already holds the south-west arm's last Metal5 path as a single point at x 1148.30 um, 28 um short of the turn buffer"
+cp2_final,2026-12-21,209612d,final,0.137,0.000,-,0.024,0,0,1442300,-,"make final THREADS=8 of cp2 (flow of 209612d, started before the register move was judged): detailed routing 0 markers and 0 antenna violations; ECO pass 1 78 instances and 6 trunk nets routed without their rule, pass 2 2 instances; final and GDS"
+cp2_final_subset,2026-12-21,209612d,final,0.137,0.000,-,0.024,0,0,1442300,-,"signoff run --only parasitics,clocks,slack,electrical,routing,antenna,placement -j 6 on the cp2 final: SIGNOFF PARTIAL with 7 passed (slack 39 of 39, clocks 16 of 16, electrical 19 of 19); setup +0.137 ns, hold +0.024 ns; die 4069400 um2"
+cp2_final_clock_tree,2026-12-21,209612d,final,-,-,-,-,-,-,-,-,"scripts/report_clock_tree.tcl on the cp2 final with the sign-off's slow SPEF: clk 1.980 to 2.466 ns (skew 0.485) and hclk 0.555 to 0.994 ns; 2431 buffers and inverters, 290 clock gates, 0 dummy loads, 0 clock pins on branch nets; CLOCK TREE CHECK PASSED"
+cp2_final_paths,2026-12-21,bdda76d,final,0.137,-,-,0.024,-,-,-,-,"scripts/report_paths.tcl on the cp2 final, one corner a session with the sign-off's SPEF: worst setup the gating check of _96616_ (+0.137 ns, its enable from a nor3_1 driving 83 fF); worst hold u_fsb_ram A_ADDR[0] (+0.024 ns); core_rst_n recovery +5.107 ns at slow and removal +0.620 ns at fast over 429 flip-flops"

@@ -112,7 +112,23 @@ the ECO in two passes; the hand-off views and their check (`rel1_views`,
 (`doc/integration.rst`) and the power and clock figures
 ([Power and clock figures](runs/power_clock.rst)).
 
-Open (nothing that the sign-off judges; `signoff/pending` is empty):
+Release 1.1, clock power recovery on the same RTL, is in progress on main.
+Closed so far: the split of the 1.0 clock power by class on its rebuilt final
+(`rel10_final_power`); the derivation of the tree sizes in the plan, with
+`scripts/clock_tree_sizing.py`, which fails when the tree stage's table
+differs from it; an independent review of the change, whose findings stand in
+the design review with their runs; three ideas judged at global route
+(`cp1_grt`, `cp2_grt`, `cp3_grt`), the last of which is main's flow; and a
+routed final of the second (`cp2_final`), read with the sign-off's
+extraction (record [Clock power](runs/clock_power.rst) and
+[Local clock trees](runs/clock_tree_local.rst)). Open for 1.1: the clean
+rebuild of main's flow with `make signoff-record` and `make signoff`, the
+views and integration notes from that final, keeping the trunk's
+double-width rule through the ECO (the cause is found, [Trunk rule in the
+ECO](runs/trunk_rule_eco.rst), and the ECO still takes the rule off), and the
+equivalence check's verdict in both full runs.
+
+Open for 1.0 (nothing that the sign-off judges; `signoff/pending` is empty):
 
 - mutants 100 and 110 (idle clock gating and SRAM enables) survive the main
   bench; the idle checks, an extra bench, catch both, but a release does not
@@ -120,7 +136,7 @@ Open (nothing that the sign-off judges; `signoff/pending` is empty):
 - the cell count, near twice the planned 32,000, which the specification
   corrects from the first synthesis rather than cutting function.
 
-Known weaknesses: the IR figure feeds the grid over every TopMetal1 strap (no
+Known weaknesses of 1.0: the IR figure feeds the grid over every TopMetal1 strap (no
 pads or bumps are named as sources), so it is the drop below TopMetal1 alone;
 the tree stage connects clock gate copies to their gates' enable nets without
 buffering them, and the ECO mends what that leaves; the tree builder leaves
