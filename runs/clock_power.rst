@@ -161,5 +161,73 @@ the wire by a seventh.
      - 99.4%
      - 99.4%
 
-Not yet measured: every figure of the new tree on a routed database. The sign-off's own power
-check has not run on the new tree.
+On the routed final
+-------------------
+
+The grown trees went through routing and the ECO (``cp2_final``, without the
+register move of ``cp3_grt``), and the power script read that final with the
+sign-off's typical extraction of it (``cp2_final_power``).
+
+.. list-table:: ``clk`` network at full load, typical corner, sign-off extraction, mW
+   :header-rows: 1
+
+   * - class
+     - 1.0 final (``rel10_final_power``)
+     - grown trees (``cp2_final_power``)
+   * - trunk
+     - 0.205 (10 ``buf_16``)
+     - 0.208 (10 ``buf_16``)
+   * - tap trees
+     - 0.499 (24 ``buf_16``)
+     - 0.259 (12 ``buf_16``, 1 ``buf_8``)
+   * - root and register gates
+     - 0.845 (290)
+     - 0.824 (290)
+   * - gate trees
+     - 5.330 (665 ``buf_16``)
+     - 1.830 (177 ``buf_8``, 148 ``buf_16``, 38 ``buf_4``, 18 smaller)
+   * - leaf buffers
+     - 16.509 (2,254 ``buf_16``, 297 ``buf_8``)
+     - 1.924 (1,007 ``buf_2``, 486 ``buf_4``, 163 ``buf_1``, 1 ``buf_8``)
+   * - pads
+     - 1.598 (334 ``buf_4``)
+     - 0.611 (370 ``buf_1``)
+   * - dummy loads
+     - 0.634 (833)
+     - 0
+   * - sink clock pins
+     - 2.096
+     - 2.097
+   * - wire
+     - 4.063 (3,875 nets)
+     - 3.488 (2,722 nets)
+   * - ``clk`` total
+     - 31.778
+     - 11.242
+
+.. list-table:: Standard cells, typical corner, sign-off extraction
+   :header-rows: 1
+
+   * - figure
+     - 1.0 final
+     - grown trees
+   * - clock group at full load (the target's figure)
+     - 31.931 mW
+     - 11.288 mW
+   * - full load
+     - 77.865 mW
+     - 56.833 mW
+   * - idle, share of full load
+     - 3.761 mW, 4.8%
+     - 2.154 mW, 3.8%
+   * - one group, share of full load
+     - 42.096 mW, 54.1%
+     - 30.857 mW, 54.3%
+   * - flip-flops behind a clock gate
+     - 99.4%
+     - 99.4%
+
+The clock group falls by 65%, against the target of a quarter (at most
+24.0 mW). These are the power script's figures, which gave release 1.0's
+31.93 mW as the sign-off did. The sign-off's own power check has not run on
+the new tree, and it judges the release.
