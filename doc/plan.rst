@@ -608,7 +608,19 @@ sized for its load to 150 ps at the typical corner. Only nets that reach a
 gate copy are rebuilt: the scan enable keeps the tree that the scan stitch
 builds, except for the leaf nets that a register gate's copy joins.
 ``test_mode`` reaches the reset through the reset synchronizer's OR gate,
-ahead of the tree. The core reset
+ahead of the tree. A gate whose enable logic lies far from it, further than
+the span, gets the same buffer beside the driver, since the gate stands at its
+registers: on the first routed final of these trees the worst setup check was
+such an enable, an ``sg13g2_nor3_1`` driving 83 fF (run ``cp2_final_paths``).
+
+Before the trunk, the tree stage moves each register that placement put
+across an SRAM from the logic that drives it beside that logic, with the
+placement buffers that fed it alone, where the paths from its output have at
+least 1 ns more slack than the path into it. On 1.0 the worst path ran
+through 22 levels into ``im_part_q[29]_reg`` above the delay-line SRAM and
+then round the SRAM's west end, 278 fF from one ``sg13g2_buf_2``. The move
+takes 30 registers of the first twiddle multiplier and raises that path from
++0.06 to +1.04 ns at global route (run ``cp3_grt``). The core reset
 (``core_rst_n``) reaches 429 flip-flops, which the placement's repair had
 strung through 73 buffers of size 1 and 2 behind an ``sg13g2_inv_1`` with
 edges up to 1.35 ns at the slow corner. Those buffers are removed, the tree

@@ -507,7 +507,9 @@ puts "Reset tree: [llength $loads] loads, [llength $reset_buffers] placement buf
 
 # ENABLE TREES
 # Every copy of a gate shares its enable and test enable, so those nets now reach across the
-# region with more loads than a cell may drive. Each such net becomes a tree as above.
+# region with more loads than a cell may drive. Each such net becomes a tree as above, and so
+# does one whose gate stands far from the logic driving it: on the cp2 final the worst setup
+# check was a gate's enable, a nor3_1 driving 83 fF with a 1.6 ns edge.
 set enable_nets {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
@@ -520,7 +522,7 @@ set enable_buffers {}
 set rebuilt 0
 dict for {name net} $enable_nets {
   set loads [net_loads $net]
-  set items [lmap iterm $loads {concat [pin_centre $iterm] [list $iterm]}]
+  set items [lmap iterm [$net getITerms] {concat [pin_centre $iterm] [list $iterm]}]
   if {[llength $loads] <= $cts_cluster_size && [spread $items] <= $clock_leaf_span_um * $dbu} continue
   lappend enable_buffers {*}[buffer_tree $net $loads enable_tree[incr rebuilt]]
 }

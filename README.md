@@ -25,12 +25,28 @@ Main's flow has moved on since, towards release 1.1, on the same frozen RTL.
 The tree stage now grows the local clock trees itself, in eights from the
 sinks up, sizes every tree buffer for its load from a derivation in the plan
 (`scripts/clock_tree_sizing.py`), leaves no dummy load, and rebuilds the core
-reset and the clock-gate copies' enable nets as buffered trees. At global
-route this puts the `clk` network at 12.3 mW at full load against 33.0 mW for
-the 1.0 flow rebuilt the same way, with the sinks at 2.120 to 2.577 ns
-(skew 0.457 ns) against 2.117 to 2.591 ns (`cp2_grt`, `rel10_grt`, record
-[Clock power](runs/clock_power.rst)). None of that is routed or signed off
-yet; main's flow has not been judged by the sign-off. `make signoff` in a clean
+reset and the clock-gate copies' enable nets as buffered trees. A routed
+final of these trees (`cp2_final`, flow of `209612d`), read with the
+sign-off's extraction, is compared with the rebuilt 1.0 final below. Seven of
+the sign-off's groups pass on it (parasitics, clocks, slack, electrical,
+routing, antenna, placement; `cp2_final_subset`); the rest of the sign-off has
+not run on it, so it is not signed off. Main has since added two changes
+judged at global route only: registers that stand across an SRAM from their
+logic move beside it (`cp3_grt`), and a gate's enable far from its logic gets
+a buffer beside the driver.
+
+| figure | 1.0 final | grown trees, `cp2_final` | run |
+|---|---|---|---|
+| `clk` clock group at full load (target at most 24.0 mW) | 31.931 mW | 11.288 mW | `rel10_final_power`, `cp2_final_power` |
+| standard cells at full load; idle and one group | 77.865 mW; 4.8% and 54.1% | 56.833 mW; 3.8% and 54.3% | same |
+| `clk` sinks, slow, earliest to latest; skew | 2.021 to 2.575 ns; 0.555 ns | 1.980 to 2.466 ns; 0.485 ns | `rel1_final_clock_tree`, `cp2_final_clock_tree` |
+| `clk` tree | 3,584 buffers and inverters, 833 dummy loads | 2,431 buffers, no dummy load | same |
+| worst setup; worst hold | +0.218 ns; +0.032 ns | +0.137 ns; +0.024 ns | `rel1_record`, `cp2_final_subset` |
+| core reset recovery, slow; removal, fast | +2.38 ns | +5.107 ns; +0.620 ns | review of 1.0, `cp2_final_paths` |
+
+Records: [Clock power](runs/clock_power.rst), [Local clock
+trees](runs/clock_tree_local.rst), and the layout picture of the `cp2` final
+(`runs/layout_cp2.png`). `make signoff` in a clean
 checkout, with `build/` a link to an empty folder, rebuilt it from nothing
 byte for byte in about two and a half hours on eight threads (`rel2_final`,
 checkout of `603249d`). The same checkout, moved to `118b3fb` to take the
