@@ -298,3 +298,15 @@ at ``u_wt/a_valid_q_reg``) and +0.620 ns of removal at the fast corner (worst
 at ``u_iwt/operand_tick_q[0]_reg``), where 1.0 had +2.38 ns of recovery. The
 enable of a gate that stands far from its logic is now buffered as well: the
 tree stage rebuilds such a net with a buffer beside its driver.
+
+Enable buffer beside a far driver
+---------------------------------
+
+Main's flow, with the register move and the enable buffer (``cp4_grt``, flow
+of ``802e75b``), was judged at global route only. Held to ``func``
+(``scan_en`` at 0), the worst setup is +0.21 ns into
+``u_engine/g_stage[1].u_delay/line_q[9]_reg``, the path into
+``im_part_q[29]_reg`` has +0.92 ns, and no gate's enable is among the three
+worst. The ``clk`` sinks arrive from 2.120 to 2.578 ns (skew 0.458 ns), with
+2,434 buffers, no dummy load and no clock pin on a branch net. Its clock power
+was not measured, and it has not been routed.

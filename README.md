@@ -33,7 +33,9 @@ routing, antenna, placement; `cp2_final_subset`); the rest of the sign-off has
 not run on it, so it is not signed off. Main has since added two changes
 judged at global route only: registers that stand across an SRAM from their
 logic move beside it (`cp3_grt`), and a gate's enable far from its logic gets
-a buffer beside the driver.
+a buffer beside the driver. With both, main's flow reaches global route with
++0.21 ns of `func` setup and the `clk` sinks at 2.120 to 2.578 ns
+(`cp4_grt`, `802e75b`); it has not been routed.
 
 | figure | 1.0 final | grown trees, `cp2_final` | run |
 |---|---|---|---|
