@@ -295,7 +295,8 @@ The worst hold is an SRAM address at the fast corner::
 
 The core reset's tree gives +5.107 ns of recovery at the slow corner (worst
 at ``u_wt/a_valid_q_reg``) and +0.620 ns of removal at the fast corner (worst
-at ``u_iwt/operand_tick_q[0]_reg``), where 1.0 had +2.38 ns of recovery. The
+at ``u_iwt/operand_tick_q[0]_reg``), where the rebuilt 1.0 final has +2.382 ns
+and +0.658 ns (``rel10_final_paths``). The
 enable of a gate that stands far from its logic is now buffered as well: the
 tree stage rebuilds such a net with a buffer beside its driver.
 

@@ -141,3 +141,4 @@ cp2_final_clock_tree,2026-12-21,209612d,final,-,-,-,-,-,-,-,-,"scripts/report_cl
 cp2_final_paths,2026-12-21,bdda76d,final,0.137,-,-,0.024,-,-,-,-,"scripts/report_paths.tcl on the cp2 final, one corner a session with the sign-off's SPEF: worst setup the gating check of _96616_ (+0.137 ns, its enable from a nor3_1 driving 83 fF); worst hold u_fsb_ram A_ADDR[0] (+0.024 ns); core_rst_n recovery +5.107 ns at slow and removal +0.620 ns at fast over 429 flip-flops"
 cp2_final_power,2026-12-21,bdda76d,final,-,-,-,-,-,-,-,-,"scripts/power_report --stage final on the cp2 final with the sign-off's typical extraction (cp2_final_subset): standard cells 56.833 mW at full load, clock group 11.288 mW (1.0: 31.931), idle 3.8%, one group 54.3%, 99.4% of flops gated; clk network 11.242 mW: leaf buffers 1.924 (1657), gate trees 1.830 (381), wire 3.488, sink pins 2.097, pads 0.611 (370), gates 0.824, tap trees 0.259, trunk 0.208; no dummy load"
 cp4_grt,2026-12-21,802e75b,grt,0.210,0.000,-,0.030,-,-,-,-,"main's flow (register move and enable buffer beside a far driver) to global route: worst func setup +0.21 ns (delay line), im_part_q[29]_reg +0.92 ns, hold +0.03 ns, with scan_en held at 0; clk 2.120 to 2.578 ns (skew 0.458), 2434 buffers and inverters, 291 clock gates, 0 dummy loads, 0 clock pins on branch nets; power not measured; not routed"
+rel10_final_paths,2026-12-21,bdda76d,final,-,-,-,0.032,-,-,-,-,"scripts/report_paths.tcl on the rel10 final (release 1.0's flow rebuilt) with the sign-off's SPEF of it, one corner a session: core_rst_n recovery +2.382 ns at slow (u_engine/g_twiddle[1].u_rotator/u_multiplier/valid_4_q_reg) and removal +0.658 ns at fast over 429 flip-flops; worst hold +0.032 ns"

@@ -21,35 +21,7 @@ Release 1.0 is commit `118b3fb`, judged by the run `rel2_release`, and its
 layout is the final of the clock trunk. It stays buildable from that commit,
 and it is the release: every figure in the targets table below comes from it.
 
-Main's flow has moved on since, towards release 1.1, on the same frozen RTL.
-The tree stage now grows the local clock trees itself, in eights from the
-sinks up, sizes every tree buffer for its load from a derivation in the plan
-(`scripts/clock_tree_sizing.py`), leaves no dummy load, and rebuilds the core
-reset and the clock-gate copies' enable nets as buffered trees. A routed
-final of these trees (`cp2_final`, flow of `209612d`), read with the
-sign-off's extraction, is compared with the rebuilt 1.0 final below. Seven of
-the sign-off's groups pass on it (parasitics, clocks, slack, electrical,
-routing, antenna, placement; `cp2_final_subset`); the rest of the sign-off has
-not run on it, so it is not signed off. Main has since added two changes
-judged at global route only: registers that stand across an SRAM from their
-logic move beside it (`cp3_grt`), and a gate's enable far from its logic gets
-a buffer beside the driver. With both, main's flow reaches global route with
-+0.21 ns of `func` setup and the `clk` sinks at 2.120 to 2.578 ns
-(`cp4_grt`, `802e75b`); it has not been routed.
-
-| figure | 1.0 final | grown trees, `cp2_final` | run |
-|---|---|---|---|
-| `clk` clock group at full load (target at most 24.0 mW) | 31.931 mW | 11.288 mW | `rel10_final_power`, `cp2_final_power` |
-| standard cells at full load; idle and one group | 77.865 mW; 4.8% and 54.1% | 56.833 mW; 3.8% and 54.3% | same |
-| `clk` sinks, slow, earliest to latest; skew | 2.021 to 2.575 ns; 0.555 ns | 1.980 to 2.466 ns; 0.485 ns | `rel1_final_clock_tree`, `cp2_final_clock_tree` |
-| `clk` tree | 3,584 buffers and inverters, 833 dummy loads | 2,431 buffers, no dummy load | same |
-| worst setup; worst hold | +0.218 ns; +0.032 ns | +0.137 ns; +0.024 ns | `rel1_record`, `cp2_final_subset` |
-| core reset recovery, slow; removal, fast | +2.38 ns | +5.107 ns; +0.620 ns | review of 1.0, `cp2_final_paths` |
-
-Records: [Clock power](runs/clock_power.rst), [Local clock
-trees](runs/clock_tree_local.rst), and the layout picture of the `cp2` final
-(`runs/layout_cp2.png`). `make signoff` in a clean
-checkout, with `build/` a link to an empty folder, rebuilt it from nothing
+`make signoff` in a clean checkout, with `build/` a link to an empty folder, rebuilt it from nothing
 byte for byte in about two and a half hours on eight threads (`rel2_final`,
 checkout of `603249d`). The same checkout, moved to `118b3fb` to take the
 committed record, ran the full sign-off with the release bars: **SIGNOFF
@@ -61,9 +33,9 @@ and gated share, the views check and the integration figures
 (`rel2_release_own`; `make signoff: 0 of 9 steps failed`), and the floorplan
 check, run on the same final after it (`rel2_release_floorplan`). The figures below
 come from that run and from the record run on the same final (`rel1_record`),
-and this README's figures hold for `118b3fb`: commits after it change the
-tree stage and the global-route stage, so main no longer builds that
-layout. The record
+and they hold for `118b3fb`: commits after it change the tree stage and the
+global-route stage, so main no longer builds that layout. The section Towards
+release 1.1 gives what main builds now. The record
 [Release sign-off](runs/signoff_release.rst) gives every run.
 
 Every figure names the run that made it; the runs are listed in the
@@ -113,6 +85,37 @@ the same figures again (`rel1_record_own`, `rel2_release_own`).
 | `hclk` insertion at slow and fast, skew | 0.696 to 1.116 ns (0.420 ns); 0.301 to 0.484 ns (0.183 ns) | `rel1_final_clock_tree`, `rel1_final_integration` |
 | `clk` tree cells | 3,584 buffers and inverters, 290 clock gates, 833 dummy loads | `rel1_final_clock_tree` |
 | `hclk` tree cells | 56 buffers and inverters, 6 clock gates, 13 dummy loads | `rel1_final_clock_tree` |
+
+## Towards release 1.1
+
+Main's flow has moved on since, towards release 1.1, on the same frozen RTL.
+The tree stage now grows the local clock trees itself, in eights from the
+sinks up, sizes every tree buffer for its load from a derivation in the plan
+(`scripts/clock_tree_sizing.py`), leaves no dummy load, and rebuilds the core
+reset and the clock-gate copies' enable nets as buffered trees. A routed
+final of these trees (`cp2_final`, flow of `209612d`), read with the
+sign-off's extraction, is compared with the rebuilt 1.0 final below. Seven of
+the sign-off's groups pass on it (parasitics, clocks, slack, electrical,
+routing, antenna, placement; `cp2_final_subset`); the rest of the sign-off has
+not run on it, so it is not signed off. Main has since added two changes
+judged at global route only: registers that stand across an SRAM from their
+logic move beside it (`cp3_grt`), and a gate's enable far from its logic gets
+a buffer beside the driver. With both, main's flow reaches global route with
++0.21 ns of `func` setup and the `clk` sinks at 2.120 to 2.578 ns
+(`cp4_grt`, `802e75b`); it has not been routed.
+
+| figure | 1.0 final | grown trees, `cp2_final` | run |
+|---|---|---|---|
+| `clk` clock group at full load (target at most 24.0 mW) | 31.931 mW | 11.288 mW | `rel10_final_power`, `cp2_final_power` |
+| standard cells at full load; idle and one group | 77.865 mW; 4.8% and 54.1% | 56.833 mW; 3.8% and 54.3% | same |
+| `clk` sinks, slow, earliest to latest; skew | 2.021 to 2.575 ns; 0.555 ns | 1.980 to 2.466 ns; 0.485 ns | `rel1_final_clock_tree`, `cp2_final_clock_tree` |
+| `clk` tree | 3,584 buffers and inverters, 833 dummy loads | 2,431 buffers, no dummy load | same |
+| worst setup; worst hold | +0.218 ns; +0.032 ns | +0.137 ns; +0.024 ns | `rel1_record`, `cp2_final_subset` |
+| core reset recovery, slow; removal, fast | +2.382 ns; +0.658 ns | +5.107 ns; +0.620 ns | `rel10_final_paths`, `cp2_final_paths` |
+
+Records: [Clock power](runs/clock_power.rst), [Local clock
+trees](runs/clock_tree_local.rst), and the layout picture of the `cp2` final
+(`runs/layout_cp2.png`).
 
 ## Closed and open
 
