@@ -138,16 +138,21 @@ Closed so far: the split of the 1.0 clock power by class on its rebuilt final
 (`rel10_final_power`); the derivation of the tree sizes in the plan, with
 `scripts/clock_tree_sizing.py`, which fails when the tree stage's table
 differs from it; an independent review of the change, whose findings stand in
-the design review with their runs; three ideas judged at global route
-(`cp1_grt`, `cp2_grt`, `cp3_grt`), the last of which is main's flow; and a
-routed final of the second (`cp2_final`), read with the sign-off's
-extraction (record [Clock power](runs/clock_power.rst) and
-[Local clock trees](runs/clock_tree_local.rst)). Open for 1.1: the clean
-rebuild of main's flow with `make signoff-record` and `make signoff`, the
-views and integration notes from that final, keeping the trunk's
-double-width rule through the ECO (the cause is found, [Trunk rule in the
-ECO](runs/trunk_rule_eco.rst), and the ECO still takes the rule off), and the
-equivalence check's verdict in both full runs.
+the design review with their runs; two ways of building the local trees
+judged at global route (`cp1_grt`, which missed the insertion limit, and
+`cp2_grt`), with two further changes on top of the second (`cp3_grt`,
+`cp4_grt`, main's flow); and a routed final of the second (`cp2_final`),
+read with the sign-off's extraction, whose clock group of 11.29 mW meets the
+target of at most 24.0 mW (record [Clock power](runs/clock_power.rst) and
+[Local clock trees](runs/clock_tree_local.rst)). Open for 1.1: main's flow
+routed and signed off, by `make signoff-record` and `make signoff` from a
+clean checkout, with the sign-off's own power check; the views and
+integration notes from that final; keeping the trunk's double-width rule
+through the ECO (the cause is found, [Trunk rule in the
+ECO](runs/trunk_rule_eco.rst), and the ECO still takes the rule off); and the
+equivalence check's verdict in both full runs. The sign-off's equivalence,
+structure, crossings, DRC, LVS, IR and function checks have not run on any
+final of the new trees.
 
 Open for 1.0 (nothing that the sign-off judges; `signoff/pending` is empty):
 
