@@ -526,6 +526,18 @@ column. Only the failures that name a run are recorded in the run table.
        windows from gate-level activity: idle at most 15% and one group at
        most 60% of full load, at least 90% of flip-flops behind clock gates
      - a missing database; every clock gate forced open
+   * - ``make power-grt``, the clock split of the power report
+     - the ``clk`` and ``hclk`` networks split by class on the workload run;
+       the classes must add up to OpenSTA's clock group within 1%, and the
+       split must finish and every line of it be read
+     - a copy of the report with the leaf buffers' internal power raised by
+       5% (1.97% off), the end line removed, and a malformed line
+   * - ``scripts/clock_tree_sizing.py``
+     - the size table of the tree stage equals the one derived from the
+       kit's Liberty and the fitted wire values; every table it needs is read
+     - a settings copy with one entry changed (``sg13g2_buf_4`` at 95 fF), a
+       missing Liberty file, a Liberty without ``sg13g2_buf_1``, a wire file
+       without Metal5
    * - ``make gating``
      - share of flip-flops behind a gate that synthesis added
      - a netlist synthesized without clock gating
