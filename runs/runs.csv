@@ -142,3 +142,4 @@ cp2_final_paths,2026-12-21,bdda76d,final,0.137,-,-,0.024,-,-,-,-,"scripts/report
 cp2_final_power,2026-12-21,bdda76d,final,-,-,-,-,-,-,-,-,"scripts/power_report --stage final on the cp2 final with the sign-off's typical extraction (cp2_final_subset): standard cells 56.833 mW at full load, clock group 11.288 mW (1.0: 31.931), idle 3.8%, one group 54.3%, 99.4% of flops gated; clk network 11.242 mW: leaf buffers 1.924 (1657), gate trees 1.830 (381), wire 3.488, sink pins 2.097, pads 0.611 (370), gates 0.824, tap trees 0.259, trunk 0.208; no dummy load"
 cp4_grt,2026-12-21,802e75b,grt,0.210,0.000,-,0.030,-,-,-,-,"main's flow (register move and enable buffer beside a far driver) to global route: worst func setup +0.21 ns (delay line), im_part_q[29]_reg +0.92 ns, hold +0.03 ns, with scan_en held at 0; clk 2.120 to 2.578 ns (skew 0.458), 2434 buffers and inverters, 291 clock gates, 0 dummy loads, 0 clock pins on branch nets; power not measured; not routed"
 rel10_final_paths,2026-12-21,bdda76d,final,-,-,-,0.032,-,-,-,-,"scripts/report_paths.tcl on the rel10 final (release 1.0's flow rebuilt) with the sign-off's SPEF of it, one corner a session: core_rst_n recovery +2.382 ns at slow (u_engine/g_twiddle[1].u_rotator/u_multiplier/valid_4_q_reg) and removal +0.658 ns at fast over 429 flip-flops; worst hold +0.032 ns"
+ci_d511b16,2026-12-21,d511b16,ci,-,-,-,-,-,-,-,-,".ci/run from a fresh clone with an empty HOME and an empty build folder: ci 4 passed 0 failed (model self-test, function sign-off, flow through global placement with its checks, early sign-off)"
