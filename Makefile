@@ -231,7 +231,7 @@ $(ROUTED_SPEF_FILES) &: $(BUILD_DIR)/signoff/routed.sha
 # ECO
 # Two repair passes on the routed block. The first times it with the sign-off's extraction of
 # it, the second the first pass with its own.
-$(BUILD_DIR)/eco/inputs.sha: flow/eco.tcl flow/route_common.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(ROUTED_ODB) $(ROUTED_SPEF_FILES) FORCE
+$(BUILD_DIR)/eco/inputs.sha: flow/eco.tcl flow/route_common.tcl flow/trunk_wires.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(ROUTED_ODB) $(ROUTED_SPEF_FILES) FORCE
 	$(stamp)
 
 $(ECO_ODB): $(BUILD_DIR)/eco/inputs.sha
@@ -339,8 +339,9 @@ own-checks: scan-shift reset-xcheck power-report clock-tree
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/full
 SIGNOFF_SPEF_SLOW := $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SPEF_TYP := $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+SIGNOFF_SPEF_FAST := $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 
-.PHONY: signoff signoff-run signoff-record clock-tree-final power-final floorplan-final
+.PHONY: signoff signoff-run signoff-record clock-tree-final paths-final power-final floorplan-final
 
 # The full run applies the release bars: nothing may be open, an extra bench does not count
 # towards the mutation check, and the main figures must lie near the committed
@@ -361,6 +362,12 @@ floorplan-final: $(FINAL_ODB)
 clock-tree-final: $(FINAL_ODB)
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(SIGNOFF_SPEF_SLOW) $(RUN_OPENROAD) scripts/report_clock_tree.tcl 2>&1 | tee $(FINAL_DIR)/clock_tree.txt
 
+# The worst setup, hold, recovery and removal paths of the final at the slow and the fast corner,
+# one corner a session, on the full sign-off's extraction.
+paths-final: $(FINAL_ODB)
+	CORNER=slow PATHS_ODB=$(FINAL_ODB) PATHS_SPEF=$(SIGNOFF_SPEF_SLOW) $(RUN_OPENROAD) scripts/report_paths.tcl 2>&1 | tee $(FINAL_DIR)/paths_slow.txt
+	CORNER=fast PATHS_ODB=$(FINAL_ODB) PATHS_SPEF=$(SIGNOFF_SPEF_FAST) $(RUN_OPENROAD) scripts/report_paths.tcl 2>&1 | tee $(FINAL_DIR)/paths_fast.txt
+
 power-final: $(FINAL_ODB)
 	@mkdir -p $(BUILD_DIR)/power
 	scripts/power_report --stage final --odb $(FINAL_ODB) --spef $(SIGNOFF_SPEF_TYP) 2>&1 | tee $(BUILD_DIR)/power/report.txt
@@ -368,11 +375,11 @@ power-final: $(FINAL_ODB)
 signoff:
 	@mkdir -p $(BUILD_DIR)/signoff
 	@failed=0; \
-	for step in final views check-views signoff-run scan-shift reset-xcheck clock-tree-final power-final floorplan-final integration-figures; do \
+	for step in final views check-views signoff-run scan-shift reset-xcheck clock-tree-final paths-final power-final floorplan-final integration-figures; do \
 	  if ! $(MAKE) --no-print-directory $$step; then \
 	    failed=$$((failed+1)); echo "make signoff: $$step failed"; \
 	    if [ $$step = final ]; then echo "make signoff: no final, so the other steps are not run"; break; fi; \
 	  fi; \
 	done; \
-	echo "make signoff: $$failed of 10 steps failed"; \
+	echo "make signoff: $$failed of 11 steps failed"; \
 	test $$failed -eq 0

@@ -272,18 +272,22 @@ puts "ECO: [llength $touched_insts] instances new, resized or moved, [dict size 
   changed, $destroyed wires destroyed here"
 
 # TRUNK NETS
-# In an incremental pass the detailed router broke two clock trunk nets that carry the double
-# width and spacing rule (DRT-0206, one pin left unvisited), so the ECO takes the rule off every
-# net that has one and routes it again as a plain net.
-set plain_nets 0
+# The trunk nets keep their double-width, double-spacing rule. Left with their wires, they were
+# rerouted in part wherever the first pass's new cells came near them, and the router wrote a
+# wide-rule net back with a Metal5 segment missing (one path of a single point), which its own
+# check passed and the second pass read as open (DRT-0206). So each pass takes their wires off
+# and routes them whole, as the route stage does, and checks them in the written database.
+source $flow_root/flow/trunk_wires.tcl
+set opens [trunk_wire_opens $block]
+puts "ECO: trunk nets open before the pass: [llength $opens] [join $opens {; }]"
+set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} continue
-  $net setNonDefaultRule NULL
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   dict set touched_nets [$net getName] 1
-  incr plain_nets
+  incr trunk_nets
 }
-puts "ECO: $plain_nets nets with a non-default rule routed again without it"
+puts "ECO: $trunk_nets nets with a non-default rule routed again whole with it"
 
 global_route -end_incremental
 
@@ -295,6 +299,19 @@ if {[llength $touched_insts] || [dict size $touched_nets]} {
 } else {
   puts "ECO pass $pass changed nothing; routing kept"
 }
+# An open trunk net is routed whole once more; one still open stops the stage.
+set opens [trunk_wire_opens $block]
+if {[llength $opens]} {
+  puts "ECO: trunk nets open after routing: [join $opens {; }]"
+  foreach line $opens {
+    set net [$block findNet [lindex [split $line :] 0]]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  route_with_antennas $out_dir
+  set opens [trunk_wire_opens $block]
+  if {[llength $opens]} { error "trunk nets open after the ECO's routing: [join $opens {; }]" }
+}
+puts "ECO: trunk nets open after routing: 0"
 global_connect
 write_db $target_odb
 

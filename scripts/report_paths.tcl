@@ -18,9 +18,11 @@ set ::clock_tree_built 1
 source $flow_root/flow/constraints.tcl
 
 # WORST PATHS
-set check [expr {$corner eq "slow" ? "max" : "min"}]
-puts "PATHS $corner [expr {$check eq "max" ? "setup" : "hold"}], $odb_file, $spef_file"
-report_checks -path_delay $check -group_path_count 1 -fields {slew cap fanout} -digits 3
+# Setup and hold at the corner read, each the worst path of the session.
+foreach check {max min} {
+  puts "PATHS $corner [expr {$check eq "max" ? "setup" : "hold"}], $odb_file, $spef_file"
+  report_checks -path_delay $check -group_path_count 1 -fields {slew cap fanout} -digits 3
+}
 
 # CORE RESET
 # Recovery at the slow corner and removal at the fast one, at the flip-flops of core_rst_n.
@@ -43,5 +45,8 @@ if {![llength $core_reset_pins]} {
   puts "ERROR: no flip-flop reset pin traces back to core_rst_n"
   exit 1
 }
-puts "RESET $corner [llength $core_reset_pins] flip-flops on core_rst_n"
-report_checks -path_delay $check -to $core_reset_pins -group_path_count 1 -fields {slew cap fanout} -digits 3
+# Recovery (max) and removal (min) at the corner read.
+foreach check {max min} {
+  puts "RESET $corner [expr {$check eq "max" ? "recovery" : "removal"}], [llength $core_reset_pins] flip-flops on core_rst_n"
+  report_checks -path_delay $check -to $core_reset_pins -group_path_count 1 -fields {slew cap fanout} -digits 3
+}
