@@ -346,12 +346,12 @@ The findings and where each stands:
      - The trunk figures come from double-width nets that the ECO routes
        again as plain nets.
      - medium
-     - Cause found, fix open: the ECO's first pass reroutes part of a trunk
-       arm and writes its wide Metal5 path back cut to one point, which the
-       second pass reads as open. Until the flow keeps new cells off the
-       trunk's tracks or routes a broken trunk net again, the ECO routes the
-       trunk as plain nets.
-     - ``ndr_eco`` (record Trunk rule in the ECO); fix open
+     - Fixed at the cause: the ECO's first pass rerouted part of a trunk
+       arm and wrote its wide Metal5 path back cut to one point, which the
+       second pass read as open. Each pass now routes the ruled nets whole
+       with the rule and checks them in the database it writes.
+     - ``ndr_eco``, ``ndr_eco2`` (record Trunk rule in the ECO); on main's
+       final in release 1.1
    * - LP-10
      - The trunk text reads as two turn buffers driving four arms.
      - low

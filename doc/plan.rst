@@ -455,9 +455,11 @@ tap would fall on the delay-line SRAM (from y 1106.9 um, with a 20 um halo), so
 both north taps stand two rows below its halo, 192 um below the north band's
 centre line. No vertical run crosses an SRAM. Each tap lies the same wire length and the
 same number of buffers from the pin, so the trunk is balanced by construction,
-and its nets have double width and spacing on Metal4 and Metal5 until the
-ECO, which routes them again as plain nets because the detailed router broke
-two of them in an incremental pass (DRT-0206). The tree stage prints the
+and its nets have double width and spacing on Metal4 and Metal5 through the
+final. Each ECO pass takes their wires off and routes them whole with the
+rule, and checks them in the database it writes, because an incremental pass
+that rerouted a trunk arm in part wrote it back open (DRT-0206 in the next
+pass; record Trunk rule in the ECO). The tree stage prints the
 figures below (run ``r16_grt``).
 
 .. list-table::

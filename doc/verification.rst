@@ -538,6 +538,18 @@ column. Only the failures that name a run are recorded in the run table.
      - a settings copy with one entry changed (``sg13g2_buf_4`` at 95 fF), a
        missing Liberty file, a Liberty without ``sg13g2_buf_1``, a wire file
        without Metal5
+   * - the trunk wire check of the ECO (``flow/trunk_wires.tcl``)
+     - every net with the trunk's non-default rule is one joined set of wire
+       shapes, via layers and pin boxes in the database that an ECO pass
+       writes; a net still open after a second route stops the stage
+     - the first-pass database of ``ndr_eco``, written with a trunk arm cut
+       short (``clk_trunk_sw_net`` and ``clk_trunk_junction_net`` open, run
+       ``ndr_eco2``)
+   * - ``make paths-final``
+     - the worst setup, hold, recovery and removal paths of the final at the
+       slow and the fast corner, one corner a session; fails when no
+       flip-flop's reset traces back to ``core_rst_n`` or a file is missing
+     - a path to an extraction file that does not exist (exit 1)
    * - ``make gating``
      - share of flip-flops behind a gate that synthesis added
      - a netlist synthesized without clock gating

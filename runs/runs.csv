@@ -143,3 +143,4 @@ cp2_final_power,2026-12-21,bdda76d,final,-,-,-,-,-,-,-,-,"scripts/power_report -
 cp4_grt,2026-12-21,802e75b,grt,0.210,0.000,-,0.030,-,-,-,-,"main's flow (register move and enable buffer beside a far driver) to global route: worst func setup +0.21 ns (delay line), im_part_q[29]_reg +0.92 ns, hold +0.03 ns, with scan_en held at 0; clk 2.120 to 2.578 ns (skew 0.458), 2434 buffers and inverters, 291 clock gates, 0 dummy loads, 0 clock pins on branch nets; power not measured; not routed"
 rel10_final_paths,2026-12-21,bdda76d,final,-,-,-,0.032,-,-,-,-,"scripts/report_paths.tcl on the rel10 final (release 1.0's flow rebuilt) with the sign-off's SPEF of it, one corner a session: core_rst_n recovery +2.382 ns at slow (u_engine/g_twiddle[1].u_rotator/u_multiplier/valid_4_q_reg) and removal +0.658 ns at fast over 429 flip-flops; worst hold +0.032 ns"
 ci_d511b16,2026-12-21,d511b16,ci,-,-,-,-,-,-,-,-,".ci/run from a fresh clone with an empty HOME and an empty build folder: ci 4 passed 0 failed (model self-test, function sign-off, flow through global placement with its checks, early sign-off)"
+ndr_eco2,2026-12-21,d31d124,eco,-,-,-,0.050,-,0,-,-,both ECO passes of b3671cf's flow on the rel10 routed stage and extraction with d31d124's flow/eco.tcl and flow/trunk_wires.tcl (six threads; 20:55 to 21:42): the six nets with the trunk rule routed whole with it in each pass; 0 router and 0 antenna markers in each; trunk nets open after routing 0 in each pass and in the standalone check of the second pass's database; the same check on ndr_eco's first-pass database reports clk_trunk_junction_net (5 pins in 2 parts) and clk_trunk_sw_net (2 pins in 2 parts); hold after the ECO +0.050 ns fast by the ECO's own extraction; no sign-off check run on it

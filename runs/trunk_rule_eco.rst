@@ -37,8 +37,42 @@ cut to one point. Its own check in that pass passes, and the next session that
 reads the database finds the net open. The junction net's two missing pins are
 on its north branch and were not decoded.
 
-Not done: the fix. Keeping the rule needs either the first pass's new cells
-kept off the trunk's tracks, so that the router has no cause to move a trunk
-wire, or a check of the trunk nets' wires after each pass that routes any
-broken one again before the database is written. Until one of them is in the
-flow, the ECO keeps routing the trunk nets as plain nets.
+The fix
+-------
+
+The partial reroute is the cause: the route stage, which routes the trunk
+nets whole with their rule, writes them whole, and the break came only where
+the incremental router patched a trunk arm near the first pass's new cells.
+So each ECO pass now takes the wires of the nets with the rule off, keeps the
+rule, and routes them whole, as the route stage does. Since the router's own
+check passed on the broken wire, the pass then checks the trunk nets in the
+database itself (``flow/trunk_wires.tcl``): every path shape, both layers of
+every via and every pin's box are joined where they touch on one layer, and a
+net whose pins fall in more than one joined part is open. An open net is
+routed whole once more, and one still open stops the stage.
+
+The check was run first on the databases of ``ndr_eco``. On the first pass's
+database it reported the two nets that the router had found open, and on the
+routed database none::
+
+  eco_first: 6 nets with the rule, opens: {clk_trunk_junction_net: 5 pins in 2 parts}
+             {clk_trunk_sw_net: 2 pins in 2 parts}
+  routed:    6 nets with the rule, opens:
+
+With the fix, both passes of the ECO of release 1.0's flow ran again on the
+same routed block and its extraction (``ndr_eco2``, six threads, 20:55 to
+21:42)::
+
+  pass 1: ECO: 6 nets with a non-default rule routed again whole with it
+          Router violations: 0, antenna violations: 0
+          ECO: trunk nets open after routing: 0
+  pass 2: ECO: trunk nets open before the pass: 0
+          Router violations: 0, antenna violations: 0
+          ECO: trunk nets open after routing: 0
+  after slow: setup wns 0.000, hold worst 0.109
+  after fast: setup wns 0.000, hold worst 0.050
+
+No ``DRT-0206``, and the check, run again on its own on the second pass's
+database, finds the six nets with the rule and none open. The sign-off's
+routing and LVS checks were not run on this database (it was not finished to a
+GDS); they run on main's final with the fix (release 1.1).
