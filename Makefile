@@ -337,6 +337,8 @@ own-checks: scan-shift reset-xcheck power-report clock-tree
 # own checks on the final netlist with the sign-off's extracted parasitics. Every part
 # runs, and the target fails if any part fails.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/full
+# The sign-off's parallel jobs; its figures do not depend on them.
+SIGNOFF_JOBS ?= 4
 SIGNOFF_SPEF_SLOW := $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SPEF_TYP := $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
 SIGNOFF_SPEF_FAST := $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
@@ -349,11 +351,11 @@ SIGNOFF_SPEF_FAST := $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 # the command takes no --record together with --release.
 signoff-run: $(FINAL_ODB) $(FINAL_GDS)
 	@mkdir -p $(BUILD_DIR)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j 4 --release --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD_DIR)/signoff/full.log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD_DIR)/signoff/full.log
 
 signoff-record: $(FINAL_ODB) $(FINAL_GDS)
 	@mkdir -p $(BUILD_DIR)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out $(BUILD_DIR)/signoff/record 2>&1 | tee $(BUILD_DIR)/signoff/record.log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD_DIR)/signoff/record 2>&1 | tee $(BUILD_DIR)/signoff/record.log
 
 # The floorplan check (outline, utilization, macros, pins, scan) on the final database.
 floorplan-final: $(FINAL_ODB)
