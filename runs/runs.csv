@@ -144,3 +144,5 @@ cp4_grt,2026-12-21,802e75b,grt,0.210,0.000,-,0.030,-,-,-,-,"main's flow (registe
 rel10_final_paths,2026-12-21,bdda76d,final,-,-,-,0.032,-,-,-,-,"scripts/report_paths.tcl on the rel10 final (release 1.0's flow rebuilt) with the sign-off's SPEF of it, one corner a session: core_rst_n recovery +2.382 ns at slow (u_engine/g_twiddle[1].u_rotator/u_multiplier/valid_4_q_reg) and removal +0.658 ns at fast over 429 flip-flops; worst hold +0.032 ns"
 ci_d511b16,2026-12-21,d511b16,ci,-,-,-,-,-,-,-,-,".ci/run from a fresh clone with an empty HOME and an empty build folder: ci 4 passed 0 failed (model self-test, function sign-off, flow through global placement with its checks, early sign-off)"
 ndr_eco2,2026-12-21,d31d124,eco,-,-,-,0.050,-,0,-,-,both ECO passes of b3671cf's flow on the rel10 routed stage and extraction with d31d124's flow/eco.tcl and flow/trunk_wires.tcl (six threads; 20:55 to 21:42): the six nets with the trunk rule routed whole with it in each pass; 0 router and 0 antenna markers in each; trunk nets open after routing 0 in each pass and in the standalone check of the second pass's database; the same check on ndr_eco's first-pass database reports clk_trunk_junction_net (5 pins in 2 parts) and clk_trunk_sw_net (2 pins in 2 parts); hold after the ECO +0.050 ns fast by the ECO's own extraction; no sign-off check run on it
+r11_grt,2026-12-21,c5beab7,grt,-,-,-,0.030,-,-,-,-,"make final THREADS=8 in a fresh clone of c5beab7 with build/ linked to an empty folder (release 1.1 candidate), its global-route stage; scripts/report_clock_tree.tcl with global-route parasitics: clk 2.120 to 2.578 ns (skew 0.458; latest u_wt/bank2[86]_reg 12 stages, earliest u_oct/complete_info_q[39]_reg) and hclk 0.549 to 0.988 ns; 2434 buffers and inverters, 291 clock gates, 0 dummy loads, 0 clock pins on branch nets; CLOCK TREE CHECK PASSED; the same figures as cp4_grt; the stage's own report: worst func gating check +0.033 ns at slow (scan_en to _96642_ in the flow's constraints, which leave scan_en free), hold +0.030 ns"
+r11_grt_power,2026-12-21,c5beab7,grt,-,-,-,-,-,-,-,-,"scripts/power_report --stage grt on the r11 grt database (stored guides): clk network 12.345 mW at full load (rel10_grt_power 33.045): trunk 0.210 (10), tap trees 0.260 (13), root gates 0.272 (74), register gates 0.554 (217), gate trees 1.839 (380), leaf buffers 1.928 (1658: 1006 buf_2, 485 buf_4, 166 buf_1, 1 buf_8), pads 0.616 (373 buf_1), dummy loads 0, sink pins 2.097, wire 4.569 (2726 nets); hclk 0.054; classes within 0.00% of OpenSTA's clock group; POWER REPORT PASS"
