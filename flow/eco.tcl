@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] settings_layout.tcl]
 
 # PASSES
 # ECO_PASS=1 starts from the routed block and times it with the sign-off's own extraction of it.
-# ECO_PASS=2 starts from the first pass and times it with that pass's extraction: the first
+# ECO_PASS=2 starts from the first pass and times it with that pass's extraction, scaled for
+# each corner as the sign-off scales its own: the first
 # pass's new nets are timed without wires while it repairs, and a data pin that an SRAM
 # reaches through a long wire needs more hold time the slower its edge, so what the first
 # pass left is mended by delay cells at the pins themselves.
@@ -17,7 +18,7 @@ if {$pass == 1} {
   set source_odb $checkpoint(eco_first)
   set target_odb $checkpoint(eco)
   foreach corner {slow typ fast} {
-    set spef($corner) [file dirname $checkpoint(eco_first)]/$design.spef
+    set spef($corner) [file dirname $checkpoint(eco_first)]/${design}_$corner.spef
   }
 }
 
@@ -128,10 +129,12 @@ foreach line [split $violations "\n"] {
   set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   dict set long_nets [$db_net getName] [list $net $driver_inst]
 }
-# SRAM inputs near the limit count as over it. The second pass reads its own extraction at
-# every corner, without the sign-off's 12% more capacitance at the slow corner: it read
+# SRAM inputs near the limit count as over it. The second pass once read its own extraction
+# at every corner, without the sign-off's 12% more capacitance at the slow corner: it read
 # u_fsb_ram A_DIN[38] at 0.587 ns where the sign-off reads 0.653 ns, against the SRAMs'
-# Liberty limit of 0.5952 ns at their data, address and control inputs.
+# Liberty limit of 0.5952 ns at their data, address and control inputs. It now reads a file
+# scaled for each corner (EXTRACTED SLACK), and the margin stays for what else differs
+# between its extraction and the sign-off's.
 set sram_input_slew_limit_ns 0.5952
 set sram_slew_share 0.88
 set near_limit 0
@@ -316,10 +319,17 @@ global_connect
 write_db $target_odb
 
 # EXTRACTED SLACK
-# Only after the database is written, since the extraction rewrites the wires in memory.
+# Only after the database is written, since the extraction rewrites the wires in memory. The
+# extraction rules are nominal, and the sign-off gives the slow corner 12% more capacitance and
+# the fast corner 12% less. The second pass once timed every corner with the nominal file and
+# left a net 2% over its capacitance limit at slow (place21345, 305.7 fF against 300 fF in the
+# sign-off's record run), so each corner gets a file of its own, scaled as the sign-off scales
+# it (adjust_rc scales the extracted values, not the last scaled ones).
+set eco_capacitance_factors {slow 1.12 typ 1.0 fast 0.88}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$design.spef
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $out_dir/$design.spef
+foreach {corner factor} $eco_capacitance_factors {
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $out_dir/${design}_$corner.spef
+  read_spef -corner $corner $out_dir/${design}_$corner.spef
 }
 report_corner_slack after
