@@ -4,15 +4,25 @@ Azov-DECON integration notes
 ``azov_decon`` is one flat hard block in IHP SG13G2, 2387.04 by 1704.78 um,
 with seven SRAM macros inside, its supply pins on TopMetal1 and its signal
 pins on three edges. These notes give the chip what it needs to place, supply,
-clock, time and test the block. Each figure names the run it came from in the
-run table. They are read from the final of the clean-checkout run (run
-``rel1_final``), built with the clock trunk, by ``make integration-figures``
-(run ``rel1_final_integration``) and by the full sign-off run on that final
-(run ``rel1_record``). A second clean checkout, built from an empty build
-folder, gave the same final byte for byte (run ``rel2_final``), and that final
-is release 1.0, signed off with the release bars (SIGNOFF PASS, run
-``rel2_release``). The own checks on the extractions of both full runs gave
-the same figures (``rel1_record_own``, ``rel2_release_own``).
+clock, time and test the block.
+
+The notes describe the release 1.1 candidate final (run ``rc2_final``), built
+by the flow of ``fda999f`` in a fresh clone. Its RTL, pins, outline, straps
+and SRAM places are those of release 1.0, and its local clock trees are new.
+Every stage before the ECO is the same as in the clean-checkout run ``rc1``.
+Each figure names the run it came from in the run table. Most are read on
+this final by ``make integration-figures`` (run ``rc2_final_integration``), by
+the clock tree report with the sign-off's slow extraction
+(``rc2_final_clock_tree``), by the worst-path report at slow and fast
+(``rc2_final_paths``), from the hand-off views and their check (``rc2_views``)
+and from a sign-off run of some groups (``rc2_final_subset``). The IR drop,
+the power totals, equivalence, DRC and the sign-off verdict come from the
+sign-off's record run, which has not yet run on this final. Where the notes need
+one of those figures they give the release 1.0 final's (``rel1_record``,
+``rel2_release``) and say so.
+
+Release 1.0's notes stay in the history at commit ``118b3fb``, the release
+commit. Their last form, with the release run's figures, is at ``b3671cf``.
 
 Views
 -----
@@ -23,7 +33,7 @@ only its own corner loaded, because with both loaded the fast view takes the
 slow clock-to-output and hides hold misses at the chip. ``make check-views``
 loads the abstract and both Liberty views together, puts the block in a
 wrapper and reports the port timing of the section Port timing. On this final
-it times all 329 port checks on 183 pins (``rel1_views``).
+it times all 329 port checks on 183 pins (``rc2_views``).
 
 .. list-table::
    :header-rows: 1
@@ -52,10 +62,15 @@ it times all 329 port checks on 183 pins (``rel1_views``).
 The netlist, SPEF and SDC views reproduce the block's sign-off. On the earlier
 final of the ninth pass, timed flat, they gave its sign-off's own figures,
 0.081 ns of setup slack at slow and 0.035 ns of hold slack at fast
-(``r9_eco``). On this final the sign-off's slack check passes in both modes
-at every corner (``rel1_record``), and the views have not been timed flat. The SDC views
-name registers inside the block, so they serve a flat analysis of the block,
-not the chip's SDC.
+(``r9_eco``). On this final the worst paths, timed flat from the database
+with the sign-off's extraction, have 0.086 ns of setup slack at slow and
+0.050 ns of hold slack at fast (``rc2_final_paths``). The sign-off's slack
+check gives the same two figures and passes in both modes at every corner
+(``rc2_final_subset``). The release 1.0 final had 0.218 ns and 0.032 ns
+(``rel1_record``), so the setup margin inside the block is now smaller. The
+views themselves have not been timed flat on this final. The SDC views name
+registers inside the block, so they serve a flat analysis of the block, not
+the chip's SDC.
 
 Outline and orientation
 -----------------------
@@ -69,18 +84,18 @@ Outline and orientation
      - run
    * - outline
      - 2387.04 x 1704.78 um (4.069 mm2), fixed for the frozen RTL
-     - ``rel1_final_integration``, ``fp_fixed``
+     - ``rc2_final_integration``, ``fp_fixed``
    * - origin
      - lower left corner of the outline (LEF ``FOREIGN azov_decon 0 0``), and
        the GDS top cell spans (0, 0) to (2387.04, 1704.78) um
-     - ``rel1_final_integration``
+     - ``rc2_final_integration``
    * - core
      - 2341.92 x 1674.54 um with its origin at (22.56, 15.12) um
-     - ``rel1_final_integration``
+     - ``rc2_final_integration``
    * - pin edges
      - input stream on the west, AHB, clocks, resets and test on the south,
        output stream on the east, none on the north
-     - ``rel1_final_integration``
+     - ``rc2_final_integration``
 
 The block is placed N or mirrored (FN, FS, S). A quarter turn would put its
 Metal2 pins on an upright edge and its Metal3 pins on a level one, against the
@@ -99,7 +114,8 @@ edges on Metal3 at 0.84 um. The tables give the centre of the first and the
 last pin of each group, x on the south edge and y on the others, from the
 block's origin. Within a group the pins follow each other at the edge's pitch
 in the order listed, and a range ``[a:b]`` lists its bits in that order. All
-positions are read from the final DEF (``rel1_final_integration``).
+positions are read from the final DEF (``rc2_final_integration``) and are
+those of release 1.0.
 
 West edge (Metal3, 36 pins):
 
@@ -196,9 +212,11 @@ Keep-outs
   diffusion area (``ANTENNADIFFAREA``) of the cells on its net, so the chip's
   antenna check and repair see the gates behind the boundary. The block's own
   wire from a pin to those gates is not listed.
-* The block draws no metal fill, and the sign-off's DRC run, whose kit decks
-  give 0 markers on this final, leaves out the density rules
-  (``rel1_record``). Fill over the block is the chip's, on the merged GDS.
+* The block draws no metal fill, and the sign-off's DRC run leaves out the
+  density rules. On the release 1.0 final the kit's decks gave 0 markers
+  (``rel1_record``). The DRC figure for this final comes from its record run,
+  which has not yet run. Fill over the block is the chip's, on the
+  merged GDS.
 
 Supplies
 --------
@@ -221,26 +239,28 @@ The block's supply pins are its TopMetal1 straps, upright and interleaved
      - 59.76 to 2327.76
      - 4.0
      - 50.4
-     - ``rel1_final_integration``
+     - ``rc2_final_integration``
    * - ``VSS``
      - 47
      - 34.56 to 2352.96
      - 4.0
      - 50.4
-     - ``rel1_final_integration``
+     - ``rc2_final_integration``
 
 The chip's TopMetal2 runs east to west across the straps and joins each strap
 of both nets with TopVia2 where it crosses it, anywhere between y = 14.90 and
 1689.88 um.
 
-The IR figures below come from the sign-off's static IR analysis of this
-final (``rel1_record``). The sign-off configuration names no supply sources,
-so the analysis feeds each net over its block pins on their highest layer: it
-held each whole TopMetal1 strap at the supply (the 46 ``VDD`` and 47 ``VSS``
-pin shapes were its sources), and the figure is therefore the drop below
-TopMetal1 alone. It was taken at the typical corner (1.2 V) at 94.44 mW, of
-which the SRAMs draw 16.43 mW, during the full-load window of the workload
-run.
+The IR figures below are the release 1.0 final's, from the sign-off's static
+IR analysis in its record run (``rel1_record``). The straps are unchanged, but
+the new clock trees change the load, and the figures for this final come from
+its record run, which has not yet run. The sign-off configuration names
+no supply sources, so the analysis feeds each net over its block pins on their
+highest layer: it held each whole TopMetal1 strap at the supply (the 46
+``VDD`` and 47 ``VSS`` pin shapes were its sources), and the figure is
+therefore the drop below TopMetal1 alone. It was taken at the typical corner
+(1.2 V) at 94.44 mW, of which the SRAMs drew 16.43 mW, during the full-load
+window of the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +288,7 @@ run.
 What is left covers TopMetal1 along the straps, the chip's grid and its pads
 or bumps. The straps take little of it when they are joined at both ends or
 more often. A 4 um TopMetal1 strap has 5.25 mohm/um at the kit's 0.021 ohm
-per square, and at the IR run's 94.44 mW each ``VDD`` strap carries about
+per square, and at the 1.0 IR run's 94.44 mW each ``VDD`` strap carries about
 1.7 mA over its 1675 um. Joined at both ends it drops about 1.9 mV (0.16%) at
 its middle, and joined at one end about 7.5 mV (0.63%). TopMetal2 across the
 block every 100 um makes it negligible.
@@ -282,20 +302,22 @@ their phase.
 
 The ``clk`` tree starts at a trunk of four ``sg13g2_buf_16`` stages from the
 ``clk`` pin to one tap in each quarter of the core, and its trees are built
-only below the taps (Azov-DECON specification, section Clock tree). On this
-final its insertion delay and skew at slow, 2.575 ns and 0.555 ns, are within
-the limits of 2.7 ns and 0.6 ns, and the clock tree check passes
-(``rel1_final_clock_tree``).
+only below the taps (Azov-DECON specification, section Clock tree). The trunk
+is release 1.0's, and the trees below the taps are new. On this final the
+insertion delay and skew at slow, 2.561 ns and 0.568 ns, are within the limits
+of 2.7 ns and 0.6 ns, and the clock tree check passes
+(``rc2_final_clock_tree``). The skew is 13 ps larger than on the release 1.0
+final and 32 ps inside its limit.
 
 Latencies are the late rising edge at every register and SRAM clock pin,
 counted from the clock edge at the port with the driver of the sign-off
 (``sg13g2_buf_8``) and 5% OCV. The mean is that of the registers' early and
 late arrivals, and the port budgets count from it. The table is read by
 ``make integration-figures`` on the final with the sign-off's extraction
-(``rel1_final_integration``), and its slow earliest and latest figures agree
-with the clock tree report (``rel1_final_clock_tree``). The Liberty views give
+(``rc2_final_integration``), and its slow earliest and latest figures agree
+with the clock tree report (``rc2_final_clock_tree``). The Liberty views give
 their own mean in their comment without the driver, because the chip's driver
-replaces it, and ``make check-views`` reads the same means (``rel1_views``).
+replaces it, and ``make check-views`` reads the same means (``rc2_views``).
 
 .. list-table::
    :header-rows: 1
@@ -311,36 +333,44 @@ replaces it, and ``make check-views`` reads the same means (``rel1_views``).
      - run
    * - ``clk``
      - slow
-     - 2.021
-     - 2.575
-     - 0.555
-     - 2.216
-     - 2.164
-     - ``rel1_final_clock_tree``, ``rel1_final_integration``, ``rel1_views``
+     - 1.993
+     - 2.561
+     - 0.568
+     - 2.175
+     - 2.122
+     - ``rc2_final_clock_tree``, ``rc2_final_integration``, ``rc2_views``
    * - ``clk``
      - fast
-     - 0.896
-     - 1.158
-     - 0.262
-     - 0.985
-     - 0.967
-     - ``rel1_final_integration``, ``rel1_views``
+     - 0.852
+     - 1.118
+     - 0.267
+     - 0.943
+     - 0.925
+     - ``rc2_final_integration``, ``rc2_views``
    * - ``hclk``
      - slow
-     - 0.696
-     - 1.116
-     - 0.420
-     - 0.885
-     - 0.749
-     - ``rel1_final_clock_tree``, ``rel1_final_integration``, ``rel1_views``
+     - 0.567
+     - 0.990
+     - 0.422
+     - 0.788
+     - 0.735
+     - ``rc2_final_clock_tree``, ``rc2_final_integration``, ``rc2_views``
    * - ``hclk``
      - fast
-     - 0.301
-     - 0.484
-     - 0.183
-     - 0.384
-     - 0.346
-     - ``rel1_final_integration``, ``rel1_views``
+     - 0.243
+     - 0.419
+     - 0.176
+     - 0.336
+     - 0.318
+     - ``rc2_final_integration``, ``rc2_views``
+
+Every arrival is earlier than on the release 1.0 final. The ``clk`` means
+moved by 0.04 ns at both corners, and the ``hclk`` means by 0.10 ns at slow
+(0.788 against 0.885 ns) and 0.05 ns at fast. Most of the ``hclk`` change lies
+in the port driver's delay, because the ``hclk`` pin now carries a far lighter
+net, so its Liberty means moved by 14 ps at slow and 28 ps at fast. A chip
+that balanced its clocks against the release 1.0 figures must balance them
+again against these.
 
 The block was closed with ``sg13g2_buf_8`` driving each clock pin and its net.
 That gives these edges at the pins (20% to 80%), and the chip's clocks reach
@@ -355,18 +385,23 @@ the pins with edges no slower:
      - typical, rise / fall (ps)
      - fast, rise / fall (ps)
    * - ``clk``
-     - 49.3 / 46.3
-     - 31.6 / 28.9
-     - 21.2 / 19.5
+     - 49.8 / 46.7
+     - 31.9 / 29.2
+     - 21.3 / 19.6
    * - ``hclk``
-     - 140.8 / 125.8
-     - 82.2 / 70.7
-     - 45.9 / 40.5
+     - 50.9 / 47.5
+     - 32.5 / 29.6
+     - 21.7 / 19.9
 
-All from ``rel1_final_integration``. A slower edge lengthens the insertion
-delay and the skew, and raises the slew at the registers' clock pins. On this
-final every clock pin inside the block meets the 150 ps limit at typical, and
-the sign-off's clocks group passes, with 84.46 ps at worst (``rel1_record``).
+All from ``rc2_final_integration``. The ``hclk`` edges are about a third of
+those on the release 1.0 final (140.8 / 125.8 ps at slow), so the chip must
+now bring ``hclk`` in about as sharp as ``clk``. A slower edge lengthens the
+insertion delay and the skew, and raises the slew at the registers' clock
+pins. On this final the sign-off's clocks group, which holds every clock pin
+inside the block to 150 ps at typical, passes with 116.99 ps at worst
+(``rc2_final_subset``), against 84.46 ps on the release 1.0 final
+(``rel1_record``). The leaves are now sized for their load, no longer
+``buf_16`` and ``buf_8``, so their edges are slower.
 
 Port timing
 -----------
@@ -381,8 +416,10 @@ plus the Liberty mean above, and ``make check-views`` times them so.
 The slack columns are the worst port of each row against its budget, setup at
 slow and hold at fast. They come from a flat timing of the final with the
 sign-off's extraction by ``make integration-figures``
-(``rel1_final_integration``), with the Liberty views' figures from
-``make check-views`` beside them (``rel1_views``).
+(``rc2_final_integration``), with the Liberty views' figures from
+``make check-views`` beside them (``rc2_views``). Against the release 1.0
+final the setup slacks moved by up to 0.52 ns (the ``s_axis`` inputs, now
+1.785 ns against 1.267 ns) and the hold slacks by at most 0.06 ns.
 
 .. list-table::
    :header-rows: 1
@@ -402,75 +439,75 @@ sign-off's extraction by ``make integration-figures``
      - 3.3
      - ``buf_4``
      - 10
-     - 1.267
-     - 0.116
-     - 1.689 / 0.193
+     - 1.785
+     - 0.095
+     - 2.179 / 0.165
    * - ``s_axis_tready`` (out)
      - ``clk``
      - 3.3
      - 
      - 10
-     - 3.522
-     - 0.283
-     - 3.359 / 0.254
+     - 3.711
+     - 0.226
+     - 3.550 / 0.201
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``,
        ``m_axis_tlast`` (out)
      - ``clk``
      - 4.2
      - 
      - 30
-     - 2.708
-     - 0.089
-     - 2.512 / 0.069
+     - 2.553
+     - 0.074
+     - 2.357 / 0.058
    * - ``m_axis_tready`` (in)
      - ``clk``
      - 4.2
      - ``buf_4``
      - 30
-     - 1.047
-     - 0.170
-     - 1.395 / 0.256
+     - 1.045
+     - 0.176
+     - 1.389 / 0.256
    * - ``hsel``, ``haddr``, ``htrans[1]``, ``hwrite``, ``hsize``,
        ``hwdata[27:0]``, ``hready``, ``hresetn`` (in)
      - ``hclk``
      - 11
      - ``buf_4``
      - 20
-     - 4.955
-     - 0.056
-     - 5.281 / 0.053
+     - 5.187
+     - 0.064
+     - 5.438 / 0.077
    * - ``hreadyout``, ``hresp``, ``hrdata``, ``irq`` (out)
      - ``hclk``
      - 11
      - 
      - 20
-     - 3.116
-     - 0.208
-     - 2.933 / 0.238
+     - 3.439
+     - 0.197
+     - 3.317 / 0.210
    * - ``scan_in[6:0]``, ``scan_in[7]`` (in)
      - ``clk``, ``hclk``
      - 3.333, 8.0
      - ``buf_4``
      - 20
-     - 3.236
-     - 0.077
-     - 3.535 / 0.158
+     - 3.332
+     - 0.094
+     - 3.627 / 0.112
    * - ``scan_out[6:0]``, ``scan_out[7]`` (out)
      - ``clk``, ``hclk``
      - 3.333, 8.0
      - 
      - 20
-     - 2.965
-     - 0.170
-     - 2.791 / 0.146
+     - 3.211
+     - 0.176
+     - 3.037 / 0.155
    * - ``rst_n`` (in)
      - 
      - 8.333 to the synchronizer, no hold
      - ``buf_4``
      - 20
-     - 7.940
+     - 7.928
      - 
-     - 9.927 / 
+     - 9.833 / 
    * - ``test_mode``, ``scan_en`` (in)
      - 
      - static
@@ -494,9 +531,9 @@ the block's pin.
 
 The Liberty views are an estimate. Their check arcs carry no OCV derate and
 every arc is one value, so against the flat timing they read input setup up to
-0.42 ns better, output setup up to 0.20 ns worse, and hold within 0.09 ns.
+0.39 ns better, output setup up to 0.20 ns worse, and hold within 0.08 ns.
 The bound on ``rst_n`` leaves out clock latency, which a model cannot do, so
-it reads 2.0 ns better there. The chip's sign-off times the block flat from
+it reads 1.9 ns better there. The chip's sign-off times the block flat from
 the netlist and SPEF views, or keeps that margin on the block's inputs.
 
 Resets
@@ -584,20 +621,21 @@ domain and none has a lockup latch.
    * - 0
      - ``clk``
      - 1,651
-     - ``rel1_final_scan_shift``
+     - ``rc2_final_scan_shift``
    * - 1 to 6
      - ``clk``
      - 1,652 each
-     - ``rel1_final_scan_shift``
+     - ``rc2_final_scan_shift``
    * - 7
      - ``hclk``
      - 131
-     - ``rel1_final_scan_shift``
+     - ``rc2_final_scan_shift``
 
-Every chain shifted through its full length in 1,700 cycles at 40 ns on the
-final netlist (``rel1_final_scan_shift``). In the sign-off's slack check,
-shift mode has 6.008 ns of setup slack at slow and 0.032 ns of hold slack at
-fast (``rel1_record``).
+Every chain shifted through its full length in 1,700 cycles at 40 ns on this
+final's netlist, and the chain lengths are those of release 1.0
+(``rc2_final_scan_shift``). In the sign-off's slack check on this final, shift mode has
+6.034 ns of setup slack at slow and 0.050 ns of hold slack at fast
+(``rc2_final_subset``).
 
 SRAMs
 -----
@@ -641,19 +679,22 @@ SRAMs
 
 On every SRAM the BIST pins (``A_BIST_*``, and ``B_BIST_*`` on the two-port
 macro) are driven by ``sg13g2_tielo`` and ``A_DLY`` (and ``B_DLY``) by
-``sg13g2_tiehi``, as read from the final (``rel1_final_integration``). No
+``sg13g2_tiehi``, as read from the final (``rc2_final_integration``). No
 BIST pin reaches the block's boundary.
 
 These views rest on the SRAMs' abstract or typical-only models and are
 estimates for that part:
 
 * GDS: the SRAMs are the kit's layout. LVS and DRC treat them as black
-  boxes, so nothing inside them is checked. On this final LVS is clean and
-  the kit's DRC decks give 0 markers outside them (``rel1_record``).
-* Power and IR: the SRAMs' share (16.43 mW of 94.44 mW) comes from their
-  Liberty at the typical corner only, and the IR analysis puts it on each
-  instance through its LEF supply pins, so no drop inside an SRAM is known
-  (``rel1_record``).
+  boxes, so nothing inside them is checked. On this final LVS is clean
+  (``rc2_final_subset``). The kit's DRC decks gave 0 markers outside them on
+  the release 1.0 final (``rel1_record``), and the DRC figure for this final
+  comes from its record run, which has not yet run.
+* Power and IR: on the release 1.0 final the SRAMs' share (16.43 mW of
+  94.44 mW) came from their Liberty at the typical corner only, and the IR
+  analysis put it on each instance through its LEF supply pins, so no drop
+  inside an SRAM is known (``rel1_record``). The figures for this final come
+  from its record run, which has not yet run.
 * Fast-corner timing, in the SPEF and SDC views and in ``azov_decon_fast.lib``:
   the SRAMs' fast Liberty is characterized at -55 C, the standard cells at
   -40 C.
@@ -671,26 +712,36 @@ Not signed off, and estimates
      - figure
      - run
    * - sign-off
-     - none open: SIGNOFF PASS with the release bars. The record run on the
-       same final once left the clock pins of ``u_rsp_ram`` and
-       ``u_oct_ram0`` unproved in its equivalence check; the release run and
-       seven runs of that check alone proved them.
-     - ``rel2_release``, ``rel1_record``, ``rel1_equiv_only``
+     - not yet judged on this final. The groups run on it pass (placement,
+       antenna, electrical, parasitics, slack, corners, clocks, sdc,
+       routing and LVS), and the verdict comes from its record run, which
+       has not yet run. The release 1.0 final passed with the release
+       bars (SIGNOFF PASS), although its record run once left the clock pins
+       of ``u_rsp_ram`` and ``u_oct_ram0`` unproved in its equivalence
+       check, which the release run and seven runs of that check alone
+       proved.
+     - ``rc2_final_subset``, ``rel2_release``, ``rel1_record``,
+       ``rel1_equiv_only``
    * - density
-     - not checked, as the block draws no fill
+     - not checked on the release 1.0 final, as the block draws no fill. This
+       final's DRC comes from its record run, which has not yet run.
      - ``rel2_release``, ``rel1_record``
    * - static IR drop
-     - 0.34% on ``VDD``, below TopMetal1 alone: the analysis held every
-       TopMetal1 strap at the supply, so the straps, the chip's grid and its
-       pads or bumps are not in the figure (section Supplies)
+     - release 1.0 final: 0.34% on ``VDD``, below TopMetal1 alone. The
+       analysis held every TopMetal1 strap at the supply, so the straps, the
+       chip's grid and its pads or bumps are not in the figure (section
+       Supplies). The figure for this final comes from its record run, which
+       has not yet run.
      - ``rel2_release``, ``rel1_record``
    * - capture mode
      - not timed, as the only modes are ``func`` and ``shift``
      - 
    * - Liberty views against flat timing
-     - input setup up to 0.42 ns and hold up to 0.09 ns optimistic, ``rst_n``
-       2.0 ns
-     - ``rel1_final_integration``, ``rel1_views``
+     - input setup up to 0.39 ns and hold up to 0.08 ns optimistic, ``rst_n``
+       1.9 ns
+     - ``rc2_final_integration``, ``rc2_views``
    * - RTL against netlist
-     - 61 of 37,554 compare points rest on 20,000 random cycles, not a proof
+     - release 1.0 final: 61 of 37,554 compare points rest on 20,000 random
+       cycles, not a proof. The figure for this final comes from its record
+       run, which has not yet run.
      - ``rel1_record``

@@ -144,5 +144,18 @@ cp4_grt,2026-12-21,802e75b,grt,0.210,0.000,-,0.030,-,-,-,-,"main's flow (registe
 rel10_final_paths,2026-12-21,bdda76d,final,-,-,-,0.032,-,-,-,-,"scripts/report_paths.tcl on the rel10 final (release 1.0's flow rebuilt) with the sign-off's SPEF of it, one corner a session: core_rst_n recovery +2.382 ns at slow (u_engine/g_twiddle[1].u_rotator/u_multiplier/valid_4_q_reg) and removal +0.658 ns at fast over 429 flip-flops; worst hold +0.032 ns"
 ci_d511b16,2026-12-21,d511b16,ci,-,-,-,-,-,-,-,-,".ci/run from a fresh clone with an empty HOME and an empty build folder: ci 4 passed 0 failed (model self-test, function sign-off, flow through global placement with its checks, early sign-off)"
 ndr_eco2,2026-12-21,d31d124,eco,-,-,-,0.050,-,0,-,-,both ECO passes of b3671cf's flow on the rel10 routed stage and extraction with d31d124's flow/eco.tcl and flow/trunk_wires.tcl (six threads; 20:55 to 21:42): the six nets with the trunk rule routed whole with it in each pass; 0 router and 0 antenna markers in each; trunk nets open after routing 0 in each pass and in the standalone check of the second pass's database; the same check on ndr_eco's first-pass database reports clk_trunk_junction_net (5 pins in 2 parts) and clk_trunk_sw_net (2 pins in 2 parts); hold after the ECO +0.050 ns fast by the ECO's own extraction; no sign-off check run on it
-r11_grt,2026-12-21,c5beab7,grt,-,-,-,0.030,-,-,-,-,"make final THREADS=8 in a fresh clone of c5beab7 with build/ linked to an empty folder (release 1.1 candidate), its global-route stage; scripts/report_clock_tree.tcl with global-route parasitics: clk 2.120 to 2.578 ns (skew 0.458; latest u_wt/bank2[86]_reg 12 stages, earliest u_oct/complete_info_q[39]_reg) and hclk 0.549 to 0.988 ns; 2434 buffers and inverters, 291 clock gates, 0 dummy loads, 0 clock pins on branch nets; CLOCK TREE CHECK PASSED; the same figures as cp4_grt; the stage's own report: worst func gating check +0.033 ns at slow (scan_en to _96642_ in the flow's constraints, which leave scan_en free), hold +0.030 ns"
-r11_grt_power,2026-12-21,c5beab7,grt,-,-,-,-,-,-,-,-,"scripts/power_report --stage grt on the r11 grt database (stored guides): clk network 12.345 mW at full load (rel10_grt_power 33.045): trunk 0.210 (10), tap trees 0.260 (13), root gates 0.272 (74), register gates 0.554 (217), gate trees 1.839 (380), leaf buffers 1.928 (1658: 1006 buf_2, 485 buf_4, 166 buf_1, 1 buf_8), pads 0.616 (373 buf_1), dummy loads 0, sink pins 2.097, wire 4.569 (2726 nets); hclk 0.054; classes within 0.00% of OpenSTA's clock group; POWER REPORT PASS"
+rc1_grt,2026-12-21,c5beab7,grt,-,-,-,0.030,-,-,-,-,"make final THREADS=8 in a fresh clone of c5beab7 with build/ linked to an empty folder (release 1.1 candidate), its global-route stage; scripts/report_clock_tree.tcl with global-route parasitics: clk 2.120 to 2.578 ns (skew 0.458; latest u_wt/bank2[86]_reg 12 stages, earliest u_oct/complete_info_q[39]_reg) and hclk 0.549 to 0.988 ns; 2434 buffers and inverters, 291 clock gates, 0 dummy loads, 0 clock pins on branch nets; CLOCK TREE CHECK PASSED; the same figures as cp4_grt; the stage's own report: worst func gating check +0.033 ns at slow (scan_en to _96642_ in the flow's constraints, which leave scan_en free), hold +0.030 ns"
+rc1_grt_power,2026-12-21,c5beab7,grt,-,-,-,-,-,-,-,-,"scripts/power_report --stage grt on the rc1 grt database (stored guides): clk network 12.345 mW at full load (rel10_grt_power 33.045): trunk 0.210 (10), tap trees 0.260 (13), root gates 0.272 (74), register gates 0.554 (217), gate trees 1.839 (380), leaf buffers 1.928 (1658: 1006 buf_2, 485 buf_4, 166 buf_1, 1 buf_8), pads 0.616 (373 buf_1), dummy loads 0, sink pins 2.097, wire 4.569 (2726 nets); hclk 0.054; classes within 0.00% of OpenSTA's clock group; POWER REPORT PASS"
+rel10_final_clock_tree,2026-12-22,af73580,final,-,-,-,-,-,-,-,-,"scripts/report_clock_tree.tcl on the rel10 final (release 1.0's flow rebuilt) with the sign-off's slow SPEF of it: clk 2.021 to 2.575 ns (skew 0.555; latest u_axis_in/enable_q_reg behind four buf_4 pads and a root gate, earliest u_iwt/tag_2_address_q[6]_reg) and hclk 0.696 to 1.116 ns; 3584 buffers and inverters, 290 clock gates, 833 dummy loads; the same figures as rel1_final_clock_tree"
+rc1_final,2026-12-21,d31d124,final,-,-,-,0.048,0,0,-,-,"the rc1 clean-checkout run (make final THREADS=8, fresh clone of c5beab7, build/ linked to an empty folder) stopped as its ECO started and resumed with the ECO of d31d124, every earlier stage kept by content: pass 1 from the sign-off's extraction of the routed block (setup -0.348 ns at slow on the scan enable path of u_rst_sync in the flow's constraints; 33 driver buffers, 55 SRAM pin buffers, 7 cells resized, 47 hold buffers, 46 diodes), pass 2 3 hold buffers; 6 trunk nets routed whole with their rule in each pass, 0 router and 0 antenna markers, 0 trunk nets open; final and GDS 20:25 to 22:56"
+rc1_final_own,2026-12-21,af73580,final,0.078,-,-,0.048,-,-,-,-,"the own steps on rc1_final with signoff run --only parasitics of it: clock tree clk 1.993 to 2.562 ns (skew 0.568) pass; worst setup +0.078 ns slow, hold +0.048 ns fast in the flow's constraints; power clock group 11.353 mW, clk network 11.306 mW, standard cells 57.255 mW, idle 3.8%, one group 54.3%; floorplan check, integration figures, views (329 of 329), scan shift (8 chains) pass"
+rc1_record,2026-12-22,af73580,final,-,-,-,-,-,-,-,-,"make signoff-record SIGNOFF_JOBS=4 on rc1_final from 22:56: electrical fails (capacitance at slow in func and shift: place21345/X 305.7 fF against 300 fF); lock design size structure placement crossings antenna grid parasitics slack corners coverage bench lvs constrained exceptions clocks sdc routing macros power ir pass by 00:45; the DRC decks, equivalence, gate-level simulation, rtl and mutants still running then; not a release record, since the final is replaced by rc2_final"
+rc2_final,2026-12-22,fda999f,final,0.086,0.000,-,0.050,0,0,1445513,62.3,"make final THREADS=8 in a fresh clone of fda999f on the rc1 stages to the routed block, copied: the ECO again, pass 2 timing each corner with its own extraction scaled 1.12 at slow and 0.88 at fast: pass 1 as rc1; pass 2 1 driver buffer (the net of place21345) and 1 hold buffer; 6 trunk nets routed whole with their rule in each pass, 0 router and 0 antenna markers, 0 trunk nets open; 23:18 to 00:09"
+rc2_final_subset,2026-12-22,fda999f,final,0.086,0.000,-,0.050,0,0,1445513,62.3,"signoff run --only parasitics,electrical,slack,clocks,corners,sdc,routing,antenna,placement,lvs -j 4 on rc2_final: SIGNOFF PARTIAL with 10 passed (electrical 19 of 19, slack 39 of 39, clocks 16 of 16, LVS 11 of 11); setup +0.086 ns func slow, hold +0.050 ns fast; shift +6.034 and +0.050 ns; clock pin slew 116.99 ps; 83363 placed cells; die 4069378 um2"
+rc2_final_clock_tree,2026-12-22,fda999f,final,-,-,-,-,-,-,-,-,"scripts/report_clock_tree.tcl on rc2_final with the sign-off's slow SPEF: clk 1.993 to 2.561 ns (skew 0.568; latest u_engine/g_stage[2].u_delay/line_q[39]_reg 12 stages through two gate copies, earliest u_wt/a_valid_q_reg behind ten buf_1 pads) and hclk 0.567 to 0.990 ns; 2434 buffers, 291 clock gates, 0 dummy loads, 0 clock pins on branch nets; CLOCK TREE CHECK PASSED"
+rc2_final_paths,2026-12-22,fda999f,final,0.086,-,-,0.050,-,-,-,-,"make paths-final on rc2_final with the sign-off's SPEF, one corner a session: clk setup +0.086 ns slow (in_data[3]_reg to common_operand[16]_reg of g_twiddle[0], capture clock 0.32 ns earlier than launch), +2.751 fast; clk hold +0.155 slow, +0.050 fast (window_write_data[2]_reg to u_rsp_ram write_data[2]_reg); hclk setup +3.439 and +6.605, hold +0.246 and +0.064; core_rst_n recovery +5.172 slow and +6.925 fast, removal +1.720 slow and +0.613 fast over 429 flip-flops"
+rc2_final_power,2026-12-22,fda999f,final,-,-,-,-,-,-,-,-,"make power-final on rc2_final with the sign-off's typical extraction: standard cells 57.252 mW at full load, clock group 11.353 mW (1.0: 31.931), idle 3.8%, one group 54.3%, 99.4% of flops gated; clk network 11.306 mW: leaf buffers 1.923 (1658), gate trees 1.830 (380), wire 3.546, sink pins 2.097, pads 0.615 (373 buf_1), register gates 0.555, root gates 0.272, tap trees 0.259, trunk 0.208, dummy loads 0; POWER REPORT PASS"
+rc2_final_integration,2026-12-22,fda999f,final,-,-,-,-,-,-,-,-,"make integration-figures on rc2_final with the sign-off's extraction: pins, straps and SRAM ties as release 1.0; mean register arrival clk 2.175 ns slow and 0.943 fast, hclk 0.788 and 0.336; clock pin edges clk 49.8/46.7 ps and hclk 50.9/47.5 ps at slow; INTEGRATION FIGURES PASS"
+rc2_views,2026-12-22,fda999f,final,-,-,-,-,-,-,-,-,"make views and make check-views on rc2_final: nine views; VIEWS CHECK PASS 329 of 329 port checks on 183 pins; Liberty mean arrivals clk 2.122 ns slow and 0.925 fast, hclk 0.735 and 0.318"
+rc2_final_scan_shift,2026-12-22,fda999f,final,-,-,-,-,-,-,-,-,"make scan-shift on rc2_final's netlist: 8 chains (1651, 6 x 1652 on clk; 131 on hclk) shift their traced length; 11563 and 131 scan flops; SCAN SHIFT PASS"
+rc2_final_floorplan,2026-12-22,fda999f,final,-,-,-,-,-,-,-,-,"make floorplan-final on rc2_final: outline, macros, tracks and 11694 of 11694 flip-flops on scan; FLOORPLAN CHECK PASSED; picture runs/layout_1_1.png by make pictures-layout"

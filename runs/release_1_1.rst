@@ -1,0 +1,256 @@
+Release 1.1
+===========
+
+Release 1.1 recovers the clock power of release 1.0 on the same RTL (frozen
+at ``3adca58``). Only the flow changes: the tree stage grows the local trees
+in eights from the sinks up and sizes each buffer for its load (Azov-DECON
+plan, Clock tree), rebuilds the core reset and the gate copies' enable nets as
+buffered trees, and moves registers that stand across an SRAM from their
+logic. The ECO keeps the trunk's double-width rule, and its second pass times
+each corner with an extraction scaled as the sign-off scales its own.
+
+This record compares release 1.0's flow, rebuilt from ``b3671cf`` into an
+empty folder (``rel10``), with main's flow, built in a fresh clone with
+``build/`` linked to an empty folder (``rc1``, checkout of ``c5beab7``, ECO of
+``d31d124``) and finished again with the ECO of ``fda999f`` on the same routed
+stage (``rc2``). Every figure is at the slow corner unless named otherwise.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - ``rc1_grt``
+     - clean-checkout flow to global route, eight threads
+     - ``clk`` 2.120 to 2.578 ns, 12.345 mW of ``clk`` network
+   * - ``rc1_final``
+     - the same run to the final, ECO with the trunk rule kept
+     - 0 router markers, 0 trunk nets open after each ECO pass
+   * - ``rc1_record``
+     - ``make signoff-record`` on ``rc1_final``
+     - SIGNOFF FAIL: ``electrical``, one net at 305.7 fF against 300 fF
+   * - ``rc2_final``
+     - ECO of ``fda999f`` on the routed stage of ``rc1``
+     - the net buffered, the rest as ``rc1_final``
+   * - ``rc2_final_subset``
+     - sign-off groups on ``rc2_final``
+     - see Sign-off below
+
+Power by class
+--------------
+
+The power script's split of the ``clk`` network, on each final with the
+sign-off's typical extraction of it and the workload's activity
+(``rel10_final_power``, ``rc2_final_power``).
+
+.. list-table:: ``clk`` network at full load, typical corner, mW (cells and sizes)
+   :header-rows: 1
+
+   * - class
+     - 1.0 final
+     - 1.1 final
+   * - trunk
+     - 0.205 (10 ``buf_16``)
+     - 0.208 (10 ``buf_16``)
+   * - tap trees
+     - 0.499 (24 ``buf_16``)
+     - 0.259 (12 ``buf_16``, 1 ``buf_8``)
+   * - root gates
+     - 0.275 (74 ``slgcp_1``)
+     - 0.272 (74 ``slgcp_1``)
+   * - register gates
+     - 0.570 (216 ``slgcp_1``)
+     - 0.555 (217 ``slgcp_1``)
+   * - gate trees
+     - 5.330 (665 ``buf_16``)
+     - 1.830 (380: 179 ``buf_8``, 147 ``buf_16``, 38 ``buf_4``, 16 smaller)
+   * - leaf buffers
+     - 16.509 (2,551: 2,254 ``buf_16``, 297 ``buf_8``)
+     - 1.923 (1,658: 1,006 ``buf_2``, 485 ``buf_4``, 166 ``buf_1``, 1 ``buf_8``)
+   * - pads
+     - 1.598 (334 ``buf_4``)
+     - 0.615 (373 ``buf_1``)
+   * - dummy loads
+     - 0.634 (833)
+     - 0
+   * - sink clock pins
+     - 2.096 (11,571)
+     - 2.097 (11,577)
+   * - wire
+     - 4.063 (3,875 nets)
+     - 3.546 (2,726 nets)
+   * - ``clk`` total
+     - 31.778
+     - 11.306
+   * - clock group (``clk``, ``hclk``, port nets)
+     - 31.931
+     - 11.353
+   * - standard cells at full load
+     - 77.865
+     - 57.252
+   * - idle, one group
+     - 4.8%, 54.1%
+     - 3.8%, 54.3%
+
+The leaf buffers, which carried half of 1.0's clock power, now take 1.9 mW.
+The 1.1 tree has one register gate more than 1.0 (217 against 216), and
+flip-flops behind a clock gate stay at 99.4% (11,620 of 11,694).
+
+Clock tree at global route and on the final
+-------------------------------------------
+
+.. list-table:: ``clk`` sinks (11,571), slow corner
+   :header-rows: 1
+
+   * - database
+     - 1.0
+     - 1.1
+   * - global route, the stage's own routes
+     - 2.117 to 2.591 ns, skew 0.475 ns (``rel10_grt``)
+     - 2.120 to 2.578 ns, skew 0.458 ns (``rc1_grt``)
+   * - final, the sign-off's extraction
+     - 2.021 to 2.575 ns, skew 0.555 ns (``rel10_final_clock_tree``)
+     - 1.993 to 2.561 ns, skew 0.568 ns (``rc2_final_clock_tree``)
+   * - tree cells
+     - 3,584 buffers and inverters, 290 gates, 833 dummy loads
+     - 2,434 buffers, 291 gates, no dummy load
+   * - ``hclk`` on the final
+     - 0.696 to 1.116 ns
+     - 0.567 to 0.990 ns
+
+Routing took the latest sink 17 ps earlier and the earliest 127 ps earlier,
+so the skew grew by 0.11 ns to 0.568 ns, 32 ps inside the limit of 0.6 ns. On
+1.0 routing added 0.08 ns. No clock pin is on a branch net on either final.
+
+The latest sink of 1.1 is twelve stages from the pin, through two gate copies
+in series, each with its own root buffer::
+
+  clk stages to the latest sink, u_engine/g_stage[2].u_delay/line_q[39]_reg/CLK at 2.561 ns
+    cell             arrival_ns      x_um      y_um  wire_um  instance
+    sg13g2_buf_16         0.159    1192.0      24.6      732  clk_trunk_root
+    sg13g2_buf_16         0.358    1192.0     750.3      347  clk_trunk_junction
+    sg13g2_buf_16         0.527    1204.0    1079.2      580  clk_trunk_ne
+    sg13g2_buf_16         0.693    1777.6    1079.2      185  clk_tap_ne
+    sg13g2_buf_1          0.938    1688.2     984.7        6  clock_pad25363
+    sg13g2_buf_16         1.124    1684.5     980.9      141  clock_tap_ne_g_1_0
+    sg13g2_slgcp_1        1.387    1601.7    1037.6       13  clock_gate_copy87
+    sg13g2_buf_16         1.602    1604.8    1041.4      347  clock_gate277_root
+    sg13g2_slgcp_1        1.926    1915.6    1003.6       12  clock_gate_copy39
+    sg13g2_buf_16         2.109    1920.6    1003.6      253  clock_gate229_root
+    sg13g2_buf_8          2.299    1719.6    1052.7      137  clock_gate229_s_2_0
+    sg13g2_buf_2          2.559    1638.2    1109.8       74  clock_gate229_s_1_3
+
+The earliest is an ungated register on the north-west tap's own tree, held
+back by ten ``buf_1`` pads::
+
+  clk stages to the earliest sink, u_wt/a_valid_q_reg/CLK at 1.993 ns
+    sg13g2_buf_16         0.709     606.4    1083.0      456  clk_tap_nw
+    sg13g2_buf_1          0.903     931.2    1215.3       13  clock_pad25423
+    ...                                                         (eight more pads)
+    sg13g2_buf_1           1.84     924.0    1196.3       12  clock_pad25296
+    sg13g2_buf_1          1.993     929.3    1188.8       31  clock_tap_nw_s_1_3
+
+On 1.0 the latest sink sat behind four ``buf_4`` pads and a root gate, and the
+earliest behind two gates with ``buf_16`` trees::
+
+  clk stages to the latest sink, u_axis_in/enable_q_reg/CLK at 2.575 ns
+    sg13g2_buf_16         0.807    1693.6     410.1      387  clkbuf_0_clk_tap_se_net
+    sg13g2_buf_4          1.022    1498.3     602.9        2  clock_pad25836
+    ...                                                         (three more pads)
+    sg13g2_buf_16         1.593    1486.7     618.0      412  clkbuf_3_7_0_clk_tap_se_net
+    sg13g2_slgcp_1        2.012    1658.8     859.9        9  u_axis_in\/u_root_gate\/u_cell
+    sg13g2_buf_16         2.201    1657.1     856.2      119  clkbuf_0_u_axis_in\/u_root_gate\/gated_clk
+    sg13g2_buf_16         2.394    1539.5     863.7      401  clkbuf_1_0__f_u_axis_in\/u_root_gate\/gated_clk
+    sg13g2_buf_8          2.575    1209.4     795.7        8  clock_leaf25244
+  clk stages to the earliest sink, u_iwt/tag_2_address_q[6]_reg/CLK at 2.021 ns
+    sg13g2_slgcp_1        1.745    1549.9     474.4        6  _96546_
+    sg13g2_buf_16         1.904    1541.4     478.2       51  clkbuf_0__47137_
+    sg13g2_buf_16         2.019    1578.4     470.6       40  clkbuf_1_1__f__47137_
+
+Worst paths on the final
+------------------------
+
+``make paths-final`` on ``rc2_final`` with the sign-off's extraction, one
+corner a session, in the flow's constraints (``rc2_final_paths``). The worst
+``clk`` setup path runs inside a twiddle multiplier, and its capture clock is
+0.32 ns earlier than its launch clock::
+
+  Startpoint: u_engine/g_twiddle[0].u_rotator/in_data[3]_reg
+  Endpoint: u_engine/g_twiddle[0].u_rotator/u_multiplier/common_operand[16]_reg
+       4    0.257    0.822    0.720    8.930 ^ _60240_/X (sg13g2_and2_2)
+                            2.520    2.520   clock network delay (propagated)
+                            2.197   10.530   clock network delay (propagated)
+                                     0.086   slack (MET)
+
+The worst hold path at the fast corner is a register-to-register path in
+the AHB write path to the response spectrum::
+
+  Startpoint: u_ahb/u_core/window_write_data[2]_reg
+  Endpoint: u_specmul/u_rsp_ram/write_data[2]_reg
+                                     0.050   slack (MET)
+
+.. list-table:: worst slack of each check, ns
+   :header-rows: 1
+
+   * - check
+     - slow
+     - fast
+   * - ``clk`` setup
+     - +0.086
+     - +2.751
+   * - ``clk`` hold
+     - +0.155
+     - +0.050
+   * - ``hclk`` setup, hold
+     - +3.439, +0.246
+     - +6.605, +0.064
+   * - core reset recovery (429 flip-flops on ``core_rst_n``)
+     - +5.172
+     - +6.925
+   * - core reset removal
+     - +1.720
+     - +0.613
+
+1.0's worst setup was +0.218 ns into ``im_part_q[29]_reg``; the register
+move took that path to +0.92 ns at global route (``cp4_grt``). Its reset
+recovery was +2.382 ns at slow and removal +0.658 ns at fast
+(``rel10_final_paths``).
+
+Sign-off
+--------
+
+The record run of ``rc1_final`` failed one group::
+
+  FAIL  electrical   17 of 19 items passed, 962 s
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place21345/X 305.7 fF (at most 300)
+
+The ECO's second pass timed every corner with its own nominal extraction,
+where the sign-off gives the slow corner 12% more capacitance, so it saw that
+net at 273 fF. The second pass now reads one file a corner, scaled as the
+sign-off scales its own (``fda999f``). On ``rc1``'s routed stage it then
+gave that net a driver buffer beside its driver and added one hold buffer
+(``rc2_final``: 2 cells new, 4 nets changed, hold +0.050 ns at fast by its
+own extraction).
+
+Ten groups of the sign-off pass on ``rc2_final``: placement, antenna,
+electrical (19 of 19), parasitics, slack (39 of 39), corners, clocks (16 of
+16), sdc, routing and LVS (11 of 11), with setup +0.086 ns and hold +0.050 ns
+in ``func``, +6.034 ns and +0.050 ns in ``shift``, and the worst clock pin
+slew at typical 116.99 ps against 84.46 ps on 1.0, since the leaves are now
+sized for their load (``rc2_final_subset``). The router's checker found no
+marker, and the sign-off notes that it held the nets with the trunk rule to
+the LEF's spacing, not to that rule's.
+
+The project's own steps pass on ``rc2_final`` with the sign-off's extraction
+of it: clock tree, paths, power, floorplan, integration figures, views
+(329 of 329 port checks) and scan shift through the eight chains
+(``rc2_final_*``, ``rc2_views``). The layout picture of this final is
+``runs/layout_1_1.png``.
+
+Not run on ``rc2_final``: the equivalence, function, DRC decks, IR, power and
+record checks of the sign-off. They run in the record run and the release
+run, which take three and a half hours and one hour after the flow.

@@ -15,7 +15,7 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 | release | commit | judging run | what changed |
 |---|---|---|---|
 | 1.0 | `118b3fb` | `rel2_release` (SIGNOFF PASS, release bars) | first release: the final of the clock trunk |
-| 1.1 | not yet | none | clock power recovery on the frozen RTL, in progress on main |
+| 1.1 | not yet | none yet; candidate final `rc2_final` (flow of `fda999f`) | clock power recovery on the frozen RTL, in progress on main |
 
 Release 1.0 is commit `118b3fb`, judged by the run `rel2_release`, and its
 layout is the final of the clock trunk. It stays buildable from that commit,
@@ -89,33 +89,39 @@ the same figures again (`rel1_record_own`, `rel2_release_own`).
 ## Towards release 1.1
 
 Main's flow has moved on since, towards release 1.1, on the same frozen RTL.
-The tree stage now grows the local clock trees itself, in eights from the
-sinks up, sizes every tree buffer for its load from a derivation in the plan
+The tree stage grows the local clock trees itself, in eights from the sinks
+up, sizes every tree buffer for its load from a derivation in the plan
 (`scripts/clock_tree_sizing.py`), leaves no dummy load, and rebuilds the core
-reset and the clock-gate copies' enable nets as buffered trees. A routed
-final of these trees (`cp2_final`, flow of `209612d`), read with the
-sign-off's extraction, is compared with the rebuilt 1.0 final below. Seven of
-the sign-off's groups pass on it (parasitics, clocks, slack, electrical,
-routing, antenna, placement; `cp2_final_subset`); the rest of the sign-off has
-not run on it, so it is not signed off. Main has since added two changes
-judged at global route only: registers that stand across an SRAM from their
-logic move beside it (`cp3_grt`), and a gate's enable far from its logic gets
-a buffer beside the driver. With both, main's flow reaches global route with
-+0.21 ns of `func` setup and the `clk` sinks at 2.120 to 2.578 ns
-(`cp4_grt`, `802e75b`); it has not been routed.
+reset and the clock-gate copies' enable nets as buffered trees. Registers that
+stand across an SRAM from their logic move beside it. The ECO now keeps the
+trunk's double-width rule (each pass routes the trunk nets whole with it and
+checks them in the database it writes, record [Trunk rule in the
+ECO](runs/trunk_rule_eco.rst)), and its second pass times each corner with an
+extraction scaled as the sign-off scales its own.
 
-| figure | 1.0 final | grown trees, `cp2_final` | run |
+The candidate final of 1.1 is `rc2_final` (flow of `fda999f`), built on the
+stages of a clean-checkout run (`rc1`, from an empty build folder). The
+record run of `rc1`'s final failed one capacitance pin (305.7 fF against 300
+fF at slow), which the ECO's nominal extraction had hidden; the scaled
+extraction buffered that net in `rc2`. Ten groups of the sign-off pass on
+`rc2_final`, LVS among them (`rc2_final_subset`), and the project's own
+steps pass on it. It is not signed off: the record run and the release run
+from a clean checkout have not run on it. Record [Release 1.1](runs/release_1_1.rst).
+
+| figure | 1.0 final | 1.1 candidate, `rc2_final` | run |
 |---|---|---|---|
-| `clk` clock group at full load (target at most 24.0 mW) | 31.931 mW | 11.288 mW | `rel10_final_power`, `cp2_final_power` |
-| standard cells at full load; idle and one group | 77.865 mW; 4.8% and 54.1% | 56.833 mW; 3.8% and 54.3% | same |
-| `clk` sinks, slow, earliest to latest; skew | 2.021 to 2.575 ns; 0.555 ns | 1.980 to 2.466 ns; 0.485 ns | `rel1_final_clock_tree`, `cp2_final_clock_tree` |
-| `clk` tree | 3,584 buffers and inverters, 833 dummy loads | 2,431 buffers, no dummy load | same |
-| worst setup; worst hold | +0.218 ns; +0.032 ns | +0.137 ns; +0.024 ns | `rel1_record`, `cp2_final_subset` |
-| core reset recovery, slow; removal, fast | +2.382 ns; +0.658 ns | +5.107 ns; +0.620 ns | `rel10_final_paths`, `cp2_final_paths` |
+| `clk` clock group at full load (target at most 24.0 mW) | 31.931 mW | 11.353 mW | `rel10_final_power`, `rc2_final_power` |
+| `clk` network, of it leaf buffers | 31.778 mW, 16.509 mW | 11.306 mW, 1.923 mW | same |
+| standard cells at full load; idle and one group | 77.865 mW; 4.8% and 54.1% | 57.252 mW; 3.8% and 54.3% | same |
+| `clk` sinks, slow, earliest to latest; skew | 2.021 to 2.575 ns; 0.555 ns | 1.993 to 2.561 ns; 0.568 ns | `rel10_final_clock_tree`, `rc2_final_clock_tree` |
+| `clk` tree | 3,584 buffers and inverters, 833 dummy loads | 2,434 buffers, no dummy load | same |
+| worst clock pin slew at typical (limit 150 ps) | 84.46 ps | 116.99 ps | `rel1_record`, `rc2_final_subset` |
+| worst setup; worst hold | +0.218 ns; +0.032 ns | +0.086 ns; +0.050 ns | `rel1_record`, `rc2_final_subset` |
+| core reset recovery, slow; removal, fast | +2.382 ns; +0.658 ns | +5.172 ns; +0.613 ns | `rel10_final_paths`, `rc2_final_paths` |
+| trunk nets with the double-width rule on the final | none (taken off in the ECO) | all six | `rel1_eco`, `rc2_final` |
 
-Records: [Clock power](runs/clock_power.rst), [Local clock
-trees](runs/clock_tree_local.rst), and the layout picture of the `cp2` final
-(`runs/layout_cp2.png`).
+The layout picture of `rc2_final` is `runs/layout_1_1.png`, and the
+integration notes now give its figures.
 
 ## Closed and open
 
@@ -129,8 +135,8 @@ check (`fp_fixed`) and the goal of at most 4.07 mm2; the flow from synthesis
 to GDS, rebuilt byte for byte from an empty build folder (`rel2_final`); the
 clock trunk, whose final meets the insertion, skew and clock pin slew limits;
 the ECO in two passes; the hand-off views and their check (`rel1_views`,
-`rel2_final`, `rel2_release_own`); the integration notes
-(`doc/integration.rst`) and the power and clock figures
+`rel2_final`, `rel2_release_own`); the integration notes of release 1.0 (at
+`b3671cf`) and the power and clock figures
 ([Power and clock figures](runs/power_clock.rst)).
 
 Release 1.1, clock power recovery on the same RTL, is in progress on main.
@@ -138,21 +144,25 @@ Closed so far: the split of the 1.0 clock power by class on its rebuilt final
 (`rel10_final_power`); the derivation of the tree sizes in the plan, with
 `scripts/clock_tree_sizing.py`, which fails when the tree stage's table
 differs from it; an independent review of the change, whose findings stand in
-the design review with their runs; two ways of building the local trees
-judged at global route (`cp1_grt`, which missed the insertion limit, and
-`cp2_grt`), with two further changes on top of the second (`cp3_grt`,
-`cp4_grt`, main's flow); and a routed final of the second (`cp2_final`),
-read with the sign-off's extraction, whose clock group of 11.29 mW meets the
-target of at most 24.0 mW (record [Clock power](runs/clock_power.rst) and
-[Local clock trees](runs/clock_tree_local.rst)). Open for 1.1: main's flow
-routed and signed off, by `make signoff-record` and `make signoff` from a
-clean checkout, with the sign-off's own power check; the views and
-integration notes from that final; keeping the trunk's double-width rule
-through the ECO (the cause is found, [Trunk rule in the
-ECO](runs/trunk_rule_eco.rst), and the ECO still takes the rule off); and the
-equivalence check's verdict in both full runs. The sign-off's equivalence,
-structure, crossings, DRC, LVS, IR and function checks have not run on any
-final of the new trees.
+the design review with their runs; the local trees judged at global route
+(`cp1_grt`, which missed the insertion limit, then `cp2_grt` to `cp4_grt`,
+records [Clock power](runs/clock_power.rst) and [Local clock
+trees](runs/clock_tree_local.rst)); the trunk's double-width rule kept through
+the ECO, fixed at its cause ([Trunk rule in the ECO](runs/trunk_rule_eco.rst),
+`ndr_eco2`, and on `rc1_final` and `rc2_final`); the ECO's corner-scaled
+extraction; and the candidate final `rc2_final`, whose clock group of 11.35
+mW meets the target of at most 24.0 mW with every 1.0 target that its runs
+read still held (record [Release 1.1](runs/release_1_1.rst)). The integration
+notes and the views now come from that final.
+
+Open for 1.1: `make signoff-record` on the final of main's flow and then `make
+signoff` from a clean checkout of the commit that carries the record, with
+the release bars; the sign-off's own power check, equivalence, function, DRC
+decks and IR on that final (the record run of `rc1_final`, whose final
+differs from `rc2_final` by two cells, passed IR, power, LVS, function
+coverage and the bench before its DRC decks and equivalence had finished,
+`rc1_record`); the equivalence check's verdict in both full runs; and the
+README's targets table from the 1.1 run.
 
 Open for 1.0 (nothing that the sign-off judges; `signoff/pending` is empty):
 
