@@ -243,7 +243,11 @@ in ``func``, +6.034 ns and +0.050 ns in ``shift``, and the worst clock pin
 slew at typical 116.99 ps against 84.46 ps on 1.0, since the leaves are now
 sized for their load (``rc2_final_subset``). The router's checker found no
 marker, and the sign-off notes that it held the nets with the trunk rule to
-the LEF's spacing, not to that rule's.
+the LEF's spacing, not to that rule's. The trunk wire check of the ECO, run
+again on its own on the final database, finds the six trunk nets with their
+rule and none open::
+
+  rc2 final: 6 nets with the rule, opens:
 
 The project's own steps pass on ``rc2_final`` with the sign-off's extraction
 of it: clock tree, paths, power, floorplan, integration figures, views
@@ -254,3 +258,26 @@ of it: clock tree, paths, power, floorplan, integration figures, views
 Not run on ``rc2_final``: the equivalence, function, DRC decks, IR, power and
 record checks of the sign-off. They run in the record run and the release
 run, which take three and a half hours and one hour after the flow.
+
+Equivalence
+-----------
+
+The record run of ``rc1_final`` failed the equivalence check on the same two
+points as release 1.0's record run (``rel1_record``)::
+
+  FAIL  equiv        5 of 6 items passed, 6640 s
+          fail macros: 2 of 2012 macro inputs differ from the synthesised netlist:
+               u_specmul.u_rsp_ram.u_macro/A_CLK, u_oct.u_oct_ram0.u_macro/A_CLK
+          note: 2 registers of the final netlist have no partner: clock_gate_copy21, clock_gate_copy9
+
+Run alone on the same files a few minutes later, beside the record run's deck
+jobs, the check proved every register and all 2,012 macro inputs, on
+``rc1_final`` in 56 s (``eq_rc1``) and on ``rc2_final`` in 58 s
+(``eq_rc2``)::
+
+  PASS  equiv        6 of 6 items passed, 56 s
+
+So the verdict on these files again depends on the run, as it did on 1.0
+(``rel1_equiv_only``), and it fails only inside a full run, on the two gate
+copies that clock SRAMs. What it depends on was not found, and the command's
+own workings were not read. The release run reads this check again.

@@ -159,3 +159,5 @@ rc2_final_integration,2026-12-22,fda999f,final,-,-,-,-,-,-,-,-,"make integration
 rc2_views,2026-12-22,fda999f,final,-,-,-,-,-,-,-,-,"make views and make check-views on rc2_final: nine views; VIEWS CHECK PASS 329 of 329 port checks on 183 pins; Liberty mean arrivals clk 2.122 ns slow and 0.925 fast, hclk 0.735 and 0.318"
 rc2_final_scan_shift,2026-12-22,fda999f,final,-,-,-,-,-,-,-,-,"make scan-shift on rc2_final's netlist: 8 chains (1651, 6 x 1652 on clk; 131 on hclk) shift their traced length; 11563 and 131 scan flops; SCAN SHIFT PASS"
 rc2_final_floorplan,2026-12-22,fda999f,final,-,-,-,-,-,-,-,-,"make floorplan-final on rc2_final: outline, macros, tracks and 11694 of 11694 flip-flops on scan; FLOORPLAN CHECK PASSED; picture runs/layout_1_1.png by make pictures-layout"
+eq_rc1,2026-12-22,20ba2b1,final,-,-,-,-,-,-,-,-,"signoff run --only equiv -j 1 on rc1_final (the files of rc1_record, during its deck jobs): PASS 6 of 6 in 56 s, every register and 2012 of 2012 macro inputs proved; rc1_record's own equiv failed 2 macro inputs (A_CLK of u_rsp_ram and u_oct_ram0, gate copies 21 and 9 with no partner)"
+eq_rc2,2026-12-22,20ba2b1,final,-,-,-,-,-,-,-,-,signoff run --only equiv -j 1 on rc2_final at the same time: PASS 6 of 6 in 58 s
