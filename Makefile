@@ -143,7 +143,7 @@ FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 ECO_ODB := $(BUILD_DIR)/eco/$(DESIGN).odb
 VIEWS_DIR := $(BUILD_DIR)/views
 
-.PHONY: scan-stitch cts grt drt final gds eco clock-tree views pictures-layout
+.PHONY: scan-stitch cts grt drt final gds eco clock-tree views pictures-layout enable-nets-routed
 
 scan-stitch: $(STITCH_ODB)
 cts: $(CTS_ODB)
@@ -227,6 +227,18 @@ $(ROUTED_SPEF_FILES) &: $(BUILD_DIR)/signoff/routed.sha
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D odb=$(ROUTED_ODB) -D gds=$(ROUTED_GDS) \
 	  --out $(ROUTED_SIGNOFF_DIR) 2>&1 | tee $(BUILD_DIR)/signoff/routed.log
 	@for file in $(ROUTED_SPEF_FILES); do test -s $$file || { echo "missing $$file"; exit 1; }; done
+
+# ENABLE NETS
+# The gate copies' enable and test enable nets on the routed block, before the ECO: no pin over
+# its slew or capacitance limit on them. The sign-off's electrical group fails on this block,
+# since the ECO mends other nets, so only its reports are read here.
+ROUTED_ELECTRICAL_DIR := $(BUILD_DIR)/signoff/routed_electrical
+
+enable-nets-routed: $(ROUTED_ODB) $(ROUTED_GDS)
+	-signoff run $(SIGNOFF_CONFIG) --only parasitics,electrical -j 2 -D odb=$(ROUTED_ODB) -D gds=$(ROUTED_GDS) \
+	  --out $(ROUTED_ELECTRICAL_DIR) 2>&1 | tee $(BUILD_DIR)/signoff/routed_electrical.log
+	ENABLE_ODB=$(ROUTED_ODB) ENABLE_REPORTS=$(ROUTED_ELECTRICAL_DIR)/timing $(RUN_OPENROAD) scripts/check_enable_nets.tcl \
+	  2>&1 | tee $(ROUTED_DIR)/enable_nets.txt
 
 # ECO
 # Two repair passes on the routed block. The first times it with the sign-off's extraction of

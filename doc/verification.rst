@@ -545,6 +545,12 @@ column. Only the failures that name a run are recorded in the run table.
      - the first-pass database of ``ndr_eco``, written with a trunk arm cut
        short (``clk_trunk_sw_net`` and ``clk_trunk_junction_net`` open, run
        ``ndr_eco2``)
+   * - ``make enable-nets-routed``
+     - on the routed block before the ECO, no pin over its slew or
+       capacitance limit in the sign-off's reports lies on a net that
+       reaches a clock gate's enable or test enable through buffers
+     - release 1.0's routed block, whose test enable nets break the slew
+       limit on 153 pins (run ``rel10_routed_enable``)
    * - ``make paths-final``
      - the worst setup, hold, recovery and removal paths of the final at the
        slow and the fast corner, one corner a session; fails when no

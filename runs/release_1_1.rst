@@ -259,6 +259,20 @@ Not run on ``rc2_final``: the equivalence, function, DRC decks, IR, power and
 record checks of the sign-off. They run in the record run and the release
 run, which take three and a half hours and one hour after the flow.
 
+Enable nets before the ECO
+--------------------------
+
+The tree stage buffers the enable and test enable nets of the gate copies.
+On the routed block before the ECO, the sign-off's electrical reports list 64
+pins over a limit (34 for slew, 30 for capacitance, at slow), which the ECO
+mends, and none of them lies on a net that reaches a clock gate's enable or
+test enable through buffers (``rc1_routed_enable``). On release 1.0's routed
+block 153 of 183 such pins did, the test enable tree among them
+(``rel10_routed_enable``)::
+
+  rc1 routed:  64 pins over a slew or capacitance limit, 0 of them on clock gate enable nets
+  1.0 routed:  183 pins over a slew or capacitance limit, 153 of them on clock gate enable nets
+
 Equivalence
 -----------
 
