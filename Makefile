@@ -389,11 +389,11 @@ power-final: $(FINAL_ODB)
 signoff:
 	@mkdir -p $(BUILD_DIR)/signoff
 	@failed=0; \
-	for step in final views check-views signoff-run scan-shift reset-xcheck clock-tree-final paths-final power-final floorplan-final integration-figures; do \
+	for step in final views check-views signoff-run scan-shift reset-xcheck clock-tree-final paths-final power-final floorplan-final integration-figures enable-nets-routed; do \
 	  if ! $(MAKE) --no-print-directory $$step; then \
 	    failed=$$((failed+1)); echo "make signoff: $$step failed"; \
 	    if [ $$step = final ]; then echo "make signoff: no final, so the other steps are not run"; break; fi; \
 	  fi; \
 	done; \
-	echo "make signoff: $$failed of 11 steps failed"; \
+	echo "make signoff: $$failed of 12 steps failed"; \
 	test $$failed -eq 0
