@@ -208,7 +208,8 @@ signoff/azov_decon.toml` signs the block off.
 | `make clock-tree-grt`, `power-grt` | the clock tree report and the power script, with the clock network split by class, on the global-route database and its own routes |
 | `make routed-parasitics`, `eco`, `final` | the sign-off's extraction of the routed block, two ECO passes timed with it and with the first pass's own, and the final database and GDS |
 | `make views`, `check-views` | GDS, abstract LEF, netlist, SPEF and Liberty for the slow and fast corners (one corner a session), SDC for `func` and `shift`; then the abstract and both Liberty views timed together in a wrapper |
-| `make scan-shift`, `clock-tree-final`, `power-final`, `floorplan-final`, `reset-xcheck` | the project's own checks: the first four on the final, the last on the RTL |
+| `make scan-shift`, `clock-tree-final`, `paths-final`, `power-final`, `floorplan-final`, `reset-xcheck` | the project's own checks: the first five on the final (`paths-final` gives the worst setup, hold, recovery and removal paths at slow and fast), the last on the RTL |
+| `make enable-nets-routed` | the routed block before the ECO: no slew or capacitance miss on a clock gate's enable or test enable net |
 | `make signoff` | every stage from a clean checkout, the ECO, the views and their check, the full sign-off run with the release bars (`--release`, which compares its figures with `runs/signoff.csv`) and the own checks; takes hours, runs outside CI, and keeps each stage by content so that a stopped run resumes |
 | `make signoff-record` | a full sign-off run of its own that writes `runs/signoff.csv` (`--record`) |
 | `make pictures-layout` | the layout picture in `runs/` |
