@@ -150,7 +150,9 @@ records [Clock power](runs/clock_power.rst) and [Local clock
 trees](runs/clock_tree_local.rst)); the trunk's double-width rule kept through
 the ECO, fixed at its cause ([Trunk rule in the ECO](runs/trunk_rule_eco.rst),
 `ndr_eco2`, and on `rc1_final` and `rc2_final`); the ECO's corner-scaled
-extraction; and the candidate final `rc2_final`, whose clock group of 11.35
+extraction; the gate copies' enable nets buffered, with no slew or
+capacitance miss on them before the ECO (`rc1_routed_enable`, against 153
+pins on 1.0's routed block); and the candidate final `rc2_final`, whose clock group of 11.35
 mW meets the target of at most 24.0 mW with every 1.0 target that its runs
 read still held (record [Release 1.1](runs/release_1_1.rst)). The integration
 notes and the views now come from that final.
