@@ -163,3 +163,4 @@ eq_rc1,2026-12-22,20ba2b1,final,-,-,-,-,-,-,-,-,"signoff run --only equiv -j 1 o
 eq_rc2,2026-12-22,20ba2b1,final,-,-,-,-,-,-,-,-,signoff run --only equiv -j 1 on rc2_final at the same time: PASS 6 of 6 in 58 s
 rc1_routed_enable,2026-12-22,c07bf80,routed,-,-,-,-,-,-,-,-,"signoff run --only parasitics,electrical on the rc1 routed block before its ECO (the routed stage of rc1 and rc2): electrical fails with 34 slew pins (worst _82071_/B1 3.054 ns at slow; 23 SRAM data inputs) and 30 capacitance pins (worst coef_sum_q[11]_reg/Q 377.3 fF), which the ECO mends; scripts/check_enable_nets.tcl on its reports: 64 pins, 0 of them on a clock gate's enable or test enable net; ENABLE NETS PASS"
 rel10_routed_enable,2026-12-22,c07bf80,routed,-,-,-,-,-,-,-,-,"the same on the rel10 routed block (release 1.0's flow rebuilt): 179 slew pins (worst clock_gate_copy93/SCE 4.962 ns) and 4 capacitance pins, as rel1_routed_subset; scripts/check_enable_nets.tcl: 183 pins, 153 of them on clock gate enable nets (test_mode_tree_1_0/X reaches 46 gate SCE pins); ENABLE NETS FAIL, the check's bad input"
+ci_bbcc438,2026-12-22,bbcc438,ci,-,-,-,-,-,-,-,-,".ci/run from a fresh clone with an empty HOME and an empty build folder: ci 4 passed 0 failed in 869 s (model self-test, function sign-off, flow through global placement with its checks, early sign-off)"
