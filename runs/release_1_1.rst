@@ -255,6 +255,13 @@ of it: clock tree, paths, power, floorplan, integration figures, views
 (``rc2_final_*``, ``rc2_views``). The layout picture of this final is
 ``runs/layout_1_1.png``.
 
+The record run of ``rc1_final``, whose final differs from ``rc2_final`` by
+the two cells of the second ECO pass, also passed the structure, crossings,
+grid, macros, power, IR, coverage, bench, gate-level simulation, ``rtl`` and
+mutant groups, and failed electrical (above) and equivalence (below). Its DRC
+decks were still running after three hours when this record was written, and
+their result was not read.
+
 Not run on ``rc2_final``: the equivalence, function, DRC decks, IR, power and
 record checks of the sign-off. They run in the record run and the release
 run, which take three and a half hours and one hour after the flow.

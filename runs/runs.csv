@@ -149,7 +149,7 @@ rc1_grt_power,2026-12-21,c5beab7,grt,-,-,-,-,-,-,-,-,"scripts/power_report --sta
 rel10_final_clock_tree,2026-12-22,af73580,final,-,-,-,-,-,-,-,-,"scripts/report_clock_tree.tcl on the rel10 final (release 1.0's flow rebuilt) with the sign-off's slow SPEF of it: clk 2.021 to 2.575 ns (skew 0.555; latest u_axis_in/enable_q_reg behind four buf_4 pads and a root gate, earliest u_iwt/tag_2_address_q[6]_reg) and hclk 0.696 to 1.116 ns; 3584 buffers and inverters, 290 clock gates, 833 dummy loads; the same figures as rel1_final_clock_tree"
 rc1_final,2026-12-21,d31d124,final,-,-,-,0.048,0,0,-,-,"the rc1 clean-checkout run (make final THREADS=8, fresh clone of c5beab7, build/ linked to an empty folder) stopped as its ECO started and resumed with the ECO of d31d124, every earlier stage kept by content: pass 1 from the sign-off's extraction of the routed block (setup -0.348 ns at slow on the scan enable path of u_rst_sync in the flow's constraints; 33 driver buffers, 55 SRAM pin buffers, 7 cells resized, 47 hold buffers, 46 diodes), pass 2 3 hold buffers; 6 trunk nets routed whole with their rule in each pass, 0 router and 0 antenna markers, 0 trunk nets open; final and GDS 20:25 to 22:56"
 rc1_final_own,2026-12-21,af73580,final,0.078,-,-,0.048,-,-,-,-,"the own steps on rc1_final with signoff run --only parasitics of it: clock tree clk 1.993 to 2.562 ns (skew 0.568) pass; worst setup +0.078 ns slow, hold +0.048 ns fast in the flow's constraints; power clock group 11.353 mW, clk network 11.306 mW, standard cells 57.255 mW, idle 3.8%, one group 54.3%; floorplan check, integration figures, views (329 of 329), scan shift (8 chains) pass"
-rc1_record,2026-12-22,af73580,final,-,-,-,-,-,-,-,-,"make signoff-record SIGNOFF_JOBS=4 on rc1_final from 22:56: electrical fails (capacitance at slow in func and shift: place21345/X 305.7 fF against 300 fF); lock design size structure placement crossings antenna grid parasitics slack corners coverage bench lvs constrained exceptions clocks sdc routing macros power ir pass by 00:45; the DRC decks, equivalence, gate-level simulation, rtl and mutants still running then; not a release record, since the final is replaced by rc2_final"
+rc1_record,2026-12-22,af73580,final,-,-,-,-,-,-,-,-,"make signoff-record SIGNOFF_JOBS=4 on rc1_final from 22:56: electrical fails (capacitance at slow in func and shift: place21345/X 305.7 fF against 300 fF); equiv fails (2 of 2012 macro inputs, A_CLK of u_rsp_ram and u_oct_ram0 behind clock_gate_copy21 and clock_gate_copy9 with no partner, as in rel1_record); lock design size structure placement crossings antenna grid parasitics slack corners coverage bench lvs constrained exceptions clocks sdc routing macros power ir gatesim rtl mutants pass; the kit's extra DRC decks were still running after three hours at 02:20 and the run was left to the end of the session unread; not a release record, since the final is replaced by rc2_final"
 rc2_final,2026-12-22,fda999f,final,0.086,0.000,-,0.050,0,0,1445513,62.3,"make final THREADS=8 in a fresh clone of fda999f on the rc1 stages to the routed block, copied: the ECO again, pass 2 timing each corner with its own extraction scaled 1.12 at slow and 0.88 at fast: pass 1 as rc1; pass 2 1 driver buffer (the net of place21345) and 1 hold buffer; 6 trunk nets routed whole with their rule in each pass, 0 router and 0 antenna markers, 0 trunk nets open; 23:18 to 00:09"
 rc2_final_subset,2026-12-22,fda999f,final,0.086,0.000,-,0.050,0,0,1445513,62.3,"signoff run --only parasitics,electrical,slack,clocks,corners,sdc,routing,antenna,placement,lvs -j 4 on rc2_final: SIGNOFF PARTIAL with 10 passed (electrical 19 of 19, slack 39 of 39, clocks 16 of 16, LVS 11 of 11); setup +0.086 ns func slow, hold +0.050 ns fast; shift +6.034 and +0.050 ns; clock pin slew 116.99 ps; 83363 placed cells; die 4069378 um2"
 rc2_final_clock_tree,2026-12-22,fda999f,final,-,-,-,-,-,-,-,-,"scripts/report_clock_tree.tcl on rc2_final with the sign-off's slow SPEF: clk 1.993 to 2.561 ns (skew 0.568; latest u_engine/g_stage[2].u_delay/line_q[39]_reg 12 stages through two gate copies, earliest u_wt/a_valid_q_reg behind ten buf_1 pads) and hclk 0.567 to 0.990 ns; 2434 buffers, 291 clock gates, 0 dummy loads, 0 clock pins on branch nets; CLOCK TREE CHECK PASSED"
