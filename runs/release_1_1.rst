@@ -262,8 +262,8 @@ mutant groups, and failed electrical (above) and equivalence (below). Its DRC
 decks were still running after three hours when this record was written, and
 their result was not read.
 
-Not run on ``rc2_final``: the equivalence, function, DRC decks, IR, power and
-record checks of the sign-off. They run in the record run and the release
+Not run on ``rc2_final``: the function, DRC decks, IR, power and record
+checks of the sign-off. Equivalence ran on it alone (``eq_rc2``, below). They run in the record run and the release
 run, which take three and a half hours and one hour after the flow.
 
 Enable nets before the ECO
