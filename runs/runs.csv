@@ -164,3 +164,7 @@ eq_rc2,2026-12-22,20ba2b1,final,-,-,-,-,-,-,-,-,signoff run --only equiv -j 1 on
 rc1_routed_enable,2026-12-22,c07bf80,routed,-,-,-,-,-,-,-,-,"signoff run --only parasitics,electrical on the rc1 routed block before its ECO (the routed stage of rc1 and rc2): electrical fails with 34 slew pins (worst _82071_/B1 3.054 ns at slow; 23 SRAM data inputs) and 30 capacitance pins (worst coef_sum_q[11]_reg/Q 377.3 fF), which the ECO mends; scripts/check_enable_nets.tcl on its reports: 64 pins, 0 of them on a clock gate's enable or test enable net; ENABLE NETS PASS"
 rel10_routed_enable,2026-12-22,c07bf80,routed,-,-,-,-,-,-,-,-,"the same on the rel10 routed block (release 1.0's flow rebuilt): 179 slew pins (worst clock_gate_copy93/SCE 4.962 ns) and 4 capacitance pins, as rel1_routed_subset; scripts/check_enable_nets.tcl: 183 pins, 153 of them on clock gate enable nets (test_mode_tree_1_0/X reaches 46 gate SCE pins); ENABLE NETS FAIL, the check's bad input"
 ci_bbcc438,2026-12-22,bbcc438,ci,-,-,-,-,-,-,-,-,".ci/run from a fresh clone with an empty HOME and an empty build folder: ci 4 passed 0 failed in 869 s (model self-test, function sign-off, flow through global placement with its checks, early sign-off)"
+rel11_final,2026-12-22,89ca378,final,0.086,0.000,-,0.050,0,0,1445513,62.3,"make final THREADS=8 in a fresh clone of 89ca378 with build/ linked to an empty folder under /var/cache: synthesis 02:48 to 02:50, placement 02:54, clock tree 03:12, global route 03:18, detailed route 04:21, the routed block's extraction 04:25, ECO pass 1 04:50 and pass 2 05:14, final GDS 05:16; every database from synthesis to the final (ODB, DEF, netlists) byte-identical to rc1's to the routed block and to rc2_final after it; the GDS equal to rc2_final's record for record outside the time stamps (11,122,480 records; against 1.0's final GDS 9,116,673 differ); 0 trunk nets open before and after each ECO pass"
+rel11_views,2026-12-22,89ca378,final,-,-,-,-,-,-,-,-,"make views, check-views and pictures-layout on rel11_final: Liberty (slow, fast), LEF, netlist and SDC (func, shift) byte-identical to rc2_views; SPEF and GDS differ only in their time stamps; Liberty mean arrivals clk 2.122 ns slow and 0.925 fast, hclk 0.735 and 0.318; VIEWS CHECK PASS 329 of 329 port checks on 183 pins; picture runs/layout.png"
+rc2_record,2026-12-22,89ca378,final,0.086,0.000,-,0.050,0,0,1445513,62.3,"make signoff-record SIGNOFF_JOBS=4 on rc2_final (the kept rc2 build, checkout moved to 89ca378 with every stage kept by content) from 02:48 to 06:50: SIGNOFF FAIL with 27 passed and equiv and rtl failed; equiv: 2 of 2012 macro inputs (A_CLK of u_rsp_ram and u_oct_ram0, clock_gate_copy21 and clock_gate_copy9 without a partner) as in rel1_record and rc1_record; rtl: 1091 of 11888 registers and 10 of 2012 macro inputs, 70 RTL and 90 final registers without a partner; electrical 19 of 19; slack 39 of 39 (setup +0.086 func slow, hold +0.050 fast); power 73.828 mW (clock 11.352, SRAMs 16.431); IR 0.36% VDD 0.06% VSS; LVS 11 of 11; drc 3 of 3 (the kit's decks and the extra decks 0 markers, density not checked; finished after 14561 s); bench 16 of 16; gatesim 24 of 24; coverage 99.6% lines 99.4% branches; mutants 26 of 30 and 15 of 20 by the main bench; 21 figures written to runs/signoff.csv"
+eqrtl_rc2,2026-12-22,89ca378,final,-,-,-,-,-,-,-,-,"signoff run --only equiv,rtl -j 2 on the files of rc2_record, during its deck jobs: equiv 6 of 6 (every register and 2012 of 2012 macro inputs proved, 151 s) and rtl 7 of 7 (61 of 37554 compare points on 20000 random cycles, 483 s); the same files failed both checks inside rc2_record"

@@ -219,7 +219,7 @@ signoff/azov_decon.toml` signs the block off.
 
 `build/` holds every result and is not committed. `runs/signoff.csv` holds the
 main figures for the sign-off's record check; `make signoff-record` writes it,
-and the committed copy comes from the full run `rel1_record`.
+and the committed copy comes from the full run `rc2_record` on the 1.1 final.
 
 ## Layout of the repository
 
