@@ -287,8 +287,10 @@ The findings and where each stands:
      - high
      - A gate copy now drives one buffer and at most two levels below it, and
        the latest sink arrives at 2.577 ns at global route, 0.014 ns earlier
-       than on the 1.0 tree rebuilt the same way. The routed figure is open.
-     - ``cp2_grt``, ``rel10_grt``; routed final open
+       than on the 1.0 tree rebuilt the same way. On the 1.1 final it
+       arrives at 2.561 ns with the sign-off's slow extraction.
+     - ``cp2_grt``, ``rel10_grt``; ``rc2_final_clock_tree``,
+       ``rel11_release_own``
    * - LP-2
      - The 0.3 ns padding window does not match a 0.46 to 0.5 ns spread, and
        5% OCV on the 1.9 ns that branches do not share adds about 0.19 ns.
@@ -296,8 +298,10 @@ The findings and where each stands:
      - The window is a target for the pads, not the skew: on 1.0 the spread
        was 0.475 ns at global route and 0.555 ns signed off. The sign-off's
        timing applies the derates on every path, macro reads included, so OCV
-       is judged there rather than in the skew figure.
-     - ``cp2_grt`` (0.457 ns); routed final open
+       is judged there rather than in the skew figure. The 1.1 final's skew
+       is 0.568 ns, and its setup and hold pass at every corner with the
+       derates.
+     - ``cp2_grt`` (0.457 ns); ``rc2_final_clock_tree``, ``rel11_release``
    * - LP-3
      - The 60 ps bound cannot be met at the top levels, where 190 fF and more
        exceed what ``sg13g2_buf_16`` drives within it.
@@ -312,15 +316,17 @@ The findings and where each stands:
      - high
      - The gating checks are timed with every other setup check: the worst
        setup path at global route is a data path with +0.058 ns, so no gating
-       check is worse.
-     - ``cp2_grt``; routed final open
+       check is worse. On the 1.1 final the worst setup path is again a data
+       path, +0.086 ns at slow.
+     - ``cp2_grt``; ``rc2_final_paths``, ``rel11_release``
    * - LP-5
      - Branches are balanced at the slow corner only, so hold at the fast
        corner may suffer, on the delay line and on scan paths.
      - medium
      - Hold is repaired at both corners in the tree and global-route stages
-       and read at the fast corner: +0.047 ns at global route.
-     - ``cp2_grt``; sign-off open
+       and read at the fast corner: +0.047 ns at global route, and +0.050 ns
+       on the 1.1 final in both modes.
+     - ``cp2_grt``; ``rel11_release``
    * - LP-6
      - Two trees at one tap may leave 16 tops, a pad on part of a leaf group
        makes a branch net, and a ``sg13g2_buf_1`` pad into a ``sg13g2_buf_16``
@@ -329,7 +335,9 @@ The findings and where each stands:
      - Tops over eight are grouped once more before the tap drives them. The
        clock tree report finds no clock pin on a branch net. A pad is sized
        for delay, not load, which the plan states.
-     - ``cp2_grt`` (0 pins on branch nets); fanout by the sign-off open
+     - ``cp2_grt`` (0 pins on branch nets); on the 1.1 final
+       ``rc2_final_clock_tree`` (0 pins on branch nets) and the sign-off's
+       fanout, slew and capacitance items, ``rel11_release``
    * - LP-7
      - The 19 mW estimate is at full activity and leaves out the trunk, the
        gates and the pads, so it is not on the basis of the 31.93 mW.
@@ -340,8 +348,9 @@ The findings and where each stands:
    * - LP-8
      - With full-load power falling, the 15% and 60% limits tighten.
      - medium
-     - Measured: idle 4.0% and one group 54.3% of full load.
-     - ``cp2_grt``
+     - Measured: idle 4.0% and one group 54.3% of full load at global route,
+       3.8% and 54.3% of 57.25 mW on the 1.1 final.
+     - ``cp2_grt``; ``rc2_final_power``, ``rel11_release_own``
    * - LP-9
      - The trunk figures come from double-width nets that the ECO routes
        again as plain nets.
@@ -350,8 +359,8 @@ The findings and where each stands:
        arm and wrote its wide Metal5 path back cut to one point, which the
        second pass read as open. Each pass now routes the ruled nets whole
        with the rule and checks them in the database it writes.
-     - ``ndr_eco``, ``ndr_eco2`` (record Trunk rule in the ECO); on main's
-       final in release 1.1
+     - ``ndr_eco``, ``ndr_eco2`` (record Trunk rule in the ECO); the 1.1
+       final, ``rel11_final`` (six ruled nets, none open)
    * - LP-10
      - The trunk text reads as two turn buffers driving four arms.
      - low
@@ -362,12 +371,15 @@ The findings and where each stands:
      - The plan does not say which enable nets are rebuilt, where
        ``test_mode`` acts on the reset, or the reset tree's recovery.
      - low
-     - Text added. Recovery and removal are read on the final.
-     - plan text; final open
+     - Text added. Recovery and removal are read on the final: +5.172 ns
+       and +6.925 ns recovery, +1.720 ns and +0.613 ns removal, at slow and
+       fast.
+     - plan text; ``rc2_final_paths``, ``rel11_release_own``
    * - LP-12
      - The mean ``clk`` arrival for the views and the ``hclk`` tree figures
        are missing, and every figure is from global route.
      - low
      - The integration notes and views are written from the 1.1 final. The
        ``hclk`` tree arrives at 0.549 to 0.990 ns at global route.
-     - ``cp2_grt``; final open
+     - ``cp2_grt``; the views and notes of the 1.1 final, ``rc2_views``,
+       ``rel11_views`` (``hclk`` 0.567 to 0.990 ns at slow)

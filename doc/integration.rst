@@ -6,20 +6,22 @@ with seven SRAM macros inside, its supply pins on TopMetal1 and its signal
 pins on three edges. These notes give the chip what it needs to place, supply,
 clock, time and test the block.
 
-The notes describe the release 1.1 candidate final (run ``rc2_final``), built
-by the flow of ``fda999f`` in a fresh clone. Its RTL, pins, outline, straps
+The notes describe the release 1.1 final, release commit ``2a302fe``. A fresh
+clone of ``89ca378`` built it from an empty build folder (run
+``rel11_final``) into the same databases as the candidate final ``rc2_final``,
+byte for byte (its GDS differs only in the time stamps), and its views are
+those of ``rc2_final`` too (``rel11_views``). Its RTL, pins, outline, straps
 and SRAM places are those of release 1.0, and its local clock trees are new.
-Every stage before the ECO is the same as in the clean-checkout run ``rc1``.
-Each figure names the run it came from in the run table. Most are read on
-this final by ``make integration-figures`` (run ``rc2_final_integration``), by
-the clock tree report with the sign-off's slow extraction
-(``rc2_final_clock_tree``), by the worst-path report at slow and fast
-(``rc2_final_paths``), from the hand-off views and their check (``rc2_views``)
-and from a sign-off run of some groups (``rc2_final_subset``). The IR drop,
-the power totals, equivalence, DRC and the sign-off verdict come from the
-sign-off's record run, which has not yet run on this final. Where the notes need
-one of those figures they give the release 1.0 final's (``rel1_record``,
-``rel2_release``) and say so.
+Each figure names the run it came from in the run table. Most were first read
+on ``rc2_final`` by ``make integration-figures`` (run
+``rc2_final_integration``), by the clock tree report with the sign-off's slow
+extraction (``rc2_final_clock_tree``), by the worst-path report at slow and
+fast (``rc2_final_paths``), from the hand-off views and their check
+(``rc2_views``) and from a sign-off run of some groups (``rc2_final_subset``),
+and the release's ``make signoff`` ran the same steps again on the release
+final (``rel11_release_own``). The IR drop, the power totals and DRC come from
+the sign-off's record run of this final (``rc2_record``), and the verdict from
+its release run (``rel11_release``).
 
 Release 1.0's notes stay in the history at commit ``118b3fb``, the release
 commit. Their last form, with the release run's figures, is at ``b3671cf``.
@@ -213,10 +215,9 @@ Keep-outs
   antenna check and repair see the gates behind the boundary. The block's own
   wire from a pin to those gates is not listed.
 * The block draws no metal fill, and the sign-off's DRC run leaves out the
-  density rules. On the release 1.0 final the kit's decks gave 0 markers
-  (``rel1_record``). The DRC figure for this final comes from its record run,
-  which has not yet run. Fill over the block is the chip's, on the
-  merged GDS.
+  density rules. On this final the kit's decks, the extra decks among them,
+  gave 0 markers (``rc2_record``), as on the release 1.0 final
+  (``rel1_record``). Fill over the block is the chip's, on the merged GDS.
 
 Supplies
 --------
@@ -251,16 +252,15 @@ The chip's TopMetal2 runs east to west across the straps and joins each strap
 of both nets with TopVia2 where it crosses it, anywhere between y = 14.90 and
 1689.88 um.
 
-The IR figures below are the release 1.0 final's, from the sign-off's static
-IR analysis in its record run (``rel1_record``). The straps are unchanged, but
-the new clock trees change the load, and the figures for this final come from
-its record run, which has not yet run. The sign-off configuration names
+The IR figures below come from the sign-off's static IR analysis in the
+record run of this final (``rc2_record``). The sign-off configuration names
 no supply sources, so the analysis feeds each net over its block pins on their
 highest layer: it held each whole TopMetal1 strap at the supply (the 46
 ``VDD`` and 47 ``VSS`` pin shapes were its sources), and the figure is
 therefore the drop below TopMetal1 alone. It was taken at the typical corner
-(1.2 V) at 94.44 mW, of which the SRAMs drew 16.43 mW, during the full-load
-window of the workload run.
+(1.2 V) at 73.83 mW, of which the SRAMs drew 16.43 mW and the clock network
+11.35 mW, during the full-load window of the workload run (94.44 mW on the
+release 1.0 final).
 
 .. list-table::
    :header-rows: 1
@@ -273,24 +273,25 @@ window of the workload run.
      - left for the chip
      - run
    * - ``VDD``
-     - 0.344% (4.12 mV)
-     - (34.87, 1477.88), in ``u_ict_ram0``
+     - 0.362% (4.34 mV)
+     - (23.04, 1477.98), Metal1 rail at the west end of row 386
      - 3%
-     - 2.66% (31.9 mV)
-     - ``rel1_record``
+     - 2.64% (31.7 mV)
+     - ``rc2_record``
    * - ``VSS``
-     - 0.069% (0.82 mV)
-     - (34.88, 226.90), in ``u_oct_ram0``
+     - 0.061% (0.74 mV)
+     - (23.04, 226.80), Metal1 rail at the west end of row 56
      - 3%
-     - 2.93% (35.2 mV)
-     - ``rel1_record``
+     - 2.94% (35.3 mV)
+     - ``rc2_record``
 
 What is left covers TopMetal1 along the straps, the chip's grid and its pads
 or bumps. The straps take little of it when they are joined at both ends or
 more often. A 4 um TopMetal1 strap has 5.25 mohm/um at the kit's 0.021 ohm
-per square, and at the 1.0 IR run's 94.44 mW each ``VDD`` strap carries about
-1.7 mA over its 1675 um. Joined at both ends it drops about 1.9 mV (0.16%) at
-its middle, and joined at one end about 7.5 mV (0.63%). TopMetal2 across the
+per square, and at the 1.0 IR run's 94.44 mW each ``VDD`` strap carried about
+1.7 mA over its 1675 um; at 1.1's 73.83 mW it carries about 1.3 mA. Joined at
+both ends it drops about 1.5 mV (0.12%) at its middle, and joined at one end
+about 5.9 mV (0.49%), scaled from the 1.0 figures of 1.9 mV and 7.5 mV. TopMetal2 across the
 block every 100 um makes it negligible.
 
 Clocks
@@ -686,15 +687,12 @@ These views rest on the SRAMs' abstract or typical-only models and are
 estimates for that part:
 
 * GDS: the SRAMs are the kit's layout. LVS and DRC treat them as black
-  boxes, so nothing inside them is checked. On this final LVS is clean
-  (``rc2_final_subset``). The kit's DRC decks gave 0 markers outside them on
-  the release 1.0 final (``rel1_record``), and the DRC figure for this final
-  comes from its record run, which has not yet run.
-* Power and IR: on the release 1.0 final the SRAMs' share (16.43 mW of
-  94.44 mW) came from their Liberty at the typical corner only, and the IR
-  analysis put it on each instance through its LEF supply pins, so no drop
-  inside an SRAM is known (``rel1_record``). The figures for this final come
-  from its record run, which has not yet run.
+  boxes, so nothing inside them is checked. On this final LVS is clean and
+  the kit's DRC decks gave 0 markers outside them (``rc2_record``).
+* Power and IR: the SRAMs' share (16.43 mW of 73.83 mW) comes from their
+  Liberty at the typical corner only, and the IR analysis puts it on each
+  instance through its LEF supply pins, so no drop inside an SRAM is known
+  (``rc2_record``).
 * Fast-corner timing, in the SPEF and SDC views and in ``azov_decon_fast.lib``:
   the SRAMs' fast Liberty is characterized at -55 C, the standard cells at
   -40 C.
@@ -712,27 +710,20 @@ Not signed off, and estimates
      - figure
      - run
    * - sign-off
-     - not yet judged on this final. The groups run on it pass (placement,
-       antenna, electrical, parasitics, slack, corners, clocks, sdc,
-       routing and LVS), and the verdict comes from its record run, which
-       has not yet run. The release 1.0 final passed with the release
-       bars (SIGNOFF PASS), although its record run once left the clock pins
-       of ``u_rsp_ram`` and ``u_oct_ram0`` unproved in its equivalence
-       check, which the release run and seven runs of that check alone
-       proved.
-     - ``rc2_final_subset``, ``rel2_release``, ``rel1_record``,
-       ``rel1_equiv_only``
+     - SIGNOFF PASS with the release bars on this final, 30 checks passed
+       and none open (``rel11_release``). Its record run failed ``equiv`` on
+       the clock pins of ``u_rsp_ram`` and ``u_oct_ram0`` and ``rtl`` on
+       1,091 registers, which the release run and a run of those checks alone
+       on the same files proved; the cause was not found.
+     - ``rel11_release``, ``rc2_record``, ``eqrtl_rc2``
    * - density
-     - not checked on the release 1.0 final, as the block draws no fill. This
-       final's DRC comes from its record run, which has not yet run.
-     - ``rel2_release``, ``rel1_record``
+     - not checked, as the block draws no fill
+     - ``rc2_record``, ``rel11_release``
    * - static IR drop
-     - release 1.0 final: 0.34% on ``VDD``, below TopMetal1 alone. The
-       analysis held every TopMetal1 strap at the supply, so the straps, the
-       chip's grid and its pads or bumps are not in the figure (section
-       Supplies). The figure for this final comes from its record run, which
-       has not yet run.
-     - ``rel2_release``, ``rel1_record``
+     - 0.36% on ``VDD``, below TopMetal1 alone. The analysis held every
+       TopMetal1 strap at the supply, so the straps, the chip's grid and its
+       pads or bumps are not in the figure (section Supplies).
+     - ``rc2_record``
    * - capture mode
      - not timed, as the only modes are ``func`` and ``shift``
      - 
@@ -741,7 +732,6 @@ Not signed off, and estimates
        1.9 ns
      - ``rc2_final_integration``, ``rc2_views``
    * - RTL against netlist
-     - release 1.0 final: 61 of 37,554 compare points rest on 20,000 random
-       cycles, not a proof. The figure for this final comes from its record
-       run, which has not yet run.
-     - ``rel1_record``
+     - 61 of 37,554 compare points rest on 20,000 random cycles, not a
+       proof.
+     - ``rel11_release``

@@ -587,7 +587,12 @@ and ``rel10_grt``). The ``clk`` tree has 2,431 buffers and no dummy load, and
 the power script puts the ``clk`` network at 12.3 mW at full load, against
 33.0 mW for 1.0 at the same stage. Keeping the tree builder and only sizing its
 buffers gave 13.9 mW but 2.79 ns, since its binary branches cost stages (run
-``cp1_grt``). The record Clock power gives the split by class.
+``cp1_grt``). The record Clock power gives the split by class. On the final
+of release 1.1, with the sign-off's extraction, the sinks arrive from 1.993
+to 2.561 ns at the slow corner (skew 0.568 ns), the power script puts the
+``clk`` network at 11.3 mW at full load, and the sign-off's power check gives
+11.35 mW of clock power (runs ``rc2_final_clock_tree``, ``rc2_final_power``
+and ``rc2_record``; record Release 1.1).
 
 A root gate now takes its clock at the end of the tap's tree, about 1.0 ns
 after the pin edge at the slow corner (run ``r16_grt``), where it took it about 0.3 ns after the

@@ -8,165 +8,139 @@ inverse transforms, and sends the samples above a per-group threshold out on a
 second stream. Registers and the spectrum load use AHB-Lite. The block is hardened
 flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
-![Routed layout of azov_decon, the final of the clock trunk (rel1_final, rebuilt byte for byte from an empty build folder in rel2_final)](runs/layout.png)
+![Routed layout of azov_decon, the release 1.1 final (rel11_final, built from an empty build folder; picture by make pictures-layout)](runs/layout.png)
 
-## Status: release 1.0, signed off
+## Status: release 1.1, signed off
 
 | release | commit | judging run | what changed |
 |---|---|---|---|
 | 1.0 | `118b3fb` | `rel2_release` (SIGNOFF PASS, release bars) | first release: the final of the clock trunk |
-| 1.1 | not yet | none yet; candidate final `rc2_final` (flow of `fda999f`) | clock power recovery on the frozen RTL, in progress on main |
+| 1.1 | `2a302fe` | `rel11_release` (SIGNOFF PASS, release bars) | clock power recovery on the same RTL: local clock trees grown in eights from the sinks and sized for their load, no dummy loads, the core reset and the gate copies' enable nets built as buffered trees, the trunk's double-width rule kept through the ECO; `clk` network 31.93 to 11.35 mW in the sign-off's power check |
 
-Release 1.0 is commit `118b3fb`, judged by the run `rel2_release`, and its
-layout is the final of the clock trunk. It stays buildable from that commit,
-and it is the release: every figure in the targets table below comes from it.
+Release 1.1 is commit `2a302fe`, judged by the run `rel11_release`. Its
+RTL is release 1.0's (frozen at `3adca58`); only the flow changed. Every
+figure in the targets table below comes from the 1.1 final. Release 1.0
+stays buildable from `118b3fb`, and its figures stand in the record
+[Release sign-off](runs/signoff_release.rst) and beside 1.1's in the power
+and clock table below.
 
-`make signoff` in a clean checkout, with `build/` a link to an empty folder, rebuilt it from nothing
-byte for byte in about two and a half hours on eight threads (`rel2_final`,
-checkout of `603249d`). The same checkout, moved to `118b3fb` to take the
-committed record, ran the full sign-off with the release bars: **SIGNOFF
-PASS** at the level `azov_decon`, 30 checks passed and none open, with an
-empty `signoff/pending` (`rel2_release`, `signoff run --release`). The
-project's own checks pass on the same final: scan shift through every chain,
-the four-state reset check, the clock tree's insertion and skew, power ratios
-and gated share, the views check and the integration figures
-(`rel2_release_own`; `make signoff: 0 of 9 steps failed`), and the floorplan
-check, run on the same final after it (`rel2_release_floorplan`). The figures below
-come from that run and from the record run on the same final (`rel1_record`),
-and they hold for `118b3fb`: commits after it change the tree stage and the
-global-route stage, so main no longer builds that layout. The section Towards
-release 1.1 gives what main builds now. The record
-[Release sign-off](runs/signoff_release.rst) gives every run.
+`make signoff-record` on the 1.1 final (`rc2_record`) wrote
+`runs/signoff.csv`, committed in `2a302fe`. A fresh clone of `89ca378`, with
+`build/` a link to an empty folder under /var/cache, built every stage from
+nothing in 2 h 28 min on eight threads into the same databases as the
+candidate final `rc2_final`, byte for byte, its GDS differing only in the
+time stamps (`rel11_final`). The same checkout, moved to `2a302fe`, ran
+`make signoff`: the views and their check (329 of 329 port checks), then the
+full sign-off with the release bars: **SIGNOFF PASS** at the level
+`azov_decon`, 30 checks passed and none open, with an empty
+`signoff/pending`, the record's 23 figures within their bars, and `equiv` and
+`rtl` proving the final against the synthesised netlist and the RTL
+(`rel11_release`, `signoff run --release`, 06:53 to 07:51). The project's own
+checks pass on the same final with the release run's extraction: scan shift,
+the reset check, clock tree, worst paths with recovery and removal, power,
+floorplan, integration figures, and the enable nets on the routed block
+before the ECO (`rel11_release_own`; `make signoff: 0 of 12 steps failed`).
 
 Every figure names the run that made it; the runs are listed in the
 [run table](runs/runs.csv) with a record for each run that decided
-something. `runs/signoff.csv` comes from `rel1_record`, and the release run
-found each of its 23 figures within its bar.
+something, and the record [Release 1.1](runs/release_1_1.rst) gives the runs
+of this release. `runs/signoff.csv` comes from `rc2_record`, and the release
+run found each of its 23 figures within its bar.
 
-| target | limit | measured | run |
+| target | limit | 1.1 measured | run |
 |---|---|---|---|
-| tile period at saturation | at most 2,200 cycles | 2,048 | bench `workload`, `rel2_release` |
-| latency, last beat to first output | at most 2,400 cycles | 2,234 | bench `workload`, `rel2_release` |
-| `clk` setup, every corner, both modes, extracted | met | +0.218 ns (`func`, slow); `shift` +6.008 ns | `rel2_release`, `rel1_record` |
-| hold, every corner, both modes, extracted | met | +0.032 ns (fast) | `rel2_release` |
-| slew, capacitance, fanout | Liberty's, 8 | met, 0 pins over | `rel2_release` |
-| clock pin slew at typical | 150 ps | 84.46 ps at worst, no clock pin on a branch net | `rel2_release`, `rel2_release_own` |
-| `clk` insertion delay and skew, slow | 2.7 ns, 0.6 ns | 2.575 ns and 0.555 ns (2.981 ns and 0.963 ns on the ninth pass) | `rel2_release_own`, `r9_eco_clock_tree` |
-| static IR drop per rail | 3% | 0.34% on `VDD`, 0.07% on `VSS`, fed over every TopMetal1 strap | `rel2_release` |
-| idle and one-group power | 15% and 60% of full load | 4.8% and 54.1% of 77.9 mW (standard cells, typical, the sign-off's extraction) | `rel2_release_own` |
-| flip-flops behind clock gates | at least 90% | 99.4% (11,620 of 11,694) | `rel2_release_own` |
-| die area | at most 4,070,000 um2 | 4,069,378 um2 (2387.04 x 1704.78 um) | `rel2_release` |
-| utilization at the floorplan, aspect | 53%, 1.4:1 | 52.95%, 1.40 | `rel2_release_floorplan`, `fp_fixed` |
-| cells (planned about 32,000) | estimate | 61,122 after synthesis | `rel2_release` |
-| testbench, RTL and gate level | every run passes | 16 of 16 on RTL; 24 of 24 on the synthesised and final netlists | `rel2_release` |
-| line and branch coverage | 90% | 99.6% and 99.4% by the main bench | `rel2_release` |
-| mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 by the main bench, which binds at a release (17 of 20 with the idle checks) | `rel2_release`, `rel1_record` |
-| RTL and synthesised netlist against the final | proved | synthesised netlist: every register and macro input proved (the record run left two SRAM clock pins unproved once); RTL: 61 of 37,554 points on 20,000 random cycles | `rel2_release`, `rel1_record`, `rel1_equiv_only` |
-| scan shift through every chain | every chain | 8 chains (11,563 flops on `clk` in 7, 131 on `hclk`) | `rel2_release_own` |
-| no control output unknown after reset | none | none | `rel2_release_own` |
-| DRC and LVS | clean | the kit's decks 0 markers (front-end, back-end and wells at the release; the extra decks, which a release of this size leaves out, in the record run; density not checked, as the block draws no fill); LVS clean | `rel2_release`, `rel1_record` |
+| tile period at saturation | at most 2,200 cycles | 2,048 | bench `workload`, `rel11_release` |
+| latency, last beat to first output | at most 2,400 cycles | 2,234 | bench `workload`, `rel11_release` |
+| `clk` setup, every corner, both modes, extracted | met | +0.086 ns (`func`, slow); `shift` +6.034 ns | `rel11_release` |
+| hold, every corner, both modes, extracted | met | +0.050 ns (fast) | `rel11_release` |
+| slew, capacitance, fanout | Liberty's, 8 | met, 0 pins over | `rel11_release` |
+| clock pin slew at typical | 150 ps | 116.99 ps at worst, no clock pin on a branch net | `rel11_release`, `rel11_release_own` |
+| `clk` insertion delay and skew, slow | 2.7 ns, 0.6 ns | 2.561 ns and 0.568 ns | `rel11_release_own` |
+| `clk` network power at full load, typical, sign-off's power check | at most 24.0 mW | 11.35 mW of clock power, both trees (1.0: 31.93 mW); `clk` alone 11.306 mW by the power script | `rel11_release`, `rel11_release_own` |
+| dummy loads on either tree | none | none; 2,434 `clk` tree buffers, each sized from the plan's derivation | `rel11_release_own` |
+| trunk with its double-width, double-spacing rule on the final | kept | all six trunk nets, none open | `rel11_final` |
+| gate copies' enable nets on the routed block before the ECO | no slew or capacitance miss | 0 of 64 pins over a limit lie on them | `rel11_release_own` |
+| core reset recovery and removal | met at slow and fast | recovery +5.172 ns and +6.925 ns, removal +1.720 ns and +0.613 ns | `rel11_release_own` |
+| static IR drop per rail | 3% | 0.36% on `VDD`, 0.06% on `VSS`, fed over every TopMetal1 strap | `rel11_release` |
+| idle and one-group power | 15% and 60% of full load | 3.8% and 54.3% of 57.25 mW (standard cells, typical, the sign-off's extraction) | `rel11_release_own` |
+| flip-flops behind clock gates | at least 90% | 99.4% (11,620 of 11,694) | `rel11_release_own` |
+| every flip-flop on scan; scan shift through every chain | all | 11,694 of 11,694; 8 chains (11,563 flops on `clk` in 7, 131 on `hclk`) | `rel11_release_own` |
+| die area | at most 4,070,000 um2 | 4,069,378 um2 (2387.04 x 1704.78 um) | `rel11_release` |
+| utilization at the floorplan, aspect | 53%, 1.4:1 | 52.95%, 1.40 | `rel11_release_own`, `fp_fixed` |
+| cells (planned about 32,000) | estimate | 61,122 after synthesis | `rel11_release` |
+| testbench, RTL and gate level | every run passes | 16 of 16 on RTL; 24 of 24 on the synthesised and final netlists | `rel11_release` |
+| line and branch coverage | 90% | 99.6% and 99.4% by the main bench | `rel11_release` |
+| mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 by the main bench, which binds at a release | `rel11_release`, `rc2_record` |
+| RTL and synthesised netlist against the final | proved | synthesised netlist: every register and 2,012 of 2,012 macro inputs proved; RTL: 61 of 37,554 points on 20,000 random cycles. Inside the record run both checks failed on points that they proved alone on the same files | `rel11_release`, `rc2_record`, `eqrtl_rc2` |
+| no control output unknown after reset | none | none | `rel11_release_own` |
+| DRC and LVS | clean | the kit's decks 0 markers (front-end, back-end and wells at the release; the extra decks, which a release of this size leaves out, in the record run; density not checked, as the block draws no fill); LVS clean | `rel11_release`, `rc2_record` |
 
 ## Power and clock figures
 
-From the final with the sign-off's extraction at the typical corner (record
-[Power and clock figures](runs/power_clock.rst)); power is the standard
-cells' in the testbench runs named. The record run and the release run gave
-the same figures again (`rel1_record_own`, `rel2_release_own`).
+Release 1.0 and release 1.1 side by side, each on its final with the
+sign-off's extraction: the power script's figures are the standard cells' at
+the typical corner in the testbench runs named (record [Power and clock
+figures](runs/power_clock.rst) for 1.0, [Release 1.1](runs/release_1_1.rst)
+for both), and the block's figures are the sign-off's power check.
 
-| figure | value | run |
-|---|---|---|
-| idle power (`+test=idle`) | 3.761 mW, 4.8% of full load (limit 15%) | `rel1_final_power` |
-| one-group power (`+test=one_group`) | 42.096 mW, 54.1% of full load (limit 60%) | `rel1_final_power` |
-| two groups at full load (`+test=workload`) | 77.865 mW | `rel1_final_power` |
-| whole block at full load, SRAMs included (sign-off's power check) | 94.44 mW, of which SRAMs 16.43 mW and clock network 31.93 mW | `rel1_record` |
-| clock network power, full load and idle | 31.931 mW and 3.460 mW | `rel1_final_power` |
-| flip-flops behind clock gates | 99.4% (limit at least 90%) | `rel1_final_power` |
-| `clk` insertion at slow and fast, skew | 2.021 to 2.575 ns (0.555 ns); 0.896 to 1.158 ns (0.262 ns) | `rel1_final_clock_tree`, `rel1_final_integration` |
-| `hclk` insertion at slow and fast, skew | 0.696 to 1.116 ns (0.420 ns); 0.301 to 0.484 ns (0.183 ns) | `rel1_final_clock_tree`, `rel1_final_integration` |
-| `clk` tree cells | 3,584 buffers and inverters, 290 clock gates, 833 dummy loads | `rel1_final_clock_tree` |
-| `hclk` tree cells | 56 buffers and inverters, 6 clock gates, 13 dummy loads | `rel1_final_clock_tree` |
-
-## Towards release 1.1
-
-Main's flow has moved on since, towards release 1.1, on the same frozen RTL.
-The tree stage grows the local clock trees itself, in eights from the sinks
-up, sizes every tree buffer for its load from a derivation in the plan
-(`scripts/clock_tree_sizing.py`), leaves no dummy load, and rebuilds the core
-reset and the clock-gate copies' enable nets as buffered trees. Registers that
-stand across an SRAM from their logic move beside it. The ECO now keeps the
-trunk's double-width rule (each pass routes the trunk nets whole with it and
-checks them in the database it writes, record [Trunk rule in the
-ECO](runs/trunk_rule_eco.rst)), and its second pass times each corner with an
-extraction scaled as the sign-off scales its own.
-
-The candidate final of 1.1 is `rc2_final` (flow of `fda999f`), built on the
-stages of a clean-checkout run (`rc1`, from an empty build folder). The
-record run of `rc1`'s final failed one capacitance pin (305.7 fF against 300
-fF at slow), which the ECO's nominal extraction had hidden; the scaled
-extraction buffered that net in `rc2`. Ten groups of the sign-off pass on
-`rc2_final`, LVS among them (`rc2_final_subset`), and the project's own
-steps pass on it. It is not signed off: the record run and the release run
-from a clean checkout have not run on it. Record [Release 1.1](runs/release_1_1.rst).
-
-| figure | 1.0 final | 1.1 candidate, `rc2_final` | run |
+| figure | 1.0 (`118b3fb`) | 1.1 (`2a302fe`) | runs (1.0; 1.1) |
 |---|---|---|---|
-| `clk` clock group at full load (target at most 24.0 mW) | 31.931 mW | 11.353 mW | `rel10_final_power`, `rc2_final_power` |
-| `clk` network, of it leaf buffers | 31.778 mW, 16.509 mW | 11.306 mW, 1.923 mW | same |
-| standard cells at full load; idle and one group | 77.865 mW; 4.8% and 54.1% | 57.252 mW; 3.8% and 54.3% | same |
-| `clk` sinks, slow, earliest to latest; skew | 2.021 to 2.575 ns; 0.555 ns | 1.993 to 2.561 ns; 0.568 ns | `rel10_final_clock_tree`, `rc2_final_clock_tree` |
-| `clk` tree | 3,584 buffers and inverters, 833 dummy loads | 2,434 buffers, no dummy load | same |
-| worst clock pin slew at typical (limit 150 ps) | 84.46 ps | 116.99 ps | `rel1_record`, `rc2_final_subset` |
-| worst setup; worst hold | +0.218 ns; +0.032 ns | +0.086 ns; +0.050 ns | `rel1_record`, `rc2_final_subset` |
-| core reset recovery, slow; removal, fast | +2.382 ns; +0.658 ns | +5.172 ns; +0.613 ns | `rel10_final_paths`, `rc2_final_paths` |
-| trunk nets with the double-width rule on the final | none (taken off in the ECO) | all six | `rel1_eco`, `rc2_final` |
+| whole block at full load, SRAMs included (sign-off's power check) | 94.44 mW | 73.83 mW | `rel1_record`; `rel11_release` |
+| of it SRAMs; `clk` network | 16.43 mW; 31.93 mW | 16.43 mW; 11.35 mW | same |
+| standard cells at full load (`+test=workload`) | 77.865 mW | 57.252 mW | `rel1_final_power`; `rel11_release_own` |
+| idle (`+test=idle`), share of full load | 3.761 mW, 4.8% | 2.170 mW, 3.8% | same |
+| one group (`+test=one_group`), share of full load | 42.096 mW, 54.1% | 31.088 mW, 54.3% | same |
+| clock group at full load (`clk`, `hclk`, port nets) | 31.931 mW | 11.353 mW | same |
+| `clk` network by the power script; of it leaf buffers | 31.778 mW; 16.509 mW | 11.306 mW; 1.923 mW | `rel10_final_power`; `rel11_release_own` |
+| flip-flops behind clock gates | 99.4% | 99.4% | `rel1_final_power`; `rel11_release_own` |
+| `clk` insertion at slow, earliest to latest; skew | 2.021 to 2.575 ns; 0.555 ns | 1.993 to 2.561 ns; 0.568 ns | `rel2_release_own`; `rel11_release_own` |
+| `hclk` insertion at slow, earliest to latest | 0.696 to 1.116 ns | 0.567 to 0.990 ns | `rel2_release_own`; `rel11_release_own` |
+| `clk` tree cells | 3,584 buffers and inverters, 290 clock gates, 833 dummy loads | 2,434 buffers, 291 clock gates, no dummy load | `rel1_final_clock_tree`; `rel11_release_own` |
+| worst clock pin slew at typical | 84.46 ps | 116.99 ps | `rel2_release`; `rel11_release` |
+| worst setup (`func`, slow); worst hold (fast) | +0.218 ns; +0.032 ns | +0.086 ns; +0.050 ns | `rel2_release`; `rel11_release` |
+| core reset recovery at slow; removal at fast | +2.382 ns; +0.658 ns | +5.172 ns; +0.613 ns | `rel10_final_paths`; `rel11_release_own` |
 
-The layout picture of `rc2_final` is `runs/layout_1_1.png`, and the
-integration notes now give its figures.
+The `clk` network's power in the sign-off's power check fell from 31.93 mW
+to 11.35 mW, and the block's from 94.44 mW to 73.83 mW. The leaf
+buffers, half of 1.0's clock power, now take 1.9 mW: the tree stage grows
+the local trees in eights from the sinks up and sizes each buffer for its
+load (Azov-DECON plan, Clock tree), where 1.0's tree builder gave
+most leaves a `buf_16` (2,254 of 2,551). The worst clock pin slew rose from
+84 ps to 117 ps, inside the 150 ps that the derivation sized the leaves for,
+and the skew by 13 ps to 0.568 ns, inside 0.6 ns. The setup margin fell from 0.218 ns to 0.086 ns, on a path inside
+the first twiddle rotator whose capture clock comes 0.32 ns before its launch
+clock (record [Release 1.1](runs/release_1_1.rst), Worst paths on the final).
 
 ## Closed and open
 
-Closed: the sign-off of release 1.0, SIGNOFF PASS with the release bars from
-a clean checkout (`rel2_release`), with the project's own checks passing on
-the same final (`rel2_release_own`); the specification, reference model and
-full-size RTL (frozen at `3adca58`); the testbench, bit-exact on every run at
-RTL and gate level, with the coverage and mutant bars met; constraints for
-`func` and `shift`; the outline fixed as numbers and held by the floorplan
-check (`fp_fixed`) and the goal of at most 4.07 mm2; the flow from synthesis
-to GDS, rebuilt byte for byte from an empty build folder (`rel2_final`); the
-clock trunk, whose final meets the insertion, skew and clock pin slew limits;
-the ECO in two passes; the hand-off views and their check (`rel1_views`,
-`rel2_final`, `rel2_release_own`); the integration notes of release 1.0 (at
-`b3671cf`) and the power and clock figures
-([Power and clock figures](runs/power_clock.rst)).
-
-Release 1.1, clock power recovery on the same RTL, is in progress on main.
-Closed so far: the split of the 1.0 clock power by class on its rebuilt final
-(`rel10_final_power`); the derivation of the tree sizes in the plan, with
+Closed: release 1.1, SIGNOFF PASS with the release bars from a clean
+checkout (`rel11_release`), with the project's own checks passing on the
+same final (`rel11_release_own`), and the record run before it
+(`rc2_record`); release 1.0, SIGNOFF PASS with the release bars from a clean
+checkout (`rel2_release`); the specification, reference model and full-size
+RTL (frozen at `3adca58`); the testbench, bit-exact on every run at RTL and
+gate level, with the coverage and mutant bars met; constraints for `func`
+and `shift`; the outline fixed as numbers and held by the floorplan check
+(`fp_fixed`) and the goal of at most 4.07 mm2; the flow from synthesis to
+GDS, rebuilt from an empty build folder into the same databases
+(`rel11_final`, as `rel2_final` did for 1.0); the clock trunk and the local
+trees, whose final meets the insertion, skew, clock pin slew and clock power
+limits with no dummy load; the derivation of the tree sizes in the plan, with
 `scripts/clock_tree_sizing.py`, which fails when the tree stage's table
-differs from it; an independent review of the change, whose findings stand in
-the design review with their runs; the local trees judged at global route
-(`cp1_grt`, which missed the insertion limit, then `cp2_grt` to `cp4_grt`,
-records [Clock power](runs/clock_power.rst) and [Local clock
-trees](runs/clock_tree_local.rst)); the trunk's double-width rule kept through
-the ECO, fixed at its cause ([Trunk rule in the ECO](runs/trunk_rule_eco.rst),
-`ndr_eco2`, and on `rc1_final` and `rc2_final`); the ECO's corner-scaled
-extraction; the gate copies' enable nets buffered, with no slew or
-capacitance miss on them before the ECO (`rc1_routed_enable`, against 153
-pins on 1.0's routed block); and the candidate final `rc2_final`, whose clock group of 11.35
-mW meets the target of at most 24.0 mW with every 1.0 target that its runs
-read still held (record [Release 1.1](runs/release_1_1.rst)). The integration
-notes and the views now come from that final.
+differs from it; the split of 1.0's clock power by class (`rel10_final_power`)
+against 1.1's; an independent review of the change, whose findings stand in
+the design review with their runs; the trunk's double-width rule kept through
+the ECO, fixed at its cause ([Trunk rule in the ECO](runs/trunk_rule_eco.rst));
+the core reset built as a buffered tree, with recovery and removal read at
+both corners; 1.0's worst setup path, long because its register stood across
+the delay-line SRAM from its logic, fixed at that cause by the tree stage,
+which moves such registers beside their logic (record [Local clock
+trees](runs/clock_tree_local.rst), Straddled registers); the gate copies' enable nets buffered by the tree stage, with
+no slew or capacitance miss on them before the ECO; the hand-off views and
+their check, and the integration notes, from the 1.1 final (`rel11_views`,
+`rel11_release_own`).
 
-Open for 1.1: `make signoff-record` on the final of main's flow and then `make
-signoff` from a clean checkout of the commit that carries the record, with
-the release bars; the sign-off's own power check, equivalence, function, DRC
-decks and IR on that final (the record run of `rc1_final`, whose final
-differs from `rc2_final` by two cells, passed IR, power, LVS, function
-coverage and the bench before its DRC decks and equivalence had finished,
-`rc1_record`); the equivalence check's verdict in both full runs; and the
-README's targets table from the 1.1 run.
-
-Open for 1.0 (nothing that the sign-off judges; `signoff/pending` is empty):
+Open (nothing that the sign-off judges; `signoff/pending` is empty):
 
 - mutants 100 and 110 (idle clock gating and SRAM enables) survive the main
   bench; the idle checks, an extra bench, catch both, but a release does not
@@ -174,19 +148,18 @@ Open for 1.0 (nothing that the sign-off judges; `signoff/pending` is empty):
 - the cell count, near twice the planned 32,000, which the specification
   corrects from the first synthesis rather than cutting function.
 
-Known weaknesses of 1.0: the IR figure feeds the grid over every TopMetal1 strap (no
-pads or bumps are named as sources), so it is the drop below TopMetal1 alone;
-the tree stage connects clock gate copies to their gates' enable nets without
-buffering them, and the ECO mends what that leaves; the tree builder leaves
-833 dummy loads on the `clk` tree, which toggle at idle; the ECO routes the
-trunk's nets again without their double-width rule; 61 of the `rtl` check's
-compare points rest on random simulation, not a proof; the Liberty views are
-models, whose input setup reads up to 0.42 ns better than flat timing;
-placement still estimates wires with the platform's values (the fitted ones
-serve from the tree stage on); the ECO's second pass times the slow corner
-with the nominal extraction and so takes SRAM inputs above 88% of their slew
-limit as over it; the sign-off's equivalence verdict on this final changed
-between runs.
+Known weaknesses: the IR figure feeds the grid over every TopMetal1 strap
+(no pads or bumps are named as sources), so it is the drop below TopMetal1
+alone; 61 of the `rtl` check's compare points rest on random simulation, not
+a proof; the Liberty views are models, whose input setup read up to 0.52 ns
+better and output setup up to 0.29 ns worse than flat timing on the ninth
+pass's final (record Hand-off views; not measured on 1.1's); placement still
+estimates wires with the platform's values (the fitted ones serve from the
+tree stage on); the sign-off's `equiv` check failed two SRAM clock pins
+inside both record runs and passed alone on the same files, and on 1.1's
+record run its `rtl` check failed too and passed alone (`rc2_record`,
+`eqrtl_rc2`), a dependence on the run whose cause was not found; the setup
+margin at slow is 0.086 ns, against 0.218 ns on 1.0.
 
 The RTL is frozen at `3adca58`, which registers the enables of two late
 clock-gate paths (the tile information in `u_engine`, and a ready term in
