@@ -41,14 +41,16 @@ SCAN_ODB := $(BUILD_DIR)/scan/$(DESIGN).odb
 PDN_ODB := $(BUILD_DIR)/pdn/$(DESIGN).odb
 PLACE_ODB := $(BUILD_DIR)/place/$(DESIGN).odb
 PLACE_REPORT := $(BUILD_DIR)/report/place.rpt
+SPARES_ODB := $(BUILD_DIR)/spares/$(DESIGN).odb
 
-.PHONY: synth gating floorplan scan pdn place report flow-ci FORCE
+.PHONY: synth gating floorplan scan pdn place spares report flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 scan: $(SCAN_ODB)
 pdn: $(PDN_ODB)
 place: $(PLACE_ODB)
+spares: $(SPARES_ODB)
 report: $(PLACE_REPORT)
 
 # SYNTHESIS
@@ -89,6 +91,13 @@ $(BUILD_DIR)/place/inputs.sha: flow/place.tcl $(SETTINGS) $(SDC_FILES) $(PDN_ODB
 $(PLACE_ODB): $(BUILD_DIR)/place/inputs.sha
 	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place/log.txt
 
+# SPARE CELLS
+$(BUILD_DIR)/spares/inputs.sha: flow/spares.tcl $(SETTINGS) $(PLACE_ODB) FORCE
+	$(stamp)
+
+$(SPARES_ODB): $(BUILD_DIR)/spares/inputs.sha
+	$(RUN_OPENROAD) flow/spares.tcl 2>&1 | tee $(BUILD_DIR)/spares/log.txt
+
 # REPORTS
 $(BUILD_DIR)/report/inputs.sha: flow/report_place.tcl $(SETTINGS) $(SDC_FILES) $(PLACE_ODB) FORCE
 	$(stamp)
@@ -97,12 +106,12 @@ $(PLACE_REPORT): $(BUILD_DIR)/report/inputs.sha
 	$(RUN_OPENROAD) flow/report_place.tcl 2>&1 | tee $(BUILD_DIR)/report/log.txt
 
 # CONTINUOUS INTEGRATION
-flow-ci: gating $(PLACE_ODB)
-	$(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/place/check_floorplan.txt
-	SDC_MODE=func $(RUN_OPENROAD) scripts/check_flow_ci.tcl 2>&1 | tee $(BUILD_DIR)/place/check_flow_ci_func.txt
-	SDC_MODE=shift $(RUN_OPENROAD) scripts/check_flow_ci.tcl 2>&1 | tee $(BUILD_DIR)/place/check_flow_ci_shift.txt
+flow-ci: gating $(SPARES_ODB)
+	PLACED_ODB=$(SPARES_ODB) $(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/spares/check_floorplan.txt
+	SDC_MODE=func PLACED_ODB=$(SPARES_ODB) $(RUN_OPENROAD) scripts/check_flow_ci.tcl 2>&1 | tee $(BUILD_DIR)/spares/check_flow_ci_func.txt
+	SDC_MODE=shift PLACED_ODB=$(SPARES_ODB) $(RUN_OPENROAD) scripts/check_flow_ci.tcl 2>&1 | tee $(BUILD_DIR)/spares/check_flow_ci_shift.txt
 
-# CI: function checks beside the flow through global placement, then the early sign-off
+# CI: function checks beside the flow through the spare cells, then the early sign-off
 SIGNOFF_CONFIG := signoff/azov_decon.toml
 CI_DIR := $(BUILD_DIR)/ci
 
@@ -117,10 +126,10 @@ ci:
 	if python3 model/test_model.py > $(CI_DIR)/model.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL model self-test"; fi; \
 	tail -1 $(CI_DIR)/model.log; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD_DIR)/signoff/ci-function > $(CI_DIR)/function.log 2>&1 & function_pid=$$!; \
-	if $(MAKE) --no-print-directory flow-ci THREADS=8 > $(CI_DIR)/flow.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL flow through global placement"; tail -20 $(CI_DIR)/flow.log; fi; \
+	if $(MAKE) --no-print-directory flow-ci THREADS=8 > $(CI_DIR)/flow.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL flow through the spare cells"; tail -20 $(CI_DIR)/flow.log; fi; \
 	if wait $$function_pid; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL function sign-off"; fi; \
 	cat $(CI_DIR)/function.log; \
-	if signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(BUILD_DIR)/signoff/ci-early > $(CI_DIR)/early.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL early sign-off"; fi; \
+	if signoff run $(SIGNOFF_CONFIG) --early $(SPARES_ODB) --out $(BUILD_DIR)/signoff/ci-early > $(CI_DIR)/early.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL early sign-off"; fi; \
 	cat $(CI_DIR)/early.log; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -152,7 +161,7 @@ drt: $(DRT_ODB)
 final: $(FINAL_ODB) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 
-$(BUILD_DIR)/scan_stitch/inputs.sha: flow/scan_stitch.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(PLACE_ODB) FORCE
+$(BUILD_DIR)/scan_stitch/inputs.sha: flow/scan_stitch.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(SPARES_ODB) FORCE
 	$(stamp)
 
 $(STITCH_ODB): $(BUILD_DIR)/scan_stitch/inputs.sha

@@ -243,12 +243,14 @@ proc register_groups {gate} {
 }
 
 # A copy of a gate for each group, the gate itself serving the first. Returns the copies.
+# Each copy is named after its gate, so that equivalence pairs it with the synthesized gate.
 set gate_copies 0
 proc copy_gate {gate count} {
   global block gate_copies
   set copies [list $gate]
   for {set index 1} {$index < $count} {incr index} {
-    set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy[incr gate_copies]]
+    incr gate_copies
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
     foreach pin {GATE SCE} {
       set net [[$gate findITerm $pin] getNet]
       if {$net ne "NULL"} { [$copy findITerm $pin] connect $net }

@@ -11,7 +11,7 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $checkpoint(place)
+read_db $checkpoint(spares)
 
 source $flow_root/flow/constraints.tcl
 source $platform_dir/setRC.tcl

@@ -227,6 +227,206 @@ foreach inst [$block getInsts] {
 }
 check [expr {$flops > 0 && $scan_flops == $flops}] "$scan_flops of $flops flip-flops are scan flops"
 
+# SPARE CELLS
+# The plan's figures (Azov-DECON specification, Spare cells), held here apart from the settings:
+# one whole cluster in each of the 40 grid cells and at most four more, two of them with
+# flip-flops on hclk, and every register within a 400 um run round no SRAM of a cluster's
+# centre, every hclk register of one with hclk flip-flops.
+set planned_clusters {40 44}
+set planned_kinds {
+  inv sg13g2_inv_2 4 nand2 sg13g2_nand2_1 4 nor2 sg13g2_nor2_1 4 aoi21 sg13g2_a21oi_1 2
+  oai21 sg13g2_o21ai_1 2 aoi22 sg13g2_a22oi_1 2 mux2 sg13g2_mux2_1 2 xor2 sg13g2_xor2_1 2
+  xnor2 sg13g2_xnor2_1 2 buf sg13g2_buf_4 2 sdff sg13g2_sdfrbpq_1 2 tielo sg13g2_tielo 8
+  tiehi sg13g2_tiehi 1
+}
+set planned_hclk_clusters 2
+set planned_hclk_flops 4
+set planned_distance_um 400
+
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} { set driver [$load getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set input [expr {[string match *slgcp* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    if {[$driver findITerm $input] eq "NULL"} { return "" }
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+
+set planned_cells [dict create hsdff sg13g2_sdfrbpq_1]
+foreach {kind cell count} $planned_kinds {
+  dict set planned_cells $kind $cell
+}
+set spare_count [dict create]
+set cluster_boxes [dict create]
+set wrong_master 0
+set loose_inputs 0
+set driven_outputs 0
+set touchable 0
+set wrong_clock 0
+set heavy_ties 0
+set unstitched 0
+foreach inst [$block getInsts] {
+  if {![regexp "^${spare_prefix}_(c\\d+)_(\[a-z0-9\]+)_(\\d+)\$" [$inst getName] -> cluster kind index]} continue
+  dict incr spare_count "$cluster $kind"
+  set box [$inst getBBox]
+  if {[dict exists $cluster_boxes $cluster]} {
+    lassign [dict get $cluster_boxes $cluster] x0 y0 x9 y9
+    dict set cluster_boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x9, [$box xMax])}] [expr {max($y9, [$box yMax])}]]
+  } else {
+    dict set cluster_boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set master [[$inst getMaster] getName]
+  set flop [expr {$kind in {sdff hsdff}}]
+  set expected [expr {[dict exists $planned_cells $kind] ? [dict get $planned_cells $kind] : ""}]
+  if {$master ne $expected} {
+    incr wrong_master
+    puts "      [$inst getName] is $master"
+  }
+  if {!$flop && ![$inst isDoNotTouch]} { incr touchable }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      if {[[$iterm getMTerm] getName] in {SCD SCE}} { incr unstitched } else { incr loose_inputs }
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      if {$kind in {tielo tiehi} && $loads > $spare_tie_fanout} { incr heavy_ties }
+      if {!$flop && $kind ni {tielo tiehi}} { incr driven_outputs }
+    }
+  }
+  if {$flop} {
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source ne [expr {$kind eq "hsdff" ? "hclk" : "clk"}]} {
+      incr wrong_clock
+      puts "      [$inst getName] is clocked from '$source'"
+    }
+  }
+}
+
+set clusters [lsort [dict keys $cluster_boxes]]
+check [expr {[llength $clusters] >= [lindex $planned_clusters 0] && [llength $clusters] <= [lindex $planned_clusters 1]}] \
+  "[llength $clusters] spare clusters (plan [join $planned_clusters { to }])"
+set short_clusters 0
+set hclk_clusters 0
+foreach cluster $clusters {
+  set whole 1
+  foreach {kind cell count} $planned_kinds {
+    set found [expr {[dict exists $spare_count "$cluster $kind"] ? [dict get $spare_count "$cluster $kind"] : 0}]
+    if {$found != $count} { set whole 0; puts "      $cluster has $found $kind (plan $count)" }
+  }
+  if {[dict exists $spare_count "$cluster hsdff"]} {
+    incr hclk_clusters
+    if {[dict get $spare_count "$cluster hsdff"] != $planned_hclk_flops} {
+      set whole 0
+      puts "      $cluster has [dict get $spare_count "$cluster hsdff"] hsdff (plan $planned_hclk_flops)"
+    }
+  }
+  if {!$whole} { incr short_clusters }
+}
+check [expr {$short_clusters == 0}] "$short_clusters spare clusters short of a kind"
+check [expr {$hclk_clusters == $planned_hclk_clusters}] "$hclk_clusters spare clusters with hclk flip-flops (plan $planned_hclk_clusters)"
+set kind_totals {}
+foreach {kind cell count} [concat $planned_kinds [list hsdff sg13g2_sdfrbpq_1 $planned_hclk_flops]] {
+  set total 0
+  foreach cluster $clusters {
+    if {[dict exists $spare_count "$cluster $kind"]} { incr total [dict get $spare_count "$cluster $kind"] }
+  }
+  lappend kind_totals "$kind $total"
+}
+puts "      spares by kind: [join $kind_totals {, }]"
+check [expr {$wrong_master == 0}] "$wrong_master spares of the wrong cell"
+check [expr {$touchable == 0}] "$touchable spare gates or ties without dont_touch"
+check [expr {$loose_inputs == 0}] "$loose_inputs spare inputs unconnected"
+check [expr {$driven_outputs == 0}] "$driven_outputs spare gate outputs in use"
+# Scan pins wait for the chains, so a database before stitching may leave them open.
+set stitched 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match ${spare_prefix}_c* [$inst getName]]
+      && [[$inst findITerm SCE] getNet] ne "NULL"} {
+    set stitched 1
+    break
+  }
+}
+if {$stitched} {
+  check [expr {$unstitched == 0}] "$unstitched spare flip-flop scan pins off the chains"
+} else {
+  puts "      scan chains not stitched yet: $unstitched spare flip-flop scan pins open"
+}
+check [expr {$heavy_ties == 0}] "$heavy_ties spare ties over $spare_tie_fanout loads"
+check [expr {$wrong_clock == 0}] "$wrong_clock spare flip-flops off their clock"
+
+# Register to the nearest whole cluster along an L-shaped run that passes no SRAM, and cluster
+# centres clear of the trunk channel.
+set macro_boxes [lmap macro $macros {
+  set box [$macro getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+proc segment_clear {x1 y1 x2 y2} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x9 y9
+    if {max($x1, $x2) > $x0 && min($x1, $x2) < $x9 && max($y1, $y2) > $y0 && min($y1, $y2) < $y9} { return 0 }
+  }
+  return 1
+}
+proc nearest_run {x y centres} {
+  set nearest 1e12
+  foreach centre $centres {
+    lassign $centre cx cy
+    if {([segment_clear $x $y $cx $y] && [segment_clear $cx $y $cx $cy])
+        || ([segment_clear $x $y $x $cy] && [segment_clear $x $cy $cx $cy])} {
+      set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+    }
+  }
+  return $nearest
+}
+set centres {}
+set hclk_centres {}
+foreach cluster $clusters {
+  lassign [dict get $cluster_boxes $cluster] x0 y0 x9 y9
+  set centre [list [expr {($x0 + $x9) / 2}] [expr {($y0 + $y9) / 2}]]
+  lappend centres $centre
+  if {[dict exists $spare_count "$cluster hsdff"]} { lappend hclk_centres $centre }
+}
+set farthest 0
+set farthest_name ""
+set farthest_hclk 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match ${spare_prefix}_c* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest [nearest_run $x $y $centres]
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name [$inst getName]
+  }
+  if {[clock_source [$inst findITerm CLK]] eq "hclk"} {
+    set farthest_hclk [expr {max($farthest_hclk, [nearest_run $x $y $hclk_centres])}]
+  }
+}
+check [expr {[llength $centres] && $farthest <= $planned_distance_um * $dbu}] \
+  [format "farthest register %.1f um from a spare cluster (plan at most %d; %s)" [expr {$farthest / double($dbu)}] $planned_distance_um $farthest_name]
+check [expr {[llength $hclk_centres] && $farthest_hclk <= $planned_distance_um * $dbu}] \
+  [format "farthest hclk register %.1f um from a cluster with hclk flip-flops (plan at most %d)" [expr {$farthest_hclk / double($dbu)}] $planned_distance_um]
+foreach macro $macros {
+  if {[string match *u_fsb_ram* [$macro getName]]} { set fsb_box [$macro getBBox] }
+  if {[string match *u_rsp_ram* [$macro getName]]} { set rsp_box [$macro getBBox] }
+}
+set in_channel 0
+foreach centre $centres {
+  lassign $centre cx cy
+  if {$cx > [$fsb_box xMax] && $cx < [$rsp_box xMin] && $cy < [$rsp_box yMax] + $halo} { incr in_channel }
+}
+check [expr {$in_channel == 0}] "$in_channel spare clusters in the trunk channel"
+
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures"
   exit 1

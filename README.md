@@ -176,9 +176,9 @@ signoff/azov_decon.toml` signs the block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, function sign-off, flow to global placement with its checks, early sign-off |
+| `make ci` | the test command: model self-test, function sign-off, flow through global placement and the spare cells with its checks, early sign-off |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `report` | one flow stage each, rerun when its inputs' content changes |
-| `make flow-ci` | the flow through global placement with the floorplan, scan and constraint checks |
+| `make flow-ci` | the flow through global placement and the spare cells, with the floorplan, spare, scan and constraint checks |
 | `make scan-stitch`, `cts`, `grt`, `drt`, `routed` | the layout stages, to the routed database and GDS |
 | `make clock-tree-grt`, `power-grt` | the clock tree report and the power script, with the clock network split by class, on the global-route database and its own routes |
 | `make routed-parasitics`, `eco`, `final` | the sign-off's extraction of the routed block, two ECO passes timed with it and with the first pass's own, and the final database and GDS |
