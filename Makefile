@@ -152,7 +152,7 @@ FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 ECO_ODB := $(BUILD_DIR)/eco/$(DESIGN).odb
 VIEWS_DIR := $(BUILD_DIR)/views
 
-.PHONY: scan-stitch cts grt drt final gds eco clock-tree views pictures-layout enable-nets-routed
+.PHONY: scan-stitch cts grt drt final gds eco clock-tree views pictures-layout pictures-spares enable-nets-routed
 
 scan-stitch: $(STITCH_ODB)
 cts: $(CTS_ODB)
@@ -334,6 +334,10 @@ integration-figures: $(FINAL_ODB) $(FINAL_GDS)
 # PICTURES OF THE LAYOUT
 pictures-layout: $(FINAL_ODB)
 	IMAGE_DB=$(FINAL_ODB) IMAGE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) scripts/layout_image.tcl
+
+# runs/spares.png marks the spare clusters of the final.
+pictures-spares: $(FINAL_ODB)
+	IMAGE_DB=$(FINAL_ODB) IMAGE_PNG=runs/spares.png QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) scripts/spare_image.tcl
 
 # OWN CHECKS
 .PHONY: scan-shift reset-xcheck power-report own-checks

@@ -730,6 +730,208 @@ the macros' Metal4 supply pins and block supply pins on TopMetal1. TopMetal2 is
 left to the chip. Signals route on Metal1 to Metal5. Static drop stays within 3%
 per rail.
 
+Spare cells
+-----------
+
+The core carries clusters of spare gates and scan flip-flops in every region, so
+that a late functional change can be made in the metal layers alone. The spares
+are not logic added to reach a size and serve no function until an ECO connects
+them. The block carries them from release 1.2 on, so that later functional
+changes leave the base layers of 1.2 as they are. The changes that this design
+is likely to need lie in the control logic of its units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix, with an example
+     - gates
+     - registers
+   * - ``u_roi`` keep or widening: a term in ``keep[15:0]`` for one wire, or an
+       enable decoded from ``widen_q[1:0]``
+     - 2 inverters, 2 NAND2 or NOR2, 1 AOI21
+     - none
+   * - ``u_roi`` output word: a flag of up to 4 bits in ``push_data[15:12]``
+     - 3 inverters, 2 AOI22, 2 MUX2
+     - none
+   * - ``u_axis_in`` framing: one more cause of ``drop`` and ``next_discard``
+     - 3 inverters, 2 NAND2, 1 AOI21, 1 OAI21, 1 MUX2
+     - 1 on ``clk``
+   * - AHB register bit: CTRL bit 1 on ``hrdata[1]``, into ``clk`` on
+       ``config_capture``
+     - 1 inverter, 2 NAND2 or NOR2, 1 AOI21, 2 MUX2
+     - 1 on ``hclk``, 1 on ``clk``
+   * - AHB register field: 4 bits of IRQ_EN and their ``register_value`` terms
+     - 7 inverters, 6 NAND2 or NOR2, 2 AOI21, 2 AOI22, 2 MUX2
+     - 4 on ``hclk``
+   * - clock gate enable: ``u_engine``'s ``clock_on_q`` held a cycle longer
+     - 1 inverter, 1 NOR2
+     - 1 on ``clk``
+   * - engine control: a term in ``tile_start``, ``ict_release`` a cycle later
+     - 1 inverter, 2 NAND2 or NOR2, 1 AOI21, 1 OAI21, 1 XNOR2, 1 MUX2
+     - 1 on ``clk``
+
+The counts include the MUX2 that holds or loads each spare flip-flop, which runs
+on the ungated clock. For a register of a gated unit the select is that
+register's clock gate enable, the net on the gate's GATE pin. ``test_mode``
+enters the gate cell at its test enable pin (SCE) and never reaches that net.
+The spare therefore loads exactly when the unit's clock runs in functional
+operation and differs only in capture under ``test_mode``. The clock gate
+enable fix ORs the spare flip-flop's output into the D input of ``clock_on_q``,
+which keeps a root gate's enable coming straight from a flip-flop. A term across all 16 bits of
+``keep`` is not a metal fix. Because synthesis folds constants such as
+``DRAIN_CYCLES`` into the logic, a fix that needs a constant takes a free tie
+load. No fix needs more than one ``clk`` register, and two allow a state bit and
+one more register, or two fixes in one region. One cluster covers all fixes but
+the 4-bit AHB field, whose seven inverters take both ``hclk`` clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind and cell
+     - cluster
+     - with ``hclk`` flip-flops
+   * - ``inv``, ``nand2``, ``nor2`` (``sg13g2_inv_2``, ``sg13g2_nand2_1``,
+       ``sg13g2_nor2_1``)
+     - 4 each
+     - 4 each
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``mux2``, ``xor2``, ``xnor2``, ``buf``
+       (``sg13g2_a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``mux2_1``, ``xor2_1``,
+       ``xnor2_1``, ``buf_4``)
+     - 2 each
+     - 2 each
+   * - ``sdff`` on ``clk``, ``hsdff`` on ``hclk`` (``sg13g2_sdfrbpq_1``)
+     - 2, none
+     - 2, 4
+   * - ``tielo`` on gate inputs and D, ``tiehi`` on RESET_B, 8 loads each
+     - 8 on 58, 1 on 2, 6 and 6 free
+     - 8 on 62, 1 on 6, 2 and 2 free
+   * - cells, area from the cell widths
+     - 37, 460.9 um2
+     - 41, 714.9 um2
+
+Gate outputs are left open. The scan stitch joins each ``sdff`` to the ``clk``
+chain of its sector and each ``hsdff`` to the ``hclk`` chain, and its log gives
+the chain lengths of each build. The spare stage builds the clusters after
+placement. Every register, port registers included, must lie within 400 um of an
+unused cluster's centre. Because no route crosses an SRAM upright, the distance
+is the length of an L-shaped run, horizontal then vertical or the reverse, that
+passes over no SRAM. A cluster that no such run reaches does not serve the
+register. In a first pass, each cell of an 8 by 5 grid (292.7 x 334.9 um) with
+at least 20 registers gets a cluster at the register nearest the centroid of
+its registers, or at the next nearest outside the keep-outs. Registers that no
+cluster then reaches within 400 um form a second pass, a grid cell's worth at a
+time and however few, and each such group gets a cluster. The keep-outs are the
+SRAMs with their 20 um halo, 60 um round each signal pin and the trunk channel
+between the spectrum SRAMs, 160 um wide, from the core's south edge to the
+middle row's halo. Registers in the channel are served from its sides. The grid
+was chosen on trials that measured the straight distance with 4 ``sdff`` a
+cluster, all on the rebuilt 1.1 placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clusters, cells, area (um2)
+     - farthest register (um)
+   * - ``spares_6x5``, straight
+     - 30, 1,178, 18,144
+     - 419
+   * - ``spares_7x5``, straight
+     - 35, 1,373, 21,083
+     - 395
+   * - ``spares_8x5``, straight
+     - 40, 1,568, 24,023
+     - 355
+   * - ``spares_bands``, round the SRAMs
+     - 40 then 41, 1,525, 19,403.2
+     - 345.4 (``u_iwt`` ``even_im_b[28]``)
+
+The 7 x 5 grid met the bound with 5 um to spare, which registers moved by the
+tree stage and the ECO could use up, so 8 x 5 is taken. Round the SRAMs its
+first pass leaves one register beyond the bound, which the second pass serves.
+Legalization moved cells by at most 43.0 um (run ``spares_8x5``). The stage's
+log gives that displacement, and the setup slack of the next stage against the
+placement's shows its cost. The ``hsdff`` go to the two clusters nearest the
+centroid of the 131 ``hclk`` registers (x 1100 to 1450 um, y 450 to 680 um). In
+run ``spares_bands`` these are ``c11`` and ``c12`` in the south band, centred at
+x 1078.6 and 1334.4 um and y 516.0 and 521.6 um on either side of the channel.
+Every ``hclk`` register lies within the 400 um bound of one of them, 252.4 um at
+the farthest.
+
+With the flow's fitted layer values, a run of 400 um of Metal2 or Metal3 is
+about 176 ohm and 64 fF. Into 64 fF at the slow corner with a 100 ps input edge,
+``sg13g2_buf_4`` takes 0.237 ns and ``sg13g2_nand2_1`` 0.523 ns. A fix at the
+farthest cluster pays for an existing driver on the outbound run, one or two
+levels in the cluster and a spare on the return run. The edge after 64 fF is
+0.4 to 0.6 ns rather than 100 ps, and with a driver of size 1 and a NAND2 on
+the return such a fix costs about 1.3 to 1.6 ns at the slow corner, computed
+from the slow Liberty. Where the slack is short, the fix drives the long run
+from the cluster's ``buf_4``. Control paths carry this in a ``clk`` or ``hclk``
+period. The release record gives the worst slack at the control endpoints named
+in the fix table, and that slack on the final is read before an ECO is planned.
+The engine's datapath cannot take a fix, because its multiplier paths fill the
+period.
+
+The spares take 19,403 um2, about 1.42% of the 1.37 mm2 of standard cells on the
+rebuilt 1.1 placement. The SRAM rows split the core into bands that a cluster
+cannot serve across, and the 400 um bound, not the cell area, therefore sets the
+count. They raise the 62.3% utilization of the 1.1 final (run ``rc2_final``) to
+about 62.8%, which the fixed outline allows.
+
+The tree stage hangs each ``sdff`` on the ungated register tree of its
+quarter's tap and each ``hsdff`` on the ``hclk`` register tree. The clusters lie
+290 to 335 um apart, beyond one leaf's 300 um span, and each cluster's
+flip-flops get a separate leaf buffer. The balancing pads the spares' branches
+into the window like the other branches, and the skew is judged on the built
+tree, in the clock tree report at global route and on the final. With 90
+ungated spares, 11,620 of 11,784 flip-flops are gated (98.6%).
+
+From the typical Liberty at 1.2 V, the 82 ``clk`` spare flip-flops draw
+0.280 mW at 120 MHz (3.41 uW each) and the 8 ``hclk`` ones 0.011 mW at 50 MHz
+(1.42 uW each). This counts each flip-flop's CLK edges, its 2.94 fF pin and an
+eighth of a leaf net's 120 um of wire, but not the leaf buffers, upper levels
+and pads that reach the spares. The measured figures are taken from the 1.2
+builds rather than estimated here. They are the spares' class and the clock
+tree's classes in the power split, and the idle and one-group ratios. All of
+the spares' clock power is drawn at idle. The idle ratio of release 1.1 was
+3.8% against the 15% limit (run ``rel11_release_own``), and a few tenths of a
+mW more keeps it far under.
+
+A spare flip-flop's RESET_B is tied high. One that stands in for a register
+with reset takes RESET_B off the tie and onto a leaf of the core reset tree, or
+onto the AHB registers' reset (``hresetn``) on ``hclk``. That ECO's sign-off
+must check recovery and removal and the leaf's slew and fanout. The metal-only
+ECO of a later release also follows these rules:
+
+* a long new net is protected from antenna violations by layer jumpers,
+  because a diode would need the base layers
+* the ECO runs without any repair that adds or changes cells
+* its sign-off checks antennas, DRC and that the base layers are unchanged
+
+A spare is named ``spare_cNN_<kind>_<index>`` (``spare_c07_nand2_3``), with
+clusters numbered from the south-west corner, west to east and row by row, and
+the second pass after the first. Tie cells ``spare_cNN_tielo_<i>`` and
+``spare_cNN_tiehi_<i>`` drive the nets ``spare_cNN_tielo_net<i>`` and
+``spare_cNN_tiehi_net<i>``, since a net may not share an instance's name in the
+netlist. An ECO script finds the
+spares by query. A fix takes all its cells from the one cluster nearest, along a
+run round no SRAM, to the centroid of the registers it touches. Only the AHB
+field uses two clusters, ``c11`` and ``c12``.
+
+Gates and ties are ``dont_touch`` through every repair. Flip-flops are left
+free, because the tree builder stops with ODB-0370 on a ``dont_touch``
+flip-flop whose clock pin it must rewire, and no stage removes flip-flops.
+Equivalence allows the spare flip-flops, and only them, no partner in the
+synthesized netlist. The floorplan check runs on the database after the spare
+stage in CI and on the final, where a lost spare fails it. It holds 40 to 44
+clusters, all unused, 2 with ``hclk`` flip-flops, and the count by kind. It
+checks ``dont_touch`` on gates and ties, at most 8 loads a tie, every spare
+input connected, gate outputs unused, flip-flops on their clocks, their scan
+pins on the chains once stitched, the farthest register and ``hclk`` register
+within 400 um along runs round no SRAM, and no cluster in the trunk channel. On
+a database with one ``nand2`` removed from ``c05`` and ``dont_touch`` taken off
+one ``xor2``, two items fail (run ``spares_check_bad``).
+
 Verification
 ------------
 

@@ -78,6 +78,7 @@ set spare_grid {8 5}
 set spare_min_registers 20
 set spare_tie_fanout 8
 set spare_max_distance_um 400
+set spare_target_distance_um 360
 # Cluster centres keep this far from the pins along the die edge.
 set spare_pin_clearance_um 60
 

@@ -113,8 +113,9 @@ foreach inst [$block getInsts] {
 # CLUSTER CENTRES
 # A cluster stands at the register nearest the centroid of its group, so that it lies in rows
 # among that logic, and at the next nearest where that one is kept out. The first pass takes
-# each grid cell's registers as a group. Registers that no centre then reaches within the bound
-# form the groups of a second pass, a grid cell's worth at a time and however few.
+# each grid cell's registers as a group. Registers that no centre then reaches within the target
+# form the groups of a second pass, a grid cell's worth at a time and however few. The target
+# lies under the bound by the distance that later stages may move a register.
 proc place_centre {items} {
   set sum_x 0.0
   set sum_y 0.0
@@ -144,6 +145,7 @@ proc nearest_centre {x y centres} {
 }
 
 set bound [expr {$spare_max_distance_um * $dbu}]
+set target [expr {$spare_target_distance_um * $dbu}]
 set centres {}
 set pending $registers
 foreach pass {1 2} {
@@ -163,9 +165,9 @@ foreach pass {1 2} {
   }
   set pending [lmap register $registers {
     set length [nearest_centre {*}[lrange $register 0 1] $centres]
-    expr {$length ne "" && $length <= $bound ? [continue] : $register}
+    expr {$length ne "" && $length <= $target ? [continue] : $register}
   }]
-  puts "Pass $pass: [llength $centres] cluster centres, [llength $pending] registers beyond the bound"
+  puts "Pass $pass: [llength $centres] cluster centres, [llength $pending] registers beyond $spare_target_distance_um um"
 }
 
 # The hclk flip-flops go to the clusters nearest the AHB registers.
@@ -203,7 +205,7 @@ proc tie_inputs {cluster iterms master port kind} {
   for {set first 0} {$first < [llength $iterms]} {incr first $spare_tie_fanout} {
     set index [llength $ties]
     set tie [odb::dbInst_create $block $master ${cluster}_${kind}_$index]
-    set net [odb::dbNet_create $block ${cluster}_${kind}_$index]
+    set net [odb::dbNet_create $block ${cluster}_${kind}_net$index]
     [$tie findITerm $port] connect $net
     foreach iterm [lrange $iterms $first [expr {$first + $spare_tie_fanout - 1}]] {
       $iterm connect $net

@@ -85,18 +85,59 @@ proc behind_gate {pin} {
 
 set flops 0
 set gated 0
+set spare_flops 0
 foreach clock_pin [all_registers -edge_triggered -clock_pins] {
-  if {![string match sg13g2_* [get_property [get_cells -of_objects $clock_pin] ref_name]]} continue
+  set cell [get_cells -of_objects $clock_pin]
+  if {![string match sg13g2_* [get_property $cell ref_name]]} continue
   incr flops
   incr gated [behind_gate $clock_pin]
+  if {[string match ${spare_prefix}_c* [get_full_name $cell]]} { incr spare_flops }
 }
-puts "GATING $flops $gated"
+puts "GATING $flops $gated $spare_flops"
+
+# SPARE CELLS
+# The load of a spare flip-flop's clock pin switches with the clock net, which OpenSTA charges
+# to the net's driver, so it stays out of the class and is printed apart.
+set spare_cells [get_cells -quiet ${spare_prefix}_c*]
+set spare_clock_pins {}
+foreach cell $spare_cells {
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "name==CLK"]
+  if {[llength $clock_pin]} { lappend spare_clock_pins $clock_pin }
+}
+
+proc spare_power {run} {
+  set scene [sta::cmd_scene]
+  set internal 0.0
+  set switching 0.0
+  set leakage 0.0
+  foreach cell $::spare_cells {
+    lassign [sta::instance_power $cell $scene] cell_internal cell_switching cell_leakage
+    set internal [expr {$internal + $cell_internal}]
+    set switching [expr {$switching + $cell_switching}]
+    set leakage [expr {$leakage + $cell_leakage}]
+  }
+  set volts 1.2
+  set clock_load 0.0
+  foreach pin $::spare_clock_pins {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} { set driver [get_ports -quiet -of_objects $net] }
+    if {[llength $driver] != 1} { error "no single driver on the clock net of [get_full_name $pin]" }
+    set density [lindex [get_property $driver activity] 0]
+    set farads [[$pin liberty_port] capacitance $scene max]
+    set clock_load [expr {$clock_load + 0.5 * $farads * $volts * $volts * $density}]
+  }
+  puts "SPARE $run [llength $::spare_cells] [llength $::spare_clock_pins] $internal $switching $leakage $clock_load"
+}
 
 # ACTIVITY AND POWER
 foreach {run vcd} $::env(POWER_VCDS) {
   read_vcd -scope azov_decon_tb/dut $vcd
   report_activity_annotation > $out_dir/$run.annotation.txt
   report_power -digits 6 -format json > $out_dir/$run.power.json
+  if {[catch {spare_power $run} message]} {
+    puts "SPARE ERROR $run [lindex [split $message \n] 0]"
+  }
   if {$run eq "full_load" && [catch {source $flow_root/scripts/clock_split.tcl} message]} {
     puts "SPLIT ERROR [lindex [split $message \n] 0]"
   }

@@ -94,6 +94,44 @@ foreach clock [lsort [dict keys $by_clock]] {
   puts [format "%-6s %7d %10.3f %10.3f %10.3f  %s, %s" $clock [llength $sorted] $low $high $skew $low_pin $high_pin]
   set metric($clock) [list $high $skew]
 }
+
+# SPARE FLIP-FLOPS
+# The spares hang on the same trees, so they always lie within their clock's range. The range
+# of the other sinks shows whether a spare sets the earliest or the latest latency.
+puts ""
+puts "Spare flip-flops against all sinks of their clock"
+puts [format "%-6s %7s %10s %10s %7s %10s %10s  %s" clock spares min_ns max_ns sinks min_ns max_ns "against the other sinks"]
+set spare_counts {}
+foreach clock {clk hclk} {
+  set spares {}
+  set others {}
+  if {[dict exists $by_clock $clock]} {
+    foreach item [dict get $by_clock $clock] {
+      if {[string match ${spare_prefix}_c* [lindex $item 1]]} {
+        lappend spares [lindex $item 0]
+      } else {
+        lappend others [lindex $item 0]
+      }
+    }
+  }
+  dict set spare_counts $clock [llength $spares]
+  if {![llength $spares] || ![llength $others]} {
+    puts [format "%-6s %7d %10s %10s %7d" $clock [llength $spares] - - [expr {[llength $spares] + [llength $others]}]]
+    continue
+  }
+  set spare_low [tcl::mathfunc::min {*}$spares]
+  set spare_high [tcl::mathfunc::max {*}$spares]
+  set other_low [tcl::mathfunc::min {*}$others]
+  set other_high [tcl::mathfunc::max {*}$others]
+  set verdict {}
+  if {$spare_low < $other_low} { lappend verdict [format "earliest by %.3f ns" [expr {$other_low - $spare_low}]] }
+  if {$spare_high > $other_high} { lappend verdict [format "latest by %.3f ns" [expr {$spare_high - $other_high}]] }
+  set verdict [expr {[llength $verdict] ? "spares set the [join $verdict {, }]" : "inside their range"}]
+  puts [format "%-6s %7d %10.3f %10.3f %7d %10.3f %10.3f  %s" $clock [llength $spares] $spare_low $spare_high \
+    [expr {[llength $spares] + [llength $others]}] [expr {min($spare_low, $other_low)}] \
+    [expr {max($spare_high, $other_high)}] $verdict]
+}
+
 # STAGE TABLES
 # Each stage from the clock port to the latest and the earliest sink: the driving cell, the
 # late arrival at its output and the distance from it to the next stage's pin.
@@ -230,6 +268,14 @@ if {$skew > $skew_limit} {
   incr failures
 } else {
   puts [format "pass  clk skew %.3f ns within %.3f ns" $skew $skew_limit]
+}
+dict for {clock count} $spare_counts {
+  if {$count} {
+    puts "pass  $count spare flip-flops timed on $clock"
+  } else {
+    puts "FAIL  no spare flip-flop timed on $clock"
+    incr failures
+  }
 }
 if {[llength $on_branch]} {
   puts "FAIL  [llength $on_branch] clock pins on branch nets"
