@@ -92,7 +92,7 @@ $(PLACE_ODB): $(BUILD_DIR)/place/inputs.sha
 	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place/log.txt
 
 # SPARE CELLS
-$(BUILD_DIR)/spares/inputs.sha: flow/spares.tcl $(SETTINGS) $(PLACE_ODB) FORCE
+$(BUILD_DIR)/spares/inputs.sha: flow/spares.tcl flow/settings_spares.tcl $(SETTINGS) $(PLACE_ODB) FORCE
 	$(stamp)
 
 $(SPARES_ODB): $(BUILD_DIR)/spares/inputs.sha

@@ -383,3 +383,142 @@ The findings and where each stands:
        ``hclk`` tree arrives at 0.549 to 0.990 ns at global route.
      - ``cp2_grt``; the views and notes of the 1.1 final, ``rc2_views``,
        ``rel11_views`` (``hclk`` 0.567 to 0.990 ns at slow)
+
+Spare cells review
+------------------
+
+The section Spare cells of the plan was reviewed from the requirements and the
+plan alone, by a reviewer who had no part in it. The findings and where each
+stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - covered by
+   * - SC-1
+     - The 400 um bound is a straight distance across the SRAM rows, which no
+       route can take, so it does not bound the wire of the worst register.
+     - high
+     - The spare stage and the floorplan check now take the length of an
+       L-shaped run that passes over no SRAM, and a second pass gives a cluster
+       to the registers beyond the stage's 360 um target.
+     - ``spares_bands``; the floorplan check on the spare stage of each 1.2
+       build and on the final
+   * - SC-2
+     - The fix delay of 0.5 to 1.1 ns leaves out the existing driver, the
+       levels in the cluster and the slower edge after 64 fF.
+     - medium
+     - The plan now estimates 1.3 to 1.6 ns for a fix at the farthest
+       cluster, uses the cluster's ``buf_4`` for a long run, and reads the
+       control endpoints' slack on the final before an ECO is planned.
+     - plan text
+   * - SC-3
+     - Four flip-flops a cluster are not derived from the fix table, where no
+       fix needs more than one ``clk`` register.
+     - high
+     - Two a cluster, which allows a state bit and one more register; the
+       four ``hclk`` flip-flops of the AHB field stay in the two clusters
+       beside the AHB registers.
+     - ``spares_bands`` (19,403 um2 against 24,023 um2)
+   * - SC-4
+     - The clock power estimate leaves out the leaf buffers, the upper levels
+       and the pads that reach the clusters.
+     - medium
+     - The plan gives the flip-flops' part from the Liberty and takes the
+       measured figure from the power report, which now carries the spares
+       as a class of their own.
+     - the power report of the 1.2 builds
+   * - SC-5
+     - All spare clock power is drawn at idle, and the idle ratio is the
+       plan's named risk.
+     - medium
+     - Measured by the power report at idle, against 15% of full load.
+     - the power report of the 1.2 builds
+   * - SC-6
+     - The spares' branches may widen the skew, which had 32 ps left on 1.1.
+     - medium
+     - The clock tree report now gives the spare flip-flops' latency range
+       against the other sinks' range. The first tree with spares put a spare
+       at the earliest end and the skew at 0.595 ns on placement estimates,
+       so the tree stage's balancing was changed (record Rotator skew).
+     - ``spares_8x5`` clock tree; the clock tree report of the 1.2 builds
+   * - SC-7
+     - A constant cannot be changed by moving an input to a tie net, since
+       synthesis folds constants, and the ties have little free load.
+     - high
+     - The claim is gone. The plan states the free tie loads of a cluster.
+     - plan text
+   * - SC-8
+     - A spare that stands in for a register with reset needs a leaf of the
+       reset tree, with its recovery, removal, slew and fanout.
+     - medium
+     - Stated as a rule of the ECO, which that ECO's sign-off checks.
+     - plan text; the ECO release's sign-off
+   * - SC-9
+     - The MUX2 that holds a spare flip-flop of a gated unit may not be
+       counted, and its select under ``test_mode`` is not given.
+     - medium
+     - The counts include it, and the select is the register's clock gate
+       enable, which ``test_mode`` does not reach.
+     - plan text
+   * - SC-10
+     - A NOR2 after ``clock_on_q`` would break the rule that a root gate's
+       enable comes straight from a flip-flop.
+     - medium
+     - The fix ORs into the D input of ``clock_on_q``.
+     - plan text
+   * - SC-11
+     - No bound is given for the ``hclk`` fixes, whose registers straddle the
+       trunk channel.
+     - medium
+     - Every ``hclk`` register must lie within 400 um of a cluster with
+       ``hclk`` flip-flops, which the stage reports and the floorplan check
+       holds. The channel is 160 um wide.
+     - ``spares_bands`` (252.4 um); the floorplan check of the 1.2 builds
+   * - SC-12
+     - Metal-only ECO hazards are not covered: antennas, routing access, the
+       trunk's reroute and repairs that add cells.
+     - medium
+     - Stated as rules for the ECO: layer jumpers for antennas, no repair
+       that adds or changes cells, and a sign-off of antennas, DRC and the
+       unchanged base layers.
+     - plan text; the ECO release's sign-off
+   * - SC-13
+     - Spares could be removed by a later step, CI checks before the spares
+       exist, and legalizing the clusters moves cells on critical paths.
+     - medium
+     - Gates and ties are ``dont_touch``. CI runs the floorplan check on the
+       spare stage's database and ``make signoff`` on the final. The stage
+       reports the largest move, and the next stage's timing shows its cost.
+     - ``spares_8x5`` (43.0 um); the floorplan check of the 1.2 final
+   * - SC-14
+     - The rule for choosing spares may scatter one fix over several
+       clusters.
+     - low
+     - A fix takes all its cells from the one cluster nearest the centroid of
+       the registers it touches.
+     - plan text
+   * - SC-15
+     - The chains that take the spare flip-flops and the checks of hold and
+       crossings are not named.
+     - low
+     - The ``clk`` spares join the ``clk`` chains by sector and the ``hclk``
+       spares the ``hclk`` chain. The scan shift simulation runs every chain.
+     - the scan stitch log and scan shift simulation of the 1.2 builds
+   * - SC-16
+     - The requirements exclude logic added to reach a size.
+     - low
+     - The spares serve later changes in the metal layers, not a size. The
+       plan says so and names release 1.2 as the first that carries them.
+     - plan text
+   * - SC-17
+     - Style: clauses in parentheses, figures outside the cluster table, an
+       undefined "whole cluster".
+     - low
+     - Rewritten.
+     - plan text

@@ -659,8 +659,10 @@ proc pad_net {net floor ceiling shift} {
     lassign $range lo hi
     set lo [expr {$lo + $shift}]
     set hi [expr {$hi + $shift}]
-    set delta [expr {min($floor - $lo, $ceiling - $hi)}]
-    set count [expr {$delta > 0 ? int($delta / $clock_pad_delay_ns) : 0}]
+    # Rounded up, so that no branch stays up to a pad below the floor, as long as the branch's
+    # latest sink stays under the ceiling.
+    set count [expr {$floor > $lo ? max(0, min(int(ceil(($floor - $lo) / $clock_pad_delay_ns)),
+                                              int(($ceiling - $hi) / $clock_pad_delay_ns))) : 0}]
     set below [through_net $iterm]
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     # At the pin itself: an SRAM's clock pin lies far from its origin.

@@ -172,7 +172,10 @@ foreach {name item} $long_nets {
 }
 puts "Long nets given a driver buffer: [dict size $long_nets], SRAM pins given a buffer:\
   [dict size $macro_pins], violating pins not found: $unmatched"
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap"
+# Paths under this setup slack on the sign-off's extraction are sized up, so that the final
+# keeps a margin at the slow corner.
+set eco_setup_margin_ns 0.2
+repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $hold_margin_ns
 
 # HOLD AT THE PIN

@@ -12,7 +12,9 @@ set clock_gate_max_sinks 256
 # Liberty's fanout limit of 8 binds the tree as well.
 set cts_cluster_size 8
 set clock_layers {Metal4 Metal5}
-set clock_window_ns 0.3
+# Pads bring every sink within this window below the latest. At 0.3 ns a pipeline of the
+# rotators launched at the top of the window and captured 0.32 ns earlier (rel11_release).
+set clock_window_ns 0.2
 # A pad drives one pin, which a buf_1 does within 0.15 to 0.18 ns at the slow corner.
 set clock_pad_cell sg13g2_buf_1
 set clock_pad_delay_ns 0.15

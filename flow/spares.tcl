@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_spares.tcl]
 
 # LOAD
 foreach lef $lef_files {

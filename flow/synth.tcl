@@ -35,7 +35,15 @@ hierarchy -check -top $design
 # GENERIC SYNTHESIS
 # Flatten with / between levels, so that instance names read as paths (u_ict/u_ict_ram0/u_macro).
 scratchpad -set flatten.separator /
-synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+
+# Keep every flop through synth, so that opt_merge leaves identical registers apart and the
+# equivalence checks find one flop for each RTL register. Only the flops marked here lose the
+# keep again, so that unused ones still go and the keeps written in the RTL stay.
+setattr -set keep 1 -set merge_guard 1 t:\$*dff* a:keep %d
+# -nofsm keeps the AHB state register in its RTL code, and -nordff keeps the twiddle ROMs behind
+# their address registers, where memory_dff would make flops that no RTL register matches.
+synth -top $design -flatten -booth -noabc -nofsm -nordff -extra-map +/choices/kogge-stone.v
+setattr -unset keep -unset merge_guard a:merge_guard
 opt_clean -purge
 
 # CLOCK GATING

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow settings_spares.tcl]
 
 set placed_odb [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : $checkpoint(place)}]
 set floorplan_odb [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : $checkpoint(floorplan)}]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow settings_spares.tcl]
 
 set out_dir $::env(POWER_OUT)
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings_layout.tcl]
+source [file join [file dirname [info script]] .. flow settings_spares.tcl]
 
 proc setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow settings_spares.tcl]
 
 read_db $::env(IMAGE_DB)
 

@@ -75,6 +75,27 @@ run found each of its 23 figures within its bar.
 | no control output unknown after reset | none | none | `rel11_release_own` |
 | DRC and LVS | clean | the kit's decks 0 markers (front-end, back-end and wells at the release; the extra decks, which a release of this size leaves out, in the record run; density not checked, as the block draws no fill); LVS clean | `rel11_release`, `rc2_record` |
 
+## On main: release 1.2 in progress
+
+Release 1.1 stays the release until 1.2 is signed off. Main's flow now builds
+1.2 on the same RTL: spare cells in the base layers, register names that the
+equivalence checks pair by, and a tree stage that balances closer. None of it
+is signed off yet.
+
+- A spare stage after global placement adds 41 clusters of spare gates, ties
+  and scan flip-flops (two on `clk` in each, four on `hclk` in the two beside
+  the AHB registers), each within a 400 um run round no SRAM of every
+  register (plan, Spare cells; record [Spare cells](runs/spares_first.rst)).
+  The floorplan check holds them, in CI and on the final, and fails on a
+  database short of a spare (`spares_check_bad`).
+- Synthesis keeps a flip-flop for every RTL register, and the tree stage
+  names each gate copy after the gate that it copies.
+- The tree stage rounds its pads up and balances to a 0.2 ns window. On the
+  1.1 placement with spares this took the `clk` spread at global route from
+  0.493 ns to 0.221 ns, and the `clk` network to 14.05 mW (`skew_b`,
+  `skew_b_power`; record [Rotator skew](runs/rotator_skew.rst)). The ECO sizes
+  up every path under +0.2 ns of setup slack.
+
 ## Power and clock figures
 
 Release 1.0 and release 1.1 side by side, each on its final with the
