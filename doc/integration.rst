@@ -638,6 +638,85 @@ final's netlist, and the chain lengths are those of release 1.0
 6.034 ns of setup slack at slow and 0.050 ns of hold slack at fast
 (``rc2_final_subset``).
 
+Spare cells
+-----------
+
+From release 1.2 on the block carries clusters of spare gates, ties and scan
+flip-flops. They serve no function until a late functional change connects
+them in a metal-only ECO, which leaves the base layers as they are (Azov-DECON
+specification, section Spare cells). Every cluster holds the cells below, and
+the two clusters nearest the AHB registers add four flip-flops on ``hclk``:
+
+==========  ====================  ====================================
+kind        cell                  per cluster
+==========  ====================  ====================================
+``inv``     ``sg13g2_inv_2``      4
+``nand2``   ``sg13g2_nand2_1``    4
+``nor2``    ``sg13g2_nor2_1``     4
+``aoi21``   ``sg13g2_a21oi_1``    2
+``oai21``   ``sg13g2_o21ai_1``    2
+``aoi22``   ``sg13g2_a22oi_1``    2
+``mux2``    ``sg13g2_mux2_1``     2
+``xor2``    ``sg13g2_xor2_1``     2
+``xnor2``   ``sg13g2_xnor2_1``    2
+``buf``     ``sg13g2_buf_4``      2
+``tielo``   ``sg13g2_tielo``      8, on the gate inputs and D
+``tiehi``   ``sg13g2_tiehi``      1, on RESET_B
+``sdff``    ``sg13g2_sdfrbpq_1``  2, on ``clk``
+``hsdff``   ``sg13g2_sdfrbpq_1``  4, on ``hclk``, in two clusters only
+==========  ====================  ====================================
+
+The block has 41 clusters with 1,525 spare cells in 19,403.2 um2, read by
+``make integration-figures`` (``r12_final``). A centre is the middle of the box
+round a cluster's cells, at most 66.7 by 56.7 um, from the block's origin.
+
+=============  ========  ========  =================  =============  ========  ========  =================
+cluster        x (um)    y (um)    clocks             cluster        x (um)    y (um)    clocks
+=============  ========  ========  =================  =============  ========  ========  =================
+``spare_c00``  164.16    309.96    ``clk``            ``spare_c21``  1615.20   945.00    ``clk``
+``spare_c01``  470.88    289.17    ``clk``            ``spare_c22``  1964.40   939.33    ``clk``
+``spare_c02``  792.00    241.92    ``clk``            ``spare_c23``  2240.40   831.60    ``clk``
+``spare_c03``  1075.68   177.66    ``clk``            ``spare_c24``  152.16    1166.13   ``clk``
+``spare_c04``  1327.92   187.11    ``clk``            ``spare_c25``  437.52    1190.70   ``clk``
+``spare_c05``  1628.64   258.93    ``clk``            ``spare_c26``  767.04    1173.69   ``clk``
+``spare_c06``  1935.36   294.84    ``clk``            ``spare_c27``  1035.36   1164.24   ``clk``
+``spare_c07``  2220.96   285.39    ``clk``            ``spare_c28``  1348.32   1196.37   ``clk``
+``spare_c08``  189.60    491.40    ``clk``            ``spare_c29``  1610.88   1183.14   ``clk``
+``spare_c09``  456.72    502.74    ``clk``            ``spare_c30``  1944.00   1281.42   ``clk``
+``spare_c10``  762.96    510.30    ``clk``            ``spare_c31``  2206.80   1064.07   ``clk``
+``spare_c11``  1078.56   515.97    ``clk``, ``hclk``  ``spare_c32``  169.44    1421.28   ``clk``
+``spare_c12``  1333.68   521.64    ``clk``, ``hclk``  ``spare_c33``  446.88    1425.06   ``clk``
+``spare_c13``  1650.72   502.74    ``clk``            ``spare_c34``  779.52    1455.30   ``clk``
+``spare_c14``  1943.52   480.06    ``clk``            ``spare_c35``  1036.80   1438.29   ``clk``
+``spare_c15``  2217.12   521.64    ``clk``            ``spare_c36``  1350.48   1421.28   ``clk``
+``spare_c16``  182.88    839.16    ``clk``            ``spare_c37``  1682.64   1532.79   ``clk``
+``spare_c17``  449.04    920.43    ``clk``            ``spare_c38``  1902.72   1536.57   ``clk``
+``spare_c18``  760.80    929.88    ``clk``            ``spare_c39``  2241.84   1564.92   ``clk``
+``spare_c19``  1037.28   897.75    ``clk``            ``spare_c40``  2344.08   1294.65   ``clk``
+``spare_c20``  1334.64   882.63    ``clk``
+=============  ========  ========  =================  =============  ========  ========  =================
+
+A run from a register to a cluster centre is L-shaped, horizontal then
+vertical or the reverse, and passes over no SRAM, since no route crosses one.
+The farthest registers lie within the specified 400 um (``r12_final``).
+
+=================================  =========  ========  ====================================  =============
+registers                          counted    run (um)  farthest register                     cluster
+=================================  =========  ========  ====================================  =============
+all, to any cluster                11,694     347.28    ``u_iwt/even_im_b[28]_reg``           ``spare_c04``
+``hclk``, to an ``hsdff`` cluster  131        252.36    ``u_ahb/access_write_data[0]_reg``    ``spare_c11``
+=================================  =========  ========  ====================================  =============
+
+An ECO script finds the spares by query on their names, such as
+``spare_c07_nand2_3`` (``spare_cNN_<kind>_<index>``). The ties drive the nets
+``spare_cNN_tielo_net<i>`` and ``spare_cNN_tiehi_net<i>``. A fix takes all its
+cells from the one cluster nearest to the registers it touches.
+
+* Gates and ties are ``dont_touch``. Their open outputs and tied inputs are
+  intended, also where the chip checks the netlist view.
+* The flip-flops have D tied low and RESET_B tied high. Each ``sdff`` is on
+  the ``clk`` scan chain of its sector and each ``hsdff`` on the ``hclk`` one.
+
 SRAMs
 -----
 

@@ -1,6 +1,151 @@
 source [file join [file dirname [info script]] .. flow settings_layout.tcl]
+source [file join [file dirname [info script]] .. flow settings_spares.tcl]
 
 set session $::env(FIGURE_SESSION)
+
+proc figure {args} {
+  puts "FIG [join $args]"
+}
+
+# SPARE CELLS
+# The spare session reads the database alone, so it loads no corner and no extraction.
+if {$session eq "spares"} {
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  read_db $::env(FIGURE_ODB)
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  proc um {value} {
+    return [format %.3f [expr {double($value) / $::dbu}]]
+  }
+
+  proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] { return [$bterm getName] }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} break
+      set input [expr {[string match *slgcp* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      if {[$driver findITerm $input] eq "NULL"} break
+      set net [[$driver findITerm $input] getNet]
+    }
+    return none
+  }
+
+  # CLUSTERS
+  # A cluster without flip-flops prints its clocks as "-", and a flip-flop whose clock reaches
+  # no pin through buffers and gates adds "none".
+  set boxes [dict create]
+  set counts [dict create]
+  set flop_clocks [dict create]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${spare_prefix}_* $name]} continue
+    if {![regexp "^(${spare_prefix}_c\\d+)_(\[a-z0-9\]+)_\\d+\$" $name -> cluster kind]} {
+      figure spare_stray $name
+      continue
+    }
+    set master [$inst getMaster]
+    dict incr counts "$cluster $kind [$master getName]"
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set box [$inst getBBox]
+    if {[dict exists $boxes $cluster]} {
+      lassign [dict get $boxes $cluster] x0 y0 x9 y9
+      dict set boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x9, [$box xMax])}] [expr {max($y9, [$box yMax])}]]
+    } else {
+      dict set boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[string match sg13g2_sdf* [$master getName]]} {
+      dict lappend flop_clocks $cluster [clock_port $inst]
+    }
+  }
+  set centres {}
+  set hclk_centres {}
+  foreach cluster [lsort [dict keys $boxes]] {
+    lassign [dict get $boxes $cluster] x0 y0 x9 y9
+    set ports [expr {[dict exists $flop_clocks $cluster] ? [join [lsort -unique [dict get $flop_clocks $cluster]] ,] : "-"}]
+    figure spare_cluster $cluster [um [expr {($x0 + $x9) / 2.0}]] [um [expr {($y0 + $y9) / 2.0}]] \
+      [um [expr {$x9 - $x0}]] [um [expr {$y9 - $y0}]] $ports
+    set centre [list $cluster [expr {($x0 + $x9) / 2.0}] [expr {($y0 + $y9) / 2.0}]]
+    lappend centres $centre
+    if {[dict size [dict filter $counts key "$cluster hsdff *"]]} {
+      lappend hclk_centres $centre
+    }
+  }
+  dict for {key count} $counts {
+    figure spare_kind {*}$key $count
+  }
+  figure spare_total $cells [format %.3f $area]
+
+  # REACH
+  # A route passes no SRAM, so a register reaches a cluster only along an L-shaped run clear of
+  # every macro box, horizontal then vertical or the reverse.
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  proc segment_clear {x1 y1 x2 y2} {
+    foreach box $::macro_boxes {
+      lassign $box x0 y0 x9 y9
+      if {max($x1, $x2) > $x0 && min($x1, $x2) < $x9 && max($y1, $y2) > $y0 && min($y1, $y2) < $y9} { return 0 }
+    }
+    return 1
+  }
+  proc nearest_cluster {x y centres} {
+    set nearest {}
+    foreach centre $centres {
+      lassign $centre cluster cx cy
+      set length [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {[llength $nearest] && $length >= [lindex $nearest 0]} continue
+      if {([segment_clear $x $y $cx $y] && [segment_clear $cx $y $cx $cy])
+          || ([segment_clear $x $y $x $cy] && [segment_clear $x $cy $cx $cy])} {
+        set nearest [list $length $cluster]
+      }
+    }
+    return $nearest
+  }
+
+  # A register that reaches no cluster counts as the farthest and is printed with "none".
+  set registers {all 0 hclk 0}
+  set farthest {all {0 none none} hclk {0 none none}}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match ${spare_prefix}_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set groups [list all $centres]
+    if {[clock_port $inst] eq "hclk"} { lappend groups hclk $hclk_centres }
+    foreach {group targets} $groups {
+      dict incr registers $group
+      lassign [dict get $farthest $group] worst
+      if {$worst eq "none"} continue
+      set nearest [nearest_cluster $x $y $targets]
+      if {![llength $nearest]} {
+        dict set farthest $group [list none [$inst getName] none]
+      } elseif {[lindex $nearest 0] > $worst} {
+        dict set farthest $group [list [lindex $nearest 0] [$inst getName] [lindex $nearest 1]]
+      }
+    }
+  }
+  foreach group {all hclk} {
+    lassign [dict get $farthest $group] length register cluster
+    if {$length ne "none"} { set length [um $length] }
+    figure spare_reach $group [dict get $registers $group] $length $register $cluster
+  }
+  figure done
+  exit 0
+}
+
 array set spef_file $::env(FIGURE_SPEFS)
 set clocks {clk hclk}
 array set corner_libs [list slow $slow_libs typ $typ_libs fast $fast_libs]
@@ -9,7 +154,7 @@ if {$session eq "signoff"} {
 } elseif {$session eq "model"} {
   set corners {slow typ fast}
 } else {
-  error "FIGURE_SESSION must be signoff or model, not '$session'"
+  error "FIGURE_SESSION must be spares, signoff or model, not '$session'"
 }
 
 # LOAD
@@ -27,10 +172,6 @@ foreach corner $corners {
   read_spef -corner $corner $spef_file($corner)
 }
 set ::clock_tree_built 1
-
-proc figure {args} {
-  puts "FIG [join $args]"
-}
 
 proc ns {seconds} {
   return [format %.6f [expr {$seconds * 1e9}]]
