@@ -36,14 +36,19 @@ hierarchy -check -top $design
 # Flatten with / between levels, so that instance names read as paths (u_ict/u_ict_ram0/u_macro).
 scratchpad -set flatten.separator /
 
-# Keep every flop through synth, so that opt_merge leaves identical registers apart and the
-# equivalence checks find one flop for each RTL register. Only the flops marked here lose the
-# keep again, so that unused ones still go and the keeps written in the RTL stay.
+# Every flop keeps a keep to the end of synthesis, so that opt_merge leaves identical registers
+# apart and the equivalence checks find one flop for each RTL register. The keeps written in the
+# RTL stay. -nofsm keeps the AHB state register in its RTL code, and -nordff keeps the twiddle
+# ROMs behind their address registers, where memory_dff would make flops that no RTL register
+# matches.
 setattr -set keep 1 -set merge_guard 1 t:\$*dff* a:keep %d
-# -nofsm keeps the AHB state register in its RTL code, and -nordff keeps the twiddle ROMs behind
-# their address registers, where memory_dff would make flops that no RTL register matches.
-synth -top $design -flatten -booth -noabc -nofsm -nordff -extra-map +/choices/kogge-stone.v
-setattr -unset keep -unset merge_guard a:merge_guard
+synth -top $design -flatten -booth -noabc -nofsm -nordff -extra-map +/choices/kogge-stone.v -run :fine
+
+# Registers that are never loaded, such as the bypass of u_specmul's multiplier, read as undefined.
+# Left so, the fine pass drops the output select that reads them, and the product registers no
+# longer match the RTL's next state. Zero is one of the values an undefined bit may take.
+setundef -zero
+synth -top $design -flatten -booth -noabc -nofsm -nordff -extra-map +/choices/kogge-stone.v -run fine:
 opt_clean -purge
 
 # CLOCK GATING
@@ -111,6 +116,8 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
+
+setattr -unset keep -unset merge_guard a:merge_guard
 
 # REPORTS
 tee -o $out_dir/check.txt check -mapped

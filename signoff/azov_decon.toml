@@ -3,11 +3,12 @@ design = "design.json"
 patience = 4
 
 [vars]
+synth = "build/synth/azov_decon.synth.v"
 odb = "build/final/azov_decon.odb"
 gds = "build/final/azov_decon.gds"
 
 [files]
-synth = "build/synth/azov_decon.synth.v"
+synth = "$synth"
 odb = "$odb"
 gds = "$gds"
 
