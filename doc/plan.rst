@@ -852,11 +852,16 @@ first pass leaves one register beyond the bound, which the second pass serves.
 Legalization moved cells by at most 43.0 um (run ``spares_8x5``). The stage's
 log gives that displacement, and the setup slack of the next stage against the
 placement's shows its cost. The ``hsdff`` go to the two clusters nearest the
-centroid of the 131 ``hclk`` registers (x 1100 to 1450 um, y 450 to 680 um). In
-run ``spares_bands`` these are ``c11`` and ``c12`` in the south band, centred at
-x 1078.6 and 1334.4 um and y 516.0 and 521.6 um on either side of the channel.
-Every ``hclk`` register lies within the 400 um bound of one of them, 252.4 um at
-the farthest.
+centroid of the 131 ``hclk`` registers (x 1100 to 1450 um, y 450 to 680 um), and
+to the cluster nearest any ``hclk`` register that neither reaches within the
+360 um target, so that there are at least two such clusters. In run
+``spares_bands`` the two are ``c11`` and ``c12`` in the south band, centred at
+x 1078.6 and 1334.4 um and y 516.0 and 521.6 um on either side of the channel,
+and every ``hclk`` register lies within 252.4 um of one of them. On a placement
+from the synthesis that keeps every register's name (run ``r12c_spares``), a
+third, ``c03``, serves ``hclk`` registers that placement put south of the
+others: with two such clusters the farthest lay 537 um away, and with three
+260.0 um.
 
 With the flow's fitted layer values, a run of 400 um of Metal2 or Metal3 is
 about 176 ohm and 64 fF. Into 64 fF at the slow corner with a 100 ps input edge,

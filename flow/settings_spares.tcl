@@ -17,6 +17,7 @@ set spare_kinds {
   sdff  sg13g2_sdfrbpq_1  2
 }
 set spare_hclk_kind {hsdff sg13g2_sdfrbpq_1 4}
+# At least this many, and more where an hclk register reaches none within the target.
 set spare_hclk_clusters 2
 set spare_grid {8 5}
 set spare_min_registers 20

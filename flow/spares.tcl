@@ -187,6 +187,20 @@ set hclk_y [expr {$sum_y / $hclk_registers}]
 set by_distance [lsort -real -index 1 [lmap centre $centres index [lsearch -all $centres *] {
   list $index [expr {abs([lindex $centre 0] - $hclk_x) + abs([lindex $centre 1] - $hclk_y)}]}]]
 set hclk_indices [lmap entry [lrange $by_distance 0 [expr {$spare_hclk_clusters - 1}]] {lindex $entry 0}]
+
+# More clusters take hclk flip-flops until every hclk register reaches one within the target.
+foreach register $registers {
+  lassign $register x y port
+  if {$port ne "hclk"} continue
+  set served [nearest_centre $x $y [lmap index $hclk_indices {lindex $centres $index}]]
+  if {$served ne "" && $served <= $target} continue
+  set best ""
+  foreach centre $centres index [lsearch -all $centres *] {
+    set length [reach $x $y {*}$centre]
+    if {$length ne "" && ($best eq "" || $length < [lindex $best 1])} { set best [list $index $length] }
+  }
+  if {$best ne ""} { lappend hclk_indices [lindex $best 0] }
+}
 set clusters [lmap centre $centres index [lsearch -all $centres *] {
   list {*}$centre [expr {$index in $hclk_indices}]}]
 

@@ -230,8 +230,8 @@ check [expr {$flops > 0 && $scan_flops == $flops}] "$scan_flops of $flops flip-f
 
 # SPARE CELLS
 # The plan's figures (Azov-DECON specification, Spare cells), held here apart from the settings:
-# one whole cluster in each of the 40 grid cells and at most four more, two of them with
-# flip-flops on hclk, and every register within a 400 um run round no SRAM of a cluster's
+# one whole cluster in each of the 40 grid cells and at most four more, at least two of them
+# with flip-flops on hclk, and every register within a 400 um run round no SRAM of a cluster's
 # centre, every hclk register of one with hclk flip-flops.
 set planned_clusters {40 44}
 set planned_kinds {
@@ -333,7 +333,7 @@ foreach cluster $clusters {
   if {!$whole} { incr short_clusters }
 }
 check [expr {$short_clusters == 0}] "$short_clusters spare clusters short of a kind"
-check [expr {$hclk_clusters == $planned_hclk_clusters}] "$hclk_clusters spare clusters with hclk flip-flops (plan $planned_hclk_clusters)"
+check [expr {$hclk_clusters >= $planned_hclk_clusters}] "$hclk_clusters spare clusters with hclk flip-flops (plan at least $planned_hclk_clusters)"
 set kind_totals {}
 foreach {kind cell count} [concat $planned_kinds [list hsdff sg13g2_sdfrbpq_1 $planned_hclk_flops]] {
   set total 0
