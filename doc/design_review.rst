@@ -423,8 +423,10 @@ stands:
      - high
      - Two a cluster, which allows a state bit and one more register; the
        four ``hclk`` flip-flops of the AHB field stay in the two clusters
-       beside the AHB registers.
-     - ``spares_bands`` (19,403 um2 against 24,023 um2)
+       beside the AHB registers, and in a third where ``hclk`` registers lie
+       beyond the target from both.
+     - ``spares_bands`` (19,403 um2 against 24,023 um2); ``r12c_spares``
+       (three such clusters)
    * - SC-4
      - The clock power estimate leaves out the leaf buffers, the upper levels
        and the pads that reach the clusters.

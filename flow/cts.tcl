@@ -650,7 +650,7 @@ proc measure_net {net} {
 }
 
 proc pad_net {net floor ceiling shift} {
-  global clock_pad_cell clock_pad_delay_ns
+  global clock_pad_cell clock_pad_delay_ns clock_pad_delay_max_ns
   set padded 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || ![info exists ::load_range($iterm)]} continue
@@ -661,9 +661,12 @@ proc pad_net {net floor ceiling shift} {
     set hi [expr {$hi + $shift}]
     # Rounded up, so that no branch stays up to a pad below the floor, as long as the branch's
     # latest sink stays under the ceiling.
+    # The ceiling counts each pad at its largest delay, so that no branch lands above it.
     set count [expr {$floor > $lo ? max(0, min(int(ceil(($floor - $lo) / $clock_pad_delay_ns)),
-                                              int(($ceiling - $hi) / $clock_pad_delay_ns))) : 0}]
+                                              int(($ceiling - $hi) / $clock_pad_delay_max_ns))) : 0}]
     set below [through_net $iterm]
+    # A pad at one of several clock pins on a net would leave the others on a branch net.
+    if {$below eq "" && [llength [net_loads $net]] > 1} continue
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     # At the pin itself: an SRAM's clock pin lies far from its origin.
     lassign [pin_centre $iterm] x y
@@ -736,16 +739,97 @@ foreach round {1 2 3 4 5 6} {
     array unset ::load_range
     set root [[[ord::get_db_block] findBTerm $clock] getNet]
     lassign [measure_net $root] low high
-    set floor [expr {$high - $clock_window_ns}]
-    puts [format "Round %d, %s: sinks from %.3f to %.3f ns" $round $clock $low $high]
+    # The window is set once, below the latest sink before any pad: measured again each round,
+    # the latest sink crept up with the pads' overshoot and the floor chased it, from 2.577 to
+    # 2.794 ns in six rounds (r12c_cts).
+    if {$round == 1} { set clock_target($clock) $high }
+    set floor [expr {$clock_target($clock) - $clock_window_ns}]
+    puts [format "Round %d, %s: sinks from %.3f to %.3f ns, window from %.3f ns" $round $clock $low $high $floor]
     if {$low >= $floor} continue
-    incr padded [pad_net $root $floor $high 0.0]
+    incr padded [pad_net $root $floor $clock_target($clock) 0.0]
   }
   puts "Round $round: $padded clock pad buffers"
   if {!$padded} break
   detailed_placement
   source $flow_root/flow/constraints.tcl
 }
+
+# SETUP PADS
+# The window brings every sink near the latest, but not the two ends of a path to the same
+# latency: in rel11_release a rotator pipeline launched 0.32 ns after its capture, and at
+# 0.2 ns the window still left that pair 0.25 ns apart with the derates (skew_b). A leaf whose
+# registers capture a path short of the target gets a pad at its input, where every path that
+# they launch keeps room for it, so that slack moves from their output paths to their input
+# paths. With a pad at its largest delay, the leaf's latest sink stays within a headroom above
+# the balancing's ceiling, which bounds what the skew and the insertion delay can grow by.
+proc register_leaves {net} {
+  set leaves {}
+  foreach iterm [net_loads $net] {
+    set below [through_net $iterm]
+    if {$below eq "" || $below eq "NULL"} continue
+    set loads [net_loads $below]
+    if {[llength [lmap load $loads {expr {[through_net $load] eq "" ? [continue] : $load}}]]} {
+      lappend leaves {*}[register_leaves $below]
+      continue
+    }
+    # A leaf: every load a sink. Only register leaves take part.
+    if {[llength [lmap load $loads {expr {[[[$load getInst] getMaster] isBlock] ? $load : [continue]}}]]} continue
+    lappend leaves [list $iterm [lmap load $loads {$load getInst}]]
+  }
+  return $leaves
+}
+proc pin_slack {inst pin} {
+  set pins [get_pins -quiet "[$inst getName]/$pin"]
+  if {![llength $pins]} { return 1e30 }
+  set slack [get_property $pins slack_max]
+  return [expr {[string is double -strict $slack] ? min($slack, 1e30) : 1e30}]
+}
+set setup_pads 0
+foreach round {1 2} {
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+  source $flow_root/flow/constraints.tcl
+  sta::worst_slack_cmd max
+  array unset ::load_range
+  set clk_root [[[ord::get_db_block] findBTerm clk] getNet]
+  lassign [measure_net $clk_root] low high
+  set ceiling [expr {$clock_target(clk) + $clock_setup_pad_headroom_ns - $clock_pad_delay_max_ns}]
+  set chosen {}
+  foreach region {nw ne sw se} {
+    foreach leaf [register_leaves $tap_net($region)] {
+      lassign $leaf input registers
+      set data 1e30
+      set output 1e30
+      set latest ""
+      foreach inst $registers {
+        set data [expr {min($data, [pin_slack $inst D])}]
+        set output [expr {min($output, [pin_slack $inst Q])}]
+        set latency [sink_latency "[$inst getName]/CLK"]
+        if {$latency ne "" && ($latest eq "" || $latency > $latest)} { set latest $latency }
+      }
+      if {$latest eq "" || $latest > $ceiling} continue
+      if {$data >= $clock_setup_pad_target_ns} continue
+      if {$output - $data < 2 * $clock_pad_delay_max_ns} continue
+      lappend chosen [list $input $data $output $latest]
+    }
+  }
+  foreach entry $chosen {
+    lassign $entry input data output latest
+    set pin [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
+    lassign [pin_centre $input] x y
+    insert_buffer -buffer_cell $clock_pad_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name clock_pad -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  }
+  puts [format "Setup pads, round %d: %d leaves (clk sinks up to %.3f ns)" $round [llength $chosen] $high]
+  foreach entry [lrange [lsort -real -index 1 $chosen] 0 9] {
+    lassign $entry input data output latest
+    puts [format "  %-60s in %7.3f out %7.3f latest %.3f" [[$input getInst] getName] $data $output $latest]
+  }
+  incr setup_pads [llength $chosen]
+  if {![llength $chosen]} break
+  detailed_placement
+}
+puts "Setup pads: $setup_pads"
 estimate_parasitics -placement
 
 # CONSTRAINTS AGAIN

@@ -39,6 +39,76 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# LONG STAGES
+# No route crosses an SRAM upright, so where placement splits a cone of logic across one, its
+# wire runs round the SRAM's end, and repair_design leaves a repeater there that a weak gate
+# drives from afar. On the 1.2 build the worst path, into the first rotator's common_operand,
+# crossed the delay-line SRAM so: an o21ai_1 drove 450 um to a buf_8 at the SRAM's west end
+# (1.224 ns), which drove 650 um back to the loads (0.526 ns), at global route (r12c_grt).
+# On every path under the margin, a stage from a cell's input to the next cell's input longer
+# than long_stage_ns whose driver is no strong buffer gets a strong buffer beside its driver:
+# the net's one load itself where that is a buffer, else a new one that takes every load.
+proc long_stages {} {
+  global grt_setup_margin_ns long_stage_ns long_stage_buffer
+  set stages {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $grt_setup_margin_ns] {
+    set points [get_property $path_end points]
+    for {set index 1} {$index + 1 < [llength $points]} {incr index} {
+      set driver [get_property [lindex $points $index] pin]
+      if {[get_property $driver direction] ne "output"} continue
+      set delay [expr {[get_property [lindex $points [expr {$index + 1}]] arrival]
+                       - [get_property [lindex $points [expr {$index - 1}]] arrival]}]
+      if {$delay < $long_stage_ns} continue
+      set cell [get_property [get_cells -of_objects $driver] ref_name]
+      # An SRAM's stage holds its access time.
+      if {![string match sg13g2_* $cell] || [regexp {^sg13g2_buf_(8|16)$} $cell]} continue
+      dict set stages [get_full_name $driver] [format "%.3f ns %s" $delay $cell]
+    }
+  }
+  return $stages
+}
+set block [ord::get_db_block]
+set stages [long_stages]
+# insert_buffer legalizes its buffer, and the detailed placer's grid exists only once it has
+# run (without it, a floating-point exception in legalCellPos).
+detailed_placement
+set moved 0
+set inserted 0
+dict for {name note} $stages {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  set loads [lmap load [$net getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [$master getName]]
+      && ![[[lindex $loads 0] getInst] isDoNotTouch]} {
+    set buffer [[lindex $loads 0] getInst]
+    $buffer setLocation $x $y
+    if {![string match sg13g2_buf_16 [$master getName]]} {
+      $buffer swapMaster [[ord::get_db] findMaster $long_stage_buffer]
+    }
+    incr moved
+    puts "Long stage $name ($note): [$buffer getName] moved beside it"
+  } else {
+    set pin [get_pins $name]
+    insert_buffer -buffer_cell $long_stage_buffer -net [get_nets -of_objects $pin] \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                      [expr {double($y) / [$block getDbUnitsPerMicron]}]] -buffer_name long_stage
+    incr inserted
+    puts "Long stage $name ($note): buffer inserted beside it"
+  }
+}
+# The whole block is routed again.
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "Long stages: [dict size $stages], $moved buffers moved beside their drivers, $inserted inserted"
+report_tns
+report_wns
+
 # REPAIR
 # Wires that detour round the SRAMs leave small drivers with slow edges, and setup reads
 # worse with routed parasitics, so both are repaired here. The resizer routes its own new

@@ -18,6 +18,16 @@ set clock_window_ns 0.2
 # A pad drives one pin, which a buf_1 does within 0.15 to 0.18 ns at the slow corner.
 set clock_pad_cell sg13g2_buf_1
 set clock_pad_delay_ns 0.15
+# Each pad counts at this delay against the ceiling: with 0.15 ns, branches landed above the
+# latest sink and lifted it by 0.03 to 0.05 ns a round (r12c_cts).
+set clock_pad_delay_max_ns 0.2
+# After balancing, a register leaf whose inputs' worst setup slack at global route lies below
+# this target, while its outputs' worst lies at least two pads (at their largest delay) above
+# it, gets a pad (the tree stage's Setup pads).
+set clock_setup_pad_target_ns 0.3
+# A setup pad may take a leaf this far above the balancing's ceiling: the window and this
+# headroom stay within half of the 0.6 ns skew limit.
+set clock_setup_pad_headroom_ns 0.1
 set clock_latency_limit_ns 2.7
 set clock_skew_limit_ns 0.6
 # A leaf net's sinks lie within this half-perimeter. Eight registers of one gate copy take 60 to
@@ -46,7 +56,14 @@ set hold_margin_ns 0.05
 
 # ROUTING
 set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set grt_setup_margin_ns 0.05
+# Repair at global route aims this far above zero: at 0.05 ns the routed block of the 1.2
+# trial read -0.207 ns on the sign-off's extraction, more than the ECO's sizing could recover
+# (+0.054 ns after it, r12_final).
+set grt_setup_margin_ns 0.3
+# A stage of a path under that margin longer than this, driven by a weak cell, gets this buffer
+# beside its driver (global route's Long stages).
+set long_stage_ns 0.8
+set long_stage_buffer sg13g2_buf_8
 
 # ECO
 # The first pass times the final with the sign-off's extraction, the second with the first
