@@ -645,7 +645,8 @@ From release 1.2 on the block carries clusters of spare gates, ties and scan
 flip-flops. They serve no function until a late functional change connects
 them in a metal-only ECO, which leaves the base layers as they are (Azov-DECON
 specification, section Spare cells). Every cluster holds the cells below, and
-the two clusters nearest the AHB registers add four flip-flops on ``hclk``:
+the clusters that serve the AHB registers, three on the 1.2 final, add four
+flip-flops on ``hclk``:
 
 ==========  ====================  ====================================
 kind        cell                  per cluster
@@ -663,49 +664,55 @@ kind        cell                  per cluster
 ``tielo``   ``sg13g2_tielo``      8, on the gate inputs and D
 ``tiehi``   ``sg13g2_tiehi``      1, on RESET_B
 ``sdff``    ``sg13g2_sdfrbpq_1``  2, on ``clk``
-``hsdff``   ``sg13g2_sdfrbpq_1``  4, on ``hclk``, in two clusters only
+``hsdff``   ``sg13g2_sdfrbpq_1``  4, on ``hclk``, in three clusters
 ==========  ====================  ====================================
 
-The block has 41 clusters with 1,525 spare cells in 19,403.2 um2, read by
-``make integration-figures`` (``r12_final``). A centre is the middle of the box
-round a cluster's cells, at most 66.7 by 56.7 um, from the block's origin.
+The block has 42 clusters with 1,566 spare cells in 20,118.1 um2 from the LEF
+sizes, read by ``make integration-figures`` (``r12d_final``). A centre is the
+middle of the box round a cluster's cells, at most 78.2 by 68.0 um, from the
+block's origin.
 
 =============  ========  ========  =================  =============  ========  ========  =================
 cluster        x (um)    y (um)    clocks             cluster        x (um)    y (um)    clocks
 =============  ========  ========  =================  =============  ========  ========  =================
-``spare_c00``  164.16    309.96    ``clk``            ``spare_c21``  1615.20   945.00    ``clk``
-``spare_c01``  470.88    289.17    ``clk``            ``spare_c22``  1964.40   939.33    ``clk``
-``spare_c02``  792.00    241.92    ``clk``            ``spare_c23``  2240.40   831.60    ``clk``
-``spare_c03``  1075.68   177.66    ``clk``            ``spare_c24``  152.16    1166.13   ``clk``
-``spare_c04``  1327.92   187.11    ``clk``            ``spare_c25``  437.52    1190.70   ``clk``
-``spare_c05``  1628.64   258.93    ``clk``            ``spare_c26``  767.04    1173.69   ``clk``
-``spare_c06``  1935.36   294.84    ``clk``            ``spare_c27``  1035.36   1164.24   ``clk``
-``spare_c07``  2220.96   285.39    ``clk``            ``spare_c28``  1348.32   1196.37   ``clk``
-``spare_c08``  189.60    491.40    ``clk``            ``spare_c29``  1610.88   1183.14   ``clk``
-``spare_c09``  456.72    502.74    ``clk``            ``spare_c30``  1944.00   1281.42   ``clk``
-``spare_c10``  762.96    510.30    ``clk``            ``spare_c31``  2206.80   1064.07   ``clk``
-``spare_c11``  1078.56   515.97    ``clk``, ``hclk``  ``spare_c32``  169.44    1421.28   ``clk``
-``spare_c12``  1333.68   521.64    ``clk``, ``hclk``  ``spare_c33``  446.88    1425.06   ``clk``
-``spare_c13``  1650.72   502.74    ``clk``            ``spare_c34``  779.52    1455.30   ``clk``
-``spare_c14``  1943.52   480.06    ``clk``            ``spare_c35``  1036.80   1438.29   ``clk``
-``spare_c15``  2217.12   521.64    ``clk``            ``spare_c36``  1350.48   1421.28   ``clk``
-``spare_c16``  182.88    839.16    ``clk``            ``spare_c37``  1682.64   1532.79   ``clk``
-``spare_c17``  449.04    920.43    ``clk``            ``spare_c38``  1902.72   1536.57   ``clk``
-``spare_c18``  760.80    929.88    ``clk``            ``spare_c39``  2241.84   1564.92   ``clk``
-``spare_c19``  1037.28   897.75    ``clk``            ``spare_c40``  2344.08   1294.65   ``clk``
-``spare_c20``  1334.64   882.63    ``clk``
+``spare_c00``  189.84    292.95    ``clk``            ``spare_c21``  1620.00   916.65    ``clk``
+``spare_c01``  498.72    285.39    ``clk``            ``spare_c22``  1940.16   933.66    ``clk``
+``spare_c02``  760.80    249.48    ``clk``            ``spare_c23``  2244.00   816.48    ``clk``
+``spare_c03``  1039.44   170.10    ``clk``, ``hclk``  ``spare_c24``  187.20    1220.94   ``clk``
+``spare_c04``  1333.92   189.00    ``clk``            ``spare_c25``  462.24    1222.83   ``clk``
+``spare_c05``  1634.40   275.94    ``clk``            ``spare_c26``  749.28    1183.14   ``clk``
+``spare_c06``  1928.40   302.40    ``clk``            ``spare_c27``  1026.48   1185.03   ``clk``
+``spare_c07``  2184.24   302.40    ``clk``            ``spare_c28``  1337.52   1175.58   ``clk``
+``spare_c08``  211.20    491.40    ``clk``            ``spare_c29``  1626.72   1209.60   ``clk``
+``spare_c09``  471.36    497.07    ``clk``            ``spare_c30``  1927.92   1067.85   ``clk``
+``spare_c10``  728.88    521.64    ``clk``            ``spare_c31``  2219.76   1065.96   ``clk``
+``spare_c11``  1080.72   485.73    ``clk``, ``hclk``  ``spare_c32``  167.04    1428.84   ``clk``
+``spare_c12``  1341.60   512.19    ``clk``, ``hclk``  ``spare_c33``  441.12    1421.28   ``clk``
+``spare_c13``  1654.56   506.52    ``clk``            ``spare_c34``  751.92    1409.94   ``clk``
+``spare_c14``  1925.76   491.40    ``clk``            ``spare_c35``  1047.84   1425.06   ``clk``
+``spare_c15``  2202.72   512.19    ``clk``            ``spare_c36``  1377.12   1428.84   ``clk``
+``spare_c16``  187.68    841.05    ``clk``            ``spare_c37``  1671.84   1504.44   ``clk``
+``spare_c17``  459.60    941.22    ``clk``            ``spare_c38``  1908.24   1564.92   ``clk``
+``spare_c18``  758.40    941.22    ``clk``            ``spare_c39``  2218.80   1513.89   ``clk``
+``spare_c19``  1082.40   899.64    ``clk``            ``spare_c40``  2035.20   1288.98   ``clk``
+``spare_c20``  1300.08   884.52    ``clk``            ``spare_c41``  2346.00   1281.42   ``clk``
 =============  ========  ========  =================  =============  ========  ========  =================
+
+.. figure:: ../runs/spares.png
+
+   The spare clusters on the 1.2 final, each cluster's cells in yellow
+   (``r12d_final``, drawn by ``make pictures-spares``).
 
 A run from a register to a cluster centre is L-shaped, horizontal then
 vertical or the reverse, and passes over no SRAM, since no route crosses one.
-The farthest registers lie within the specified 400 um (``r12_final``).
+The farthest registers lie within the specified 400 um (``r12d_final``).
 
-=================================  =========  ========  ====================================  =============
-registers                          counted    run (um)  farthest register                     cluster
-=================================  =========  ========  ====================================  =============
-all, to any cluster                11,694     347.28    ``u_iwt/even_im_b[28]_reg``           ``spare_c04``
-``hclk``, to an ``hsdff`` cluster  131        252.36    ``u_ahb/access_write_data[0]_reg``    ``spare_c11``
-=================================  =========  ========  ====================================  =============
+=================================  =========  ========  ==============================================  =============
+registers                          counted    run (um)  farthest register                               cluster
+=================================  =========  ========  ==============================================  =============
+all, to any cluster                11,727     332.85    ``u_engine/u_rotator4/operand_re_q[16]_reg``    ``spare_c08``
+``hclk``, to an ``hsdff`` cluster  128        258.93    ``u_ahb/access_write_reg``                      ``spare_c03``
+=================================  =========  ========  ==============================================  =============
 
 An ECO script finds the spares by query on their names, such as
 ``spare_c07_nand2_3`` (``spare_cNN_<kind>_<index>``). The ties drive the nets

@@ -269,7 +269,7 @@ of it: clock tree, paths, power, floorplan, integration figures, views
 (329 of 329 port checks) and scan shift through the eight chains
 (``rc2_final_*``, ``rc2_views``). The layout picture of this final, made by
 ``make pictures-layout`` on the release final (``rel11_views``; the same
-picture, byte for byte, as on ``rc2_final``), is ``runs/layout.png``; release
+picture, byte for byte, as on ``rc2_final``), is ``runs/layout_1_1.png``; release
 1.0's is kept as ``runs/layout_1_0.png``.
 
 The record run of ``rc1_final``, whose final differs from ``rc2_final`` by

@@ -1,0 +1,280 @@
+Release 1.2
+===========
+
+Release 1.2 adds spare cells to the base layers of release 1.1, on the same
+RTL (frozen at ``3adca58``), so that a late functional change can be made in
+the metal layers alone. It also gives the sign-off's equivalence checks
+register names to pair by, and gives the worst setup path at slow its margin
+back. Only the flow and the documents change: synthesis keeps each
+register's name, a spare stage follows global placement, the tree stage
+balances to a fixed window and pads register leaves for setup, and global
+route buffers the long stages of critical paths.
+
+This record compares the 1.1 final (``rc2_final``, byte-identical to the
+clean-checkout ``rel11_final``) with the 1.2 candidate final ``r12d_final``,
+built by ``make final THREADS=8`` from ``8f68163`` into an empty build folder.
+Every figure is at the slow corner unless named otherwise.
+
+Status of this record: the candidate, its partial sign-off run, its own
+checks and its record run are here. The release run from a clean checkout
+has not been made, so release 1.2 is not signed off and release 1.1 stays
+the release.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - ``r12c_spares``
+     - synthesis that keeps every register's name, placement, spare stage
+     - 42 clusters, 1,566 cells, farthest register 333.0 um, ``hclk``
+       register 260.0 um
+   * - ``r12c_cts``, ``r12c_base_grt``, ``r12c_grt``, ``r12c_long``
+     - tree stage and global route variants, judged at global route
+     - record `Rotator skew`_ below and the run table
+   * - ``r12d_grt``
+     - the taken tree stage and global route
+     - worst setup on a new global route -0.018 ns, ``clk`` 2.348 to
+       2.665 ns
+   * - ``r12d_final``
+     - ``make final THREADS=8`` from ``r12d_grt``
+     - 0 router violations; setup 0 and hold +0.050 ns at every corner
+       after two ECO passes on their own extraction
+   * - ``r12d_signoff``
+     - ``signoff run --only`` eleven groups on ``r12d_final``, ``-j 6``
+     - 11 of 11 PASS, setup +0.238 ns, hold +0.050 ns
+   * - ``r12d_own``, ``r12d_power``
+     - the project's own checks on ``r12d_final`` with ``r12d_signoff``'s
+       extraction
+     - every check passes
+   * - ``r12d_record``
+     - ``make signoff-record SIGNOFF_JOBS=12`` on ``r12d_final``
+     - see Sign-off below
+
+Spare cells: plan and build
+---------------------------
+
+The plan (Azov-DECON plan, Spare cells) against the final, read by the
+floorplan check, the integration figures and the power script on
+``r12d_final``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - built
+   * - clusters
+     - one in each of 40 grid cells with at least 20 registers, and a few
+       more for registers beyond the target (40 to 44)
+     - 42: 40 in the first pass, which left 16 registers beyond 360 um, and
+       2 in the second
+   * - cells of a cluster
+     - 4 ``inv``, 4 ``nand2``, 4 ``nor2``, 2 each of ``aoi21``, ``oai21``,
+       ``aoi22``, ``mux2``, ``xor2``, ``xnor2``, ``buf``, 8 ``tielo``,
+       1 ``tiehi``, 2 ``sdff``
+     - the same in each of the 42
+   * - clusters with four ``hsdff`` on ``hclk``
+     - at least two, nearest the ``hclk`` registers
+     - 3 (``c03``, ``c11``, ``c12``)
+   * - cells by kind
+     - \-
+     - 168 ``inv``, 168 ``nand2``, 168 ``nor2``, 84 each of ``aoi21``,
+       ``oai21``, ``aoi22``, ``mux2``, ``xor2``, ``xnor2``, ``buf``, 336
+       ``tielo``, 42 ``tiehi``, 84 ``sdff``, 12 ``hsdff``: 1,566
+   * - spacing
+     - an 8 by 5 grid, 292.7 by 334.9 um
+     - neighbouring centres 256 to 352 um apart along the two southern rows
+   * - farthest register, L-shaped run round the SRAMs
+     - 400 um (target 360 um)
+     - 332.9 um (``u_engine/u_rotator4/operand_re_q[16]_reg``)
+   * - farthest ``hclk`` register to an ``hsdff`` cluster
+     - 400 um
+     - 258.9 um
+   * - area
+     - about 1.42% of the standard cells
+     - 20,118.1 um2 from the LEF sizes, 1.38% of the final's
+       1,454,500 um2 of cells
+   * - leakage, typical
+     - \-
+     - 0.0002 mW
+   * - power at full load, typical (spare class)
+     - \-
+     - 0.482 mW (0.82% of the standard cells), 0.457 mW at idle
+   * - spare flip-flops' clock pins at full load
+     - 0.280 mW (``clk``) and 0.011 mW (``hclk``), with their leaves and
+       pads left out
+     - 0.046 mW for the pins; their leaf buffers and pads are counted in the
+       tree's classes
+   * - flip-flops behind a clock gate
+     - 98.6%
+     - 98.6% (11,659 of 11,823, the 96 spare flip-flops counted)
+   * - spare flip-flops on the tree, final
+     - inside the range of their clock's sinks
+     - ``clk`` 2.205 to 2.383 ns within 2.154 to 2.545 ns; ``hclk`` 0.732
+       to 0.813 ns within 0.732 to 0.938 ns
+
+The spare class's power is almost all internal power of the 96 spare
+flip-flops, whose clocks run at idle too. The plan's per-pin estimate was
+larger than what the power script charges to the pins, because it counted a
+share of the leaf wire.
+
+Rotator skew
+------------
+
+1.1's worst setup path at slow ran inside the first rotator with its capture
+clock 0.32 ns before its launch clock. The record Rotator skew gives the
+causes and each variant. In short: the balancing rounded its pads down, which
+was fixed first (``skew_b``); on the 1.2 placement the balancing's window
+chased its own overshoot, which a window set once and pads counted at 0.2 ns
+against the ceiling fixed (``r12c_cts``, ``r12c_base_grt``); leaves whose
+inputs lack setup slack that their outputs have now take a pad
+(``r12c_grt``); and the path's 1.75 ns crossing of the delay-line SRAM from
+an ``o21ai_1`` now has a ``buf_8`` beside that gate (``r12c_long``,
+``r12d_grt``).
+
+Worst paths before and after
+----------------------------
+
+Before, the 1.1 final (``rc2_final_paths``, the sign-off's extraction)::
+
+  slow setup  u_engine/g_twiddle[0].u_rotator/in_data[3]_reg
+           -> u_engine/g_twiddle[0].u_rotator/u_multiplier/common_operand[16]_reg
+              clock 2.520 ns against 2.197 ns                 +0.086 ns
+  fast hold   u_ahb/u_core/window_write_data[2]_reg
+           -> u_specmul/u_rsp_ram/write_data[2]_reg            +0.050 ns
+
+After, the 1.2 final in the sign-off's timing (``r12d_signoff``, ``func``)::
+
+  slow setup  u_specmul/response_read_data[33]_reg
+           -> u_specmul/u_multiplier/coef_difference_q[12]_reg
+              clock 2.396 ns against 2.076 ns                 +0.238 ns
+  slow hold   ict_write_half_reg -> u_ict/u_ict_ram0/u_macro/A_BM[61]   +0.096 ns
+  fast hold   ict_write_data[27]_reg -> u_ict/u_ict_ram0/u_macro/A_DIN[27]  +0.050 ns
+
+Both clock arrivals carry the constraints' derates, late on the launch and
+early on the capture, and the two paths part at the trunk's junction, so the
+pair stands 0.32 ns apart as 1.1's did; dividing out the 5% derates leaves
+about 0.1 ns between the two trees. The first rotator's path is no
+longer among the worst: +0.14 ns at global route (``r12d_grt``). The new worst path spends 1.65 ns in its first two
+stages, a ``buf_2`` that drives 312 fF and a ``mux2_1`` behind it, and then
+22 levels of the multiplier's adder.
+
+The project's paths report (``make paths-final``, ``r12d_own``) reads the
+flow's constraints, which leave ``scan_en`` free so that the flow repairs
+shift paths. Its worst ``clk`` setup path at slow is ``scan_en`` into a clock
+gate's test enable (+0.221 ns), which the sign-off's modes hold constant.
+
+.. list-table:: worst slack of each check, ns (project's paths report)
+   :header-rows: 1
+
+   * - check
+     - 1.1 slow
+     - 1.1 fast
+     - 1.2 slow
+     - 1.2 fast
+   * - ``clk`` hold
+     - +0.155
+     - +0.050
+     - +0.096
+     - +0.050
+   * - ``hclk`` setup, hold
+     - +3.439, +0.246
+     - +6.605, +0.064
+     - +1.780, +0.220
+     - +6.036, +0.061
+   * - core reset recovery (``core_rst_n``; 429 flip-flops on 1.1, 442 on 1.2)
+     - +5.172
+     - +6.925
+     - +4.568
+     - +6.725
+   * - core reset removal
+     - +1.720
+     - +0.613
+     - +2.145
+     - +0.737
+
+Clock tree and power split
+--------------------------
+
+.. list-table:: the final with the sign-off's extraction, slow corner
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (``rc2_final``)
+     - 1.2 (``r12d_final``)
+   * - ``clk`` sinks, earliest to latest; skew
+     - 1.993 to 2.561 ns; 0.568 ns
+     - 2.154 to 2.545 ns; 0.391 ns
+   * - ``hclk`` sinks
+     - 0.567 to 0.990 ns
+     - 0.732 to 0.938 ns
+   * - ``clk`` tree cells
+     - 2,434 buffers, 291 gates, no dummy load
+     - 3,682 buffers, 318 gates, no dummy load
+   * - clock pins on branch nets
+     - none
+     - none
+
+.. list-table:: ``clk`` network at full load, typical corner, mW (power script, ``rc2_final_power`` and ``r12d_power``)
+   :header-rows: 1
+
+   * - class
+     - 1.1 final
+     - 1.2 final
+   * - trunk
+     - 0.208 (10 ``buf_16``)
+     - 0.208 (10 ``buf_16``)
+   * - tap trees
+     - 0.259
+     - 0.478 (22 ``buf_16``, 12 ``buf_1``)
+   * - root gates
+     - 0.272 (74)
+     - 0.287 (78)
+   * - register gates
+     - 0.555 (217)
+     - 0.634 (240)
+   * - gate trees
+     - 1.830 (380)
+     - 1.823 (386)
+   * - leaf buffers
+     - 1.923 (1,658)
+     - 2.035 (1,695)
+   * - pads
+     - 0.615 (373 ``buf_1``)
+     - 1.760 (1,557 ``buf_1``)
+   * - dummy loads
+     - 0
+     - 0
+   * - sink clock pins
+     - 2.097 (11,577)
+     - 2.119 (11,712)
+   * - wire
+     - 3.546
+     - 4.081
+   * - ``clk`` total
+     - 11.306
+     - 13.425
+   * - standard cells at full load
+     - 57.252
+     - 58.872
+   * - idle, one group
+     - 3.8%, 54.3%
+     - 6.4%, 55.5%
+   * - spare cells at full load
+     - none
+     - 0.482
+
+The pads, which bring the branches into the 0.2 ns window and move setup
+slack, take 1.15 mW more than on 1.1, and the spare flip-flops and their
+leaves take about 0.5 mW more, all of it drawn at idle too. The ``clk``
+network stays at 13.4 mW against the 24.0 mW limit.
+
+Sign-off
+--------
+
+(The record run is still to be entered.)

@@ -8,7 +8,7 @@ inverse transforms, and sends the samples above a per-group threshold out on a
 second stream. Registers and the spectrum load use AHB-Lite. The block is hardened
 flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
-![Routed layout of azov_decon, the release 1.1 final (rel11_final, built from an empty build folder; picture by make pictures-layout)](runs/layout.png)
+![Routed layout of azov_decon, the release 1.1 final (rel11_final, built from an empty build folder; picture by make pictures-layout)](runs/layout_1_1.png)
 
 ## Status: release 1.1, signed off
 
@@ -77,24 +77,45 @@ run found each of its 23 figures within its bar.
 
 ## On main: release 1.2 in progress
 
-Release 1.1 stays the release until 1.2 is signed off. Main's flow now builds
-1.2 on the same RTL: spare cells in the base layers, register names that the
-equivalence checks pair by, and a tree stage that balances closer. None of it
-is signed off yet.
+Release 1.1 stays the release until 1.2 is signed off. Main's flow builds 1.2
+on the same RTL: spare cells in the base layers, register names that the
+equivalence checks pair by, and a tree stage and global route that give the
+worst setup path back its margin. The 1.2 candidate final is `r12d_final`,
+built by `make final THREADS=8` from commit `8f68163`. Its record run has
+not finished, and no release run has been made, so none of it is signed
+off. What the candidate has shown:
 
-- A spare stage after global placement adds 41 clusters of spare gates, ties
-  and scan flip-flops (two on `clk` in each, four on `hclk` in the two beside
-  the AHB registers), each within a 400 um run round no SRAM of every
-  register (plan, Spare cells; record [Spare cells](runs/spares_first.rst)).
-  The floorplan check holds them, in CI and on the final, and fails on a
+- Spare cells: 42 clusters of spare gates, ties and scan flip-flops, 1,566
+  cells in 20,118.1 um2 (two `sdff` on `clk` in each, four `hsdff` on `hclk`
+  in the three clusters that serve the AHB registers), every register within
+  a 332.9 um run round no SRAM of a cluster and every `hclk` register within
+  258.9 um of one with `hclk` flip-flops, against the plan's 400 um (plan,
+  Spare cells; floorplan check and integration figures on `r12d_final`). The
+  floorplan check holds the clusters in CI and on the final, and fails on a
   database short of a spare (`spares_check_bad`).
-- Synthesis keeps a flip-flop for every RTL register, and the tree stage
-  names each gate copy after the gate that it copies.
-- The tree stage rounds its pads up and balances to a 0.2 ns window. On the
-  1.1 placement with spares this took the `clk` spread at global route from
-  0.493 ns to 0.221 ns, and the `clk` network to 14.05 mW (`skew_b`,
-  `skew_b_power`; record [Rotator skew](runs/rotator_skew.rst)). The ECO sizes
-  up every path under +0.2 ns of setup slack.
+- Equivalence: synthesis keeps every register's name and the tree stage
+  names each gate copy after its gate. On `r12d_final`, `equiv` proved 11,742
+  registers and 2,012 of 2,012 macro inputs, and `rtl` passed 7 of 7 items
+  with no register without a partner (`r12d_signoff`, a partial sign-off
+  run; the full record run is still to give its lines).
+- Worst setup at slow: +0.238 ns (`r12d_signoff`, `u_specmul`'s
+  `coef_difference_q[12]`), against +0.086 ns on 1.1 and the +0.2 ns target.
+  1.1's worst path, in the first rotator, now has its launch and capture
+  clocks 0.05 ns apart, and its crossing of the delay-line SRAM takes a
+  `buf_8` beside its driver (record [Rotator skew](runs/rotator_skew.rst)).
+  Hold +0.050 ns at fast.
+- Clock tree on the final, slow: `clk` 2.154 to 2.545 ns, skew 0.391 ns
+  (1.1: 0.568 ns), the spare flip-flops inside the range, no dummy load, no
+  clock pin on a branch net (`r12d_own`).
+- The other partial sign-off groups pass on the candidate: power 75.45 mW at
+  full load, IR drop 0.30%, clock pin slew 109.15 ps, electrical, corners,
+  structure and placement (`r12d_signoff`); scan shift through every chain
+  with the spare flip-flops, the reset check, the views check (329 of 329)
+  and the enable nets pass too (`r12d_own`).
+
+![Spare clusters on the 1.2 candidate final r12d_final, each cluster's cells in yellow (make pictures-spares)](runs/spares.png)
+
+![Routed layout of the 1.2 candidate final r12d_final (make pictures-layout)](runs/layout.png)
 
 ## Power and clock figures
 
