@@ -16,7 +16,8 @@ built by ``make final THREADS=8`` from ``8f68163`` into an empty build folder.
 Every figure is at the slow corner unless named otherwise.
 
 Status of this record: the candidate, its partial sign-off run, its own
-checks and its record run are here. The release run from a clean checkout
+checks and the groups of its record run that reported before the run was
+cut off are here. The release run from a clean checkout
 has not been made, so release 1.2 is not signed off and release 1.1 stays
 the release.
 
@@ -277,4 +278,37 @@ network stays at 13.4 mW against the 24.0 mW limit.
 Sign-off
 --------
 
-(The record run is still to be entered.)
+``r12d_signoff``: ``signoff run --only`` eleven groups on ``r12d_final`` with
+``-j 6``. Verdict: 11 of 11 PASS (structure, placement, equiv, parasitics,
+electrical, slack, corners, rtl, power, clocks, ir), with the figures::
+
+  setup_slack_ns=0.23801 hold_slack_ns=0.050038 power_mw=75.447
+  cell_area_um2=1.4545e+06 die_area_um2=4.0694e+06
+
+``r12d_record``: ``make signoff-record SIGNOFF_JOBS=12`` on ``r12d_final``,
+started at 00:24. It had not ended when this record was written at 01:55:
+two of the kit's extra DRC decks were still running after 77 minutes each,
+and on 1.1 the whole ``drc`` group of the record run took 14,561 s
+(``rc2_record``). By then 27 groups had passed, ``rebuilt`` and ``frozen``
+did not apply, and ``drc``, ``goals``, ``levels`` and ``faults`` had not
+reported. The run ends with the session, so it has no verdict and wrote no
+``runs/signoff.csv``, which still holds 1.1's record. Its ``equiv`` and
+``rtl`` lines::
+
+  PASS  equiv        6 of 6 items passed, 610 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+  PASS  rtl          7 of 7 items passed, 716 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+          note: not a full proof: 103 of 37595 compare points rest on 20000 random cycles (ict_tile_info_in[17], ict_tile_info_in[18], ict_tile_info_in[19] and 100 more)
+
+Neither notes a register without a partner: in ``r12d_signoff``'s
+``equiv`` check, 11,742 registers' next states, 11,729 registers' clocks and
+resets and 2,012 of 2,012 macro inputs were proved equal to the synthesised
+netlist, and its ``points.txt`` is empty. Both checks of a full run are to be
+read again in the record run that completes and in the release run.
+
+Still to be run for release 1.2: a record run to its end on the 1.2 final,
+which writes ``runs/signoff.csv``, and ``make signoff`` from a clean checkout
+of the commit that holds it.

@@ -81,9 +81,9 @@ Release 1.1 stays the release until 1.2 is signed off. Main's flow builds 1.2
 on the same RTL: spare cells in the base layers, register names that the
 equivalence checks pair by, and a tree stage and global route that give the
 worst setup path back its margin. The 1.2 candidate final is `r12d_final`,
-built by `make final THREADS=8` from commit `8f68163`. Its record run has
-not finished, and no release run has been made, so none of it is signed
-off. What the candidate has shown:
+built by `make final THREADS=8` from commit `8f68163`. Its record run was
+cut off before the DRC decks ended and wrote no record, and no release run
+has been made, so none of it is signed off. What the candidate has shown:
 
 - Spare cells: 42 clusters of spare gates, ties and scan flip-flops, 1,566
   cells in 20,118.1 um2 (two `sdff` on `clk` in each, four `hsdff` on `hclk`
@@ -184,6 +184,13 @@ their check, and the integration notes, from the 1.1 final (`rel11_views`,
 
 Open (nothing that the sign-off judges; `signoff/pending` is empty):
 
+- release 1.2: the candidate final `r12d_final` (flow of `8f68163`) passes a
+  partial sign-off run and the project's own checks; its record run
+  (`r12d_record`) passed 27 groups, `equiv` and `rtl` among them, but was
+  cut off while the extra DRC decks ran, so a full record run and the
+  release run from a clean checkout are still to be made, and the integration notes give the 1.2 candidate's spare cells but
+  still 1.1's clock, port and supply figures;
+
 - mutants 100 and 110 (idle clock gating and SRAM enables) survive the main
   bench; the idle checks, an extra bench, catch both, but a release does not
   count an extra bench;
@@ -200,8 +207,10 @@ estimates wires with the platform's values (the fitted ones serve from the
 tree stage on); the sign-off's `equiv` check failed two SRAM clock pins
 inside both record runs and passed alone on the same files, and on 1.1's
 record run its `rtl` check failed too and passed alone (`rc2_record`,
-`eqrtl_rc2`), a dependence on the run whose cause was not found; the setup
-margin at slow is 0.086 ns, against 0.218 ns on 1.0.
+`eqrtl_rc2`), a dependence on the run whose cause was not found (on the
+1.2 candidate both pass with every register paired, `r12d_signoff`); the
+setup margin at slow is 0.086 ns on 1.1, against 0.218 ns on 1.0 and
+0.238 ns on the 1.2 candidate.
 
 The RTL is frozen at `3adca58`, which registers the enables of two late
 clock-gate paths (the tile information in `u_engine`, and a ready term in
