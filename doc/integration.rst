@@ -6,25 +6,26 @@ with seven SRAM macros inside, its supply pins on TopMetal1 and its signal
 pins on three edges. These notes give the chip what it needs to place, supply,
 clock, time and test the block.
 
-The notes describe the release 1.1 final, release commit ``2a302fe``. A fresh
-clone of ``89ca378`` built it from an empty build folder (run
-``rel11_final``) into the same databases as the candidate final ``rc2_final``,
-byte for byte (its GDS differs only in the time stamps), and its views are
-those of ``rc2_final`` too (``rel11_views``). Its RTL, pins, outline, straps
-and SRAM places are those of release 1.0, and its local clock trees are new.
-Each figure names the run it came from in the run table. Most were first read
-on ``rc2_final`` by ``make integration-figures`` (run
-``rc2_final_integration``), by the clock tree report with the sign-off's slow
-extraction (``rc2_final_clock_tree``), by the worst-path report at slow and
-fast (``rc2_final_paths``), from the hand-off views and their check
-(``rc2_views``) and from a sign-off run of some groups (``rc2_final_subset``),
-and the release's ``make signoff`` ran the same steps again on the release
-final (``rel11_release_own``). The IR drop, the power totals and DRC come from
-the sign-off's record run of this final (``rc2_record``), and the verdict from
-its release run (``rel11_release``).
+The notes describe the release 1.2 final, built by the flow of ``8f68163`` on
+the RTL of release 1.0 (run ``r12d_final``). A fresh clone built it again from
+an empty build folder into the same databases, byte for byte, its GDS
+differing only in its dates (run ``rel12_final``), and wrote the same views
+(``rel12_views``). Against release 1.1
+it adds 42 clusters of spare cells (section Spare cells), new register names
+for equivalence and a new tree stage; its pins, outline, straps and SRAM
+places are those of release 1.0. Each figure names the run it came from in
+the run table. Most were read on ``r12d_final`` by ``make integration-figures``,
+by the clock tree report and the worst-path report with the sign-off's
+extraction, by the scan shift and floorplan checks, and from the hand-off views
+and their check (all in run ``r12d_own``), and from a sign-off run of some
+groups (``r12d_signoff``), which also gave the IR drop and the power totals.
+DRC, LVS and the sign-off's record come from the record run of this final
+(``rel12_record``).
 
-Release 1.0's notes stay in the history at commit ``118b3fb``, the release
-commit. Their last form, with the release run's figures, is at ``b3671cf``.
+Release 1.0's notes stay in the history at its release commit ``118b3fb``,
+and their last form, with that release run's figures, at ``b3671cf``. Release
+1.1's stay at its release commit ``2a302fe``, and their last form at
+``ba639fb``.
 
 Views
 -----
@@ -35,7 +36,10 @@ only its own corner loaded, because with both loaded the fast view takes the
 slow clock-to-output and hides hold misses at the chip. ``make check-views``
 loads the abstract and both Liberty views together, puts the block in a
 wrapper and reports the port timing of the section Port timing. On this final
-it times all 329 port checks on 183 pins (``rc2_views``).
+it times all 329 port checks on 183 pins (``r12d_own``). Each view is written
+in an OpenROAD session of its own: the fast Liberty view gives
+``m_axis_tvalid`` 1.228 ns from the clock pin to a rising output at 1 fF, the
+slow one 2.906 ns.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +53,7 @@ it times all 329 port checks on 183 pins (``rc2_views``).
      - abstract: outline, pins, obstructions, and the antenna gate and
        diffusion area behind each signal pin
    * - ``azov_decon.v``
-     - final netlist without fill cells
+     - final netlist without fill cells, the spare cells included
    * - ``azov_decon_slow.spef``, ``azov_decon_fast.spef``
      - extraction of the final with the kit's rules, capacitance 1.12 and
        0.88 times nominal as at sign-off
@@ -64,13 +68,11 @@ it times all 329 port checks on 183 pins (``rc2_views``).
 The netlist, SPEF and SDC views reproduce the block's sign-off. On the earlier
 final of the ninth pass, timed flat, they gave its sign-off's own figures,
 0.081 ns of setup slack at slow and 0.035 ns of hold slack at fast
-(``r9_eco``). On this final the worst paths, timed flat from the database
-with the sign-off's extraction, have 0.086 ns of setup slack at slow and
-0.050 ns of hold slack at fast (``rc2_final_paths``). The sign-off's slack
-check gives the same two figures and passes in both modes at every corner
-(``rc2_final_subset``). The release 1.0 final had 0.218 ns and 0.032 ns
-(``rel1_record``), so the setup margin inside the block is now smaller. The
-views themselves have not been timed flat on this final. The SDC views name
+(``r9_eco``). On this final the sign-off's slack check gives 0.238 ns of setup
+slack at slow and 0.050 ns of hold slack at fast, and passes in both modes at
+every corner (``r12d_signoff``). Release 1.1 had 0.086 ns and 0.050 ns
+(``rc2_final_subset``) and release 1.0 0.218 ns and 0.032 ns (``rel1_record``).
+The views themselves have not been timed flat on this final. The SDC views name
 registers inside the block, so they serve a flat analysis of the block, not
 the chip's SDC.
 
@@ -86,18 +88,18 @@ Outline and orientation
      - run
    * - outline
      - 2387.04 x 1704.78 um (4.069 mm2), fixed for the frozen RTL
-     - ``rc2_final_integration``, ``fp_fixed``
+     - ``r12d_own``, ``fp_fixed``
    * - origin
      - lower left corner of the outline (LEF ``FOREIGN azov_decon 0 0``), and
        the GDS top cell spans (0, 0) to (2387.04, 1704.78) um
-     - ``rc2_final_integration``
+     - ``r12d_own``
    * - core
      - 2341.92 x 1674.54 um with its origin at (22.56, 15.12) um
-     - ``rc2_final_integration``
+     - ``r12d_own``
    * - pin edges
      - input stream on the west, AHB, clocks, resets and test on the south,
        output stream on the east, none on the north
-     - ``rc2_final_integration``
+     - ``r12d_own``
 
 The block is placed N or mirrored (FN, FS, S). A quarter turn would put its
 Metal2 pins on an upright edge and its Metal3 pins on a level one, against the
@@ -116,7 +118,7 @@ edges on Metal3 at 0.84 um. The tables give the centre of the first and the
 last pin of each group, x on the south edge and y on the others, from the
 block's origin. Within a group the pins follow each other at the edge's pitch
 in the order listed, and a range ``[a:b]`` lists its bits in that order. All
-positions are read from the final DEF (``rc2_final_integration``) and are
+positions are read from the final DEF (``r12d_own``) and are
 those of release 1.0.
 
 West edge (Metal3, 36 pins):
@@ -216,8 +218,9 @@ Keep-outs
   wire from a pin to those gates is not listed.
 * The block draws no metal fill, and the sign-off's DRC run leaves out the
   density rules. On this final the kit's decks, the extra decks among them,
-  gave 0 markers (``rc2_record``), as on the release 1.0 final
-  (``rel1_record``). Fill over the block is the chip's, on the merged GDS.
+  gave 0 markers (``rel12_record``), as on the release 1.0 and 1.1 finals
+  (``rel1_record``, ``rc2_record``). Fill over the block is the chip's, on the
+  merged GDS.
 
 Supplies
 --------
@@ -240,27 +243,26 @@ The block's supply pins are its TopMetal1 straps, upright and interleaved
      - 59.76 to 2327.76
      - 4.0
      - 50.4
-     - ``rc2_final_integration``
+     - ``r12d_own``
    * - ``VSS``
      - 47
      - 34.56 to 2352.96
      - 4.0
      - 50.4
-     - ``rc2_final_integration``
+     - ``r12d_own``
 
 The chip's TopMetal2 runs east to west across the straps and joins each strap
 of both nets with TopVia2 where it crosses it, anywhere between y = 14.90 and
 1689.88 um.
 
-The IR figures below come from the sign-off's static IR analysis in the
-record run of this final (``rc2_record``). The sign-off configuration names
-no supply sources, so the analysis feeds each net over its block pins on their
-highest layer: it held each whole TopMetal1 strap at the supply (the 46
-``VDD`` and 47 ``VSS`` pin shapes were its sources), and the figure is
-therefore the drop below TopMetal1 alone. It was taken at the typical corner
-(1.2 V) at 73.83 mW, of which the SRAMs drew 16.43 mW and the clock network
-11.35 mW, during the full-load window of the workload run (94.44 mW on the
-release 1.0 final).
+The IR figures below come from the sign-off's static IR analysis of this final
+(``r12d_signoff``). The sign-off configuration names no supply sources, so the
+analysis feeds each net over its block pins on their highest layer: it held
+each whole TopMetal1 strap at the supply (the 46 ``VDD`` and 47 ``VSS`` pin
+shapes were its sources), and the figure is therefore the drop below
+TopMetal1 alone. It was taken at the typical corner (1.2 V) at 75.45 mW, of
+which the SRAMs drew 16.43 mW and the clock network 13.51 mW, during the
+full-load window of the workload run (release 1.1: 73.83 mW, ``rc2_record``).
 
 .. list-table::
    :header-rows: 1
@@ -273,26 +275,26 @@ release 1.0 final).
      - left for the chip
      - run
    * - ``VDD``
-     - 0.362% (4.34 mV)
+     - 0.302% (3.63 mV)
      - (23.04, 1477.98), Metal1 rail at the west end of row 386
      - 3%
-     - 2.64% (31.7 mV)
-     - ``rc2_record``
+     - 2.70% (32.4 mV)
+     - ``r12d_signoff``
    * - ``VSS``
-     - 0.061% (0.74 mV)
+     - 0.057% (0.68 mV)
      - (23.04, 226.80), Metal1 rail at the west end of row 56
      - 3%
      - 2.94% (35.3 mV)
-     - ``rc2_record``
+     - ``r12d_signoff``
 
 What is left covers TopMetal1 along the straps, the chip's grid and its pads
 or bumps. The straps take little of it when they are joined at both ends or
 more often. A 4 um TopMetal1 strap has 5.25 mohm/um at the kit's 0.021 ohm
 per square, and at the 1.0 IR run's 94.44 mW each ``VDD`` strap carried about
-1.7 mA over its 1675 um; at 1.1's 73.83 mW it carries about 1.3 mA. Joined at
-both ends it drops about 1.5 mV (0.12%) at its middle, and joined at one end
-about 5.9 mV (0.49%), scaled from the 1.0 figures of 1.9 mV and 7.5 mV. TopMetal2 across the
-block every 100 um makes it negligible.
+1.7 mA over its 1675 um; at 1.2's 75.45 mW it carries about 1.4 mA. Joined at
+both ends it drops about 1.5 mV (0.13%) at its middle, and joined at one end
+about 6.0 mV (0.50%), scaled from the 1.0 figures of 1.9 mV and 7.5 mV.
+TopMetal2 across the block every 100 um makes it negligible.
 
 Clocks
 ------
@@ -304,21 +306,23 @@ their phase.
 The ``clk`` tree starts at a trunk of four ``sg13g2_buf_16`` stages from the
 ``clk`` pin to one tap in each quarter of the core, and its trees are built
 only below the taps (Azov-DECON specification, section Clock tree). The trunk
-is release 1.0's, and the trees below the taps are new. On this final the
-insertion delay and skew at slow, 2.561 ns and 0.568 ns, are within the limits
-of 2.7 ns and 0.6 ns, and the clock tree check passes
-(``rc2_final_clock_tree``). The skew is 13 ps larger than on the release 1.0
-final and 32 ps inside its limit.
+is release 1.0's. Below the taps, release 1.2's tree stage balances every
+branch to one window and pads the register leaves whose inputs lack setup
+slack that their outputs have. On this final the insertion delay and skew at
+slow, 2.545 ns and 0.391 ns, are within the limits of 2.7 ns and 0.6 ns, and
+the clock tree check passes (``r12d_own``). The skew is 0.177 ns smaller than
+on the release 1.1 final (0.568 ns, ``rc2_final_clock_tree``), and the
+earliest sink is 0.161 ns later.
 
 Latencies are the late rising edge at every register and SRAM clock pin,
 counted from the clock edge at the port with the driver of the sign-off
 (``sg13g2_buf_8``) and 5% OCV. The mean is that of the registers' early and
 late arrivals, and the port budgets count from it. The table is read by
-``make integration-figures`` on the final with the sign-off's extraction
-(``rc2_final_integration``), and its slow earliest and latest figures agree
-with the clock tree report (``rc2_final_clock_tree``). The Liberty views give
-their own mean in their comment without the driver, because the chip's driver
-replaces it, and ``make check-views`` reads the same means (``rc2_views``).
+``make integration-figures`` on the final with the sign-off's extraction,
+and its slow earliest and latest figures agree with the clock tree report.
+The Liberty views give their own mean in their comment without the driver,
+because the chip's driver replaces it, and ``make check-views`` reads the same
+means. All are in run ``r12d_own``.
 
 .. list-table::
    :header-rows: 1
@@ -334,44 +338,42 @@ replaces it, and ``make check-views`` reads the same means (``rc2_views``).
      - run
    * - ``clk``
      - slow
-     - 1.993
-     - 2.561
-     - 0.568
-     - 2.175
-     - 2.122
-     - ``rc2_final_clock_tree``, ``rc2_final_integration``, ``rc2_views``
+     - 2.154
+     - 2.545
+     - 0.391
+     - 2.214
+     - 2.162
+     - ``r12d_own``
    * - ``clk``
      - fast
-     - 0.852
-     - 1.118
-     - 0.267
+     - 0.937
+     - 1.110
+     - 0.173
+     - 0.961
      - 0.943
-     - 0.925
-     - ``rc2_final_integration``, ``rc2_views``
+     - ``r12d_own``
    * - ``hclk``
      - slow
-     - 0.567
-     - 0.990
-     - 0.422
-     - 0.788
-     - 0.735
-     - ``rc2_final_clock_tree``, ``rc2_final_integration``, ``rc2_views``
+     - 0.732
+     - 0.938
+     - 0.206
+     - 0.807
+     - 0.757
+     - ``r12d_own``
    * - ``hclk``
      - fast
-     - 0.243
-     - 0.419
-     - 0.176
-     - 0.336
-     - 0.318
-     - ``rc2_final_integration``, ``rc2_views``
+     - 0.313
+     - 0.392
+     - 0.079
+     - 0.341
+     - 0.324
+     - ``r12d_own``
 
-Every arrival is earlier than on the release 1.0 final. The ``clk`` means
-moved by 0.04 ns at both corners, and the ``hclk`` means by 0.10 ns at slow
-(0.788 against 0.885 ns) and 0.05 ns at fast. Most of the ``hclk`` change lies
-in the port driver's delay, because the ``hclk`` pin now carries a far lighter
-net, so its Liberty means moved by 14 ps at slow and 28 ps at fast. A chip
-that balanced its clocks against the release 1.0 figures must balance them
-again against these.
+Against the release 1.1 final the ``clk`` means are 0.039 ns later at slow
+(2.214 against 2.175 ns) and 0.018 ns later at fast, and the ``hclk`` means
+0.019 ns and 0.005 ns later; the Liberty means moved by 0.040, 0.018, 0.022
+and 0.006 ns. A chip that balanced its clocks against the release 1.1 figures
+must balance them again against these.
 
 The block was closed with ``sg13g2_buf_8`` driving each clock pin and its net.
 That gives these edges at the pins (20% to 80%), and the chip's clocks reach
@@ -386,23 +388,24 @@ the pins with edges no slower:
      - typical, rise / fall (ps)
      - fast, rise / fall (ps)
    * - ``clk``
-     - 49.8 / 46.7
-     - 31.9 / 29.2
-     - 21.3 / 19.6
+     - 49.5 / 46.4
+     - 31.7 / 29.0
+     - 21.2 / 19.5
    * - ``hclk``
-     - 50.9 / 47.5
-     - 32.5 / 29.6
-     - 21.7 / 19.9
+     - 48.3 / 45.5
+     - 31.1 / 28.5
+     - 20.9 / 19.2
 
-All from ``rc2_final_integration``. The ``hclk`` edges are about a third of
-those on the release 1.0 final (140.8 / 125.8 ps at slow), so the chip must
-now bring ``hclk`` in about as sharp as ``clk``. A slower edge lengthens the
-insertion delay and the skew, and raises the slew at the registers' clock
-pins. On this final the sign-off's clocks group, which holds every clock pin
-inside the block to 150 ps at typical, passes with 116.99 ps at worst
-(``rc2_final_subset``), against 84.46 ps on the release 1.0 final
-(``rel1_record``). The leaves are now sized for their load, no longer
-``buf_16`` and ``buf_8``, so their edges are slower.
+All from ``r12d_own``, within 3 ps of the release 1.1 final's. A slower edge
+lengthens the insertion delay and the skew, and raises the slew at the
+registers' clock pins. On this final the sign-off's clocks group, which holds
+every clock pin inside the block to 150 ps at typical, passes with 109.15 ps
+at worst (``r12d_signoff``), against 116.99 ps on the release 1.1 final
+(``rc2_final_subset``).
+
+The spare flip-flops hang on leaves of their clock's tree like any register:
+the 84 on ``clk`` see 2.205 to 2.383 ns and the 12 on ``hclk`` 0.732 to
+0.813 ns at slow, inside both ranges above (``r12d_own``).
 
 Port timing
 -----------
@@ -416,11 +419,22 @@ plus the Liberty mean above, and ``make check-views`` times them so.
 
 The slack columns are the worst port of each row against its budget, setup at
 slow and hold at fast. They come from a flat timing of the final with the
-sign-off's extraction by ``make integration-figures``
-(``rc2_final_integration``), with the Liberty views' figures from
-``make check-views`` beside them (``rc2_views``). Against the release 1.0
-final the setup slacks moved by up to 0.52 ns (the ``s_axis`` inputs, now
-1.785 ns against 1.267 ns) and the hold slacks by at most 0.06 ns.
+sign-off's extraction by ``make integration-figures``, with the Liberty views'
+figures from ``make check-views`` beside them (both ``r12d_own``). Against the
+release 1.1 final two setup slacks fell by about 1 ns and 1.7 ns: the
+``s_axis`` inputs (worst ``s_axis_tvalid``, 0.823 ns against 1.785 ns) and the
+AHB outputs (worst ``hrdata[1]``, 1.778 ns against 3.439 ns). Both worst
+paths hold one slow stage that the flow leaves alone, since it repairs long
+stages only on paths within 0.3 ns of their limit: from ``s_axis_tvalid`` a
+``buf_2`` drives 13 loads and 423 fF (0.85 ns, 1.33 ns slew) on the way to
+``s_axis_tready_reg``, whose clock comes at 2.156 ns among the earliest, and
+towards ``hrdata[1]`` the read mux's last ``o21ai_1`` drives 134 fF to the
+pin's output buffer (1.63 ns, 2.0 ns slew). The timing of these two paths
+was read with the flow's constraints on the final and the sign-off's slow
+extraction (``r12d_port_paths``). The other setup
+slacks moved by up to 0.63 ns and the hold slacks by up to 0.15 ns; the
+smallest hold slack, 0.059 ns on ``s_axis_tdata[10]``, is 0.036 ns below
+1.1's. Every port keeps a positive slack at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -440,75 +454,75 @@ final the setup slacks moved by up to 0.52 ns (the ``s_axis`` inputs, now
      - 3.3
      - ``buf_4``
      - 10
-     - 1.785
-     - 0.095
-     - 2.179 / 0.165
+     - 0.823
+     - 0.059
+     - 1.260 / 0.133
    * - ``s_axis_tready`` (out)
      - ``clk``
      - 3.3
      - 
      - 10
-     - 3.711
-     - 0.226
-     - 3.550 / 0.201
+     - 3.289
+     - 0.372
+     - 3.126 / 0.345
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``,
        ``m_axis_tlast`` (out)
      - ``clk``
      - 4.2
      - 
      - 30
-     - 2.553
-     - 0.074
-     - 2.357 / 0.058
+     - 3.090
+     - 0.132
+     - 2.901 / 0.113
    * - ``m_axis_tready`` (in)
      - ``clk``
      - 4.2
      - ``buf_4``
      - 30
-     - 1.045
-     - 0.176
-     - 1.389 / 0.256
+     - 1.490
+     - 0.114
+     - 1.845 / 0.198
    * - ``hsel``, ``haddr``, ``htrans[1]``, ``hwrite``, ``hsize``,
        ``hwdata[27:0]``, ``hready``, ``hresetn`` (in)
      - ``hclk``
      - 11
      - ``buf_4``
      - 20
-     - 5.187
-     - 0.064
-     - 5.438 / 0.077
+     - 5.680
+     - 0.063
+     - 5.905 / 0.083
    * - ``hreadyout``, ``hresp``, ``hrdata``, ``irq`` (out)
      - ``hclk``
      - 11
      - 
      - 20
-     - 3.439
-     - 0.197
-     - 3.317 / 0.210
+     - 1.778
+     - 0.305
+     - 1.664 / 0.315
    * - ``scan_in[6:0]``, ``scan_in[7]`` (in)
      - ``clk``, ``hclk``
      - 3.333, 8.0
      - ``buf_4``
      - 20
-     - 3.332
-     - 0.094
-     - 3.627 / 0.112
+     - 3.340
+     - 0.064
+     - 3.636 / 0.083
    * - ``scan_out[6:0]``, ``scan_out[7]`` (out)
      - ``clk``, ``hclk``
      - 3.333, 8.0
      - 
      - 20
-     - 3.211
-     - 0.176
-     - 3.037 / 0.155
+     - 2.584
+     - 0.248
+     - 2.399 / 0.225
    * - ``rst_n`` (in)
      - 
      - 8.333 to the synchronizer, no hold
      - ``buf_4``
      - 20
-     - 7.928
+     - 7.935
      - 
-     - 9.833 / 
+     - 10.073 / 
    * - ``test_mode``, ``scan_en`` (in)
      - 
      - static
@@ -532,9 +546,9 @@ the block's pin.
 
 The Liberty views are an estimate. Their check arcs carry no OCV derate and
 every arc is one value, so against the flat timing they read input setup up to
-0.39 ns better, output setup up to 0.20 ns worse, and hold within 0.08 ns.
+0.44 ns better, output setup up to 0.19 ns worse, and hold within 0.09 ns.
 The bound on ``rst_n`` leaves out clock latency, which a model cannot do, so
-it reads 1.9 ns better there. The chip's sign-off times the block flat from
+it reads 2.1 ns better there. The chip's sign-off times the block flat from
 the netlist and SPEF views, or keeps that margin on the block's inputs.
 
 Resets
@@ -619,24 +633,25 @@ domain and none has a lockup latch.
      - clock
      - flip-flops
      - run
-   * - 0
+   * - 0 to 6
      - ``clk``
-     - 1,651
-     - ``rc2_final_scan_shift``
-   * - 1 to 6
-     - ``clk``
-     - 1,652 each
-     - ``rc2_final_scan_shift``
+     - 1,669 each
+     - ``r12d_own``
    * - 7
      - ``hclk``
-     - 131
-     - ``rc2_final_scan_shift``
+     - 140
+     - ``r12d_own``
 
-Every chain shifted through its full length in 1,700 cycles at 40 ns on this
-final's netlist, and the chain lengths are those of release 1.0
-(``rc2_final_scan_shift``). In the sign-off's slack check on this final, shift mode has
-6.034 ns of setup slack at slow and 0.050 ns of hold slack at fast
-(``rc2_final_subset``).
+Every chain shifted through its full length in 1,717 cycles at 40 ns on this
+final's netlist (``r12d_own``). The chains hold the 96 spare flip-flops too,
+84 on the ``clk`` chains of their sectors and 12 on the ``hclk`` chain.
+Against release 1.1 (1,651 or 1,652 on each ``clk`` chain, 131 on ``hclk``)
+the block has 129 more flip-flops: the 96 spares and 33 registers from the
+synthesis that now keeps a flip-flop for each RTL register (record Register
+names for equivalence). In the sign-off's slack
+check on this final, shift
+mode has 6.478 ns of setup slack at slow and 0.050 ns of hold slack at fast
+(``r12d_signoff``).
 
 Spare cells
 -----------
@@ -766,7 +781,7 @@ SRAMs
 
 On every SRAM the BIST pins (``A_BIST_*``, and ``B_BIST_*`` on the two-port
 macro) are driven by ``sg13g2_tielo`` and ``A_DLY`` (and ``B_DLY``) by
-``sg13g2_tiehi``, as read from the final (``rc2_final_integration``). No
+``sg13g2_tiehi``, as read from the final (``r12d_own``). No
 BIST pin reaches the block's boundary.
 
 These views rest on the SRAMs' abstract or typical-only models and are
@@ -774,11 +789,11 @@ estimates for that part:
 
 * GDS: the SRAMs are the kit's layout. LVS and DRC treat them as black
   boxes, so nothing inside them is checked. On this final LVS is clean and
-  the kit's DRC decks gave 0 markers outside them (``rc2_record``).
-* Power and IR: the SRAMs' share (16.43 mW of 73.83 mW) comes from their
+  the kit's DRC decks gave 0 markers outside them (``rel12_record``).
+* Power and IR: the SRAMs' share (16.43 mW of 75.45 mW) comes from their
   Liberty at the typical corner only, and the IR analysis puts it on each
   instance through its LEF supply pins, so no drop inside an SRAM is known
-  (``rc2_record``).
+  (``r12d_signoff``).
 * Fast-corner timing, in the SPEF and SDC views and in ``azov_decon_fast.lib``:
   the SRAMs' fast Liberty is characterized at -55 C, the standard cells at
   -40 C.
@@ -796,28 +811,30 @@ Not signed off, and estimates
      - figure
      - run
    * - sign-off
-     - SIGNOFF PASS with the release bars on this final, 30 checks passed
-       and none open (``rel11_release``). Its record run failed ``equiv`` on
-       the clock pins of ``u_rsp_ram`` and ``u_oct_ram0`` and ``rtl`` on
-       1,091 registers, which the release run and a run of those checks alone
-       on the same files proved; the cause was not found.
-     - ``rel11_release``, ``rc2_record``, ``eqrtl_rc2``
+     - SIGNOFF PASS in the record run on this final, 29 checks passed, with
+       ``equiv`` and ``rtl`` pairing every register (``rel12_record``). The
+       release run from a clean checkout of the record commit is to follow.
+     - ``rel12_record``
    * - density
      - not checked, as the block draws no fill
-     - ``rc2_record``, ``rel11_release``
+     - ``rel12_record``
    * - static IR drop
-     - 0.36% on ``VDD``, below TopMetal1 alone. The analysis held every
+     - 0.30% on ``VDD``, below TopMetal1 alone. The analysis held every
        TopMetal1 strap at the supply, so the straps, the chip's grid and its
        pads or bumps are not in the figure (section Supplies).
-     - ``rc2_record``
+     - ``r12d_signoff``
    * - capture mode
      - not timed, as the only modes are ``func`` and ``shift``
      - 
    * - Liberty views against flat timing
-     - input setup up to 0.39 ns and hold up to 0.08 ns optimistic, ``rst_n``
-       1.9 ns
-     - ``rc2_final_integration``, ``rc2_views``
+     - input setup up to 0.44 ns and hold up to 0.09 ns optimistic, ``rst_n``
+       2.1 ns
+     - ``r12d_own``
    * - RTL against netlist
-     - 61 of 37,554 compare points rest on 20,000 random cycles, not a
+     - 103 of 37,595 compare points rest on 20,000 random cycles, not a
        proof.
-     - ``rel11_release``
+     - ``r12d_signoff``, ``rel12_record``
+   * - spare cells
+     - placed, tied, on scan and in every check, but no ECO has used them
+       yet, so no change has been routed to them
+     - ``r12d_own``

@@ -15,11 +15,11 @@ clean-checkout ``rel11_final``) with the 1.2 candidate final ``r12d_final``,
 built by ``make final THREADS=8`` from ``8f68163`` into an empty build folder.
 Every figure is at the slow corner unless named otherwise.
 
-Status of this record: the candidate, its partial sign-off run, its own
-checks and the groups of its record run that reported before the run was
-cut off are here. The release run from a clean checkout
-has not been made, so release 1.2 is not signed off and release 1.1 stays
-the release.
+Status of this record: the candidate, its partial sign-off run and its own
+checks, the record run on it (``rel12_record``, SIGNOFF PASS) and a rebuild
+of it from an empty build folder (``rel12_final``) are here. The release run
+from a clean checkout of the record commit is the next step; until it passes,
+release 1.1 stays the release.
 
 Runs
 ----
@@ -54,7 +54,17 @@ Runs
      - every check passes
    * - ``r12d_record``
      - ``make signoff-record SIGNOFF_JOBS=12`` on ``r12d_final``
-     - see Sign-off below
+     - cut off by the end of a session while the extra DRC decks ran; see
+       Sign-off below
+   * - ``rel12_record``
+     - ``make signoff-record SIGNOFF_JOBS=7`` on ``r12d_final`` (checkout of
+       ``ba639fb``, every stage kept by content)
+     - SIGNOFF PASS, 29 checks passed; ``runs/signoff.csv`` written
+   * - ``rel12_final``, ``rel12_views``
+     - fresh clone of ``ba639fb``, ``build/`` linked to an empty folder,
+       ``make final THREADS=8``, then ``make views`` and ``check-views``
+     - every database and view byte-identical to ``r12d_final``'s (GDS and
+       SPEF apart from their dates); views check 329 of 329
 
 Spare cells: plan and build
 ---------------------------
@@ -146,6 +156,8 @@ Before, the 1.1 final (``rc2_final_paths``, the sign-off's extraction)::
   slow setup  u_engine/g_twiddle[0].u_rotator/in_data[3]_reg
            -> u_engine/g_twiddle[0].u_rotator/u_multiplier/common_operand[16]_reg
               clock 2.520 ns against 2.197 ns                 +0.086 ns
+  slow hold   (path not kept in the run's record)                +0.155 ns
+  fast setup  (path not kept in the run's record)                +2.751 ns
   fast hold   u_ahb/u_core/window_write_data[2]_reg
            -> u_specmul/u_rsp_ram/write_data[2]_reg            +0.050 ns
 
@@ -155,6 +167,7 @@ After, the 1.2 final in the sign-off's timing (``r12d_signoff``, ``func``)::
            -> u_specmul/u_multiplier/coef_difference_q[12]_reg
               clock 2.396 ns against 2.076 ns                 +0.238 ns
   slow hold   ict_write_half_reg -> u_ict/u_ict_ram0/u_macro/A_BM[61]   +0.096 ns
+  fast setup  m_axis_tready (input port) -> m_axis_tdata[20]_reg       +2.926 ns (path by make paths-final, r12d_own)
   fast hold   ict_write_data[27]_reg -> u_ict/u_ict_ram0/u_macro/A_DIN[27]  +0.050 ns
 
 Both clock arrivals carry the constraints' derates, late on the launch and
@@ -286,29 +299,47 @@ electrical, slack, corners, rtl, power, clocks, ir), with the figures::
   cell_area_um2=1.4545e+06 die_area_um2=4.0694e+06
 
 ``r12d_record``: ``make signoff-record SIGNOFF_JOBS=12`` on ``r12d_final``,
-started at 00:24. It had not ended when this record was written at 01:55:
-two of the kit's extra DRC decks were still running after 77 minutes each,
-and on 1.1 the whole ``drc`` group of the record run took 14,561 s
-(``rc2_record``). By then 27 groups had passed, ``rebuilt`` and ``frozen``
-did not apply, and ``drc``, ``goals``, ``levels`` and ``faults`` had not
-reported. The run ends with the session, so it has no verdict and wrote no
-``runs/signoff.csv``, which still holds 1.1's record. Its ``equiv`` and
-``rtl`` lines::
+started at 00:24, was stopped by the end of its session at 01:55 while two of
+the kit's extra DRC decks were still running. By then 27 groups had passed,
+``equiv`` and ``rtl`` among them, and it wrote no record.
 
-  PASS  equiv        6 of 6 items passed, 610 s
+``rel12_record``: ``make signoff-record SIGNOFF_JOBS=7`` on the same final
+in the next session, from 02:33 to 04:43. Verdict::
+
+  SIGNOFF PASS azov_decon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The ``drc`` group took 7,783 s (862 rules of the kit's decks, the extra decks
+among them, 0 markers; density not checked, as the block draws no fill) and
+``lvs`` passed 11 of 11 with the SRAMs as black boxes. It wrote
+``runs/signoff.csv`` with 21 figures: against 1.1's record, setup slack
+0.086155 to 0.238006 ns, hold slack 0.050066 to 0.050038 ns, power 73.828 to
+75.447 mW, cell area 1.44551e6 to 1.4545e6 um2, synthesised cells 61,122 to
+59,076, timed endpoints 49,641 to 50,003 and excepted endpoints 446 to 442,
+wire length 4.18233e6 to 4.14886e6 um. Its
+``equiv`` and ``rtl`` lines::
+
+  PASS  equiv        6 of 6 items passed, 569 s
           note: compared only with scan_en = 0
           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-  PASS  rtl          7 of 7 items passed, 716 s
+  PASS  rtl          7 of 7 items passed, 699 s
           note: compared only with scan_en = 0
           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
           note: not a full proof: 103 of 37595 compare points rest on 20000 random cycles (ict_tile_info_in[17], ict_tile_info_in[18], ict_tile_info_in[19] and 100 more)
 
-Neither notes a register without a partner: in ``r12d_signoff``'s
-``equiv`` check, 11,742 registers' next states, 11,729 registers' clocks and
-resets and 2,012 of 2,012 macro inputs were proved equal to the synthesised
-netlist, and its ``points.txt`` is empty. Both checks of a full run are to be
-read again in the record run that completes and in the release run.
+Its report gives the items: ``equiv`` proved 72 of 72 outputs, 11,742 of
+11,742 registers' next states, 11,729 of 11,729 registers' clocks and resets,
+and 2,012 of 2,012 macro inputs equal to the synthesised netlist, with an
+empty ``points.txt``; ``rtl`` proved 72 of 72 outputs, 11,960 of 12,063
+registers' next states, 11,724 of 11,724 clocks and resets and 2,012 of 2,012
+macro inputs equal to the RTL, with 0 differences in 64 random runs of 20,000
+cycles for the other 103 points, which are the whole of its ``points.txt``
+(``undecided registers``). Neither check notes a register without a partner.
+On 1.1 both checks failed inside the record run (``rc2_record``); with every
+register named they pass inside it.
 
-Still to be run for release 1.2: a record run to its end on the 1.2 final,
-which writes ``runs/signoff.csv``, and ``make signoff`` from a clean checkout
-of the commit that holds it.
+The mutants group, which counts the extra benches in a record run, caught 26
+of 30 and 17 of 20 control mutants; by the main bench alone, which binds at a
+release, 26 of 30 and 15 of 20, as on 1.1.
+
+Still to be run for release 1.2: ``make signoff`` from a clean checkout of
+the commit that holds this record.

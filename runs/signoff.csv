@@ -7,16 +7,16 @@ azov_decon,bench_latency_cycles,2234
 azov_decon,bench_one_group_end_ns,364376
 azov_decon,bench_one_group_start_ns,220364
 azov_decon,bench_tile_cycles,2048
-azov_decon,cell_area_um2,1.44551e+06
+azov_decon,cell_area_um2,1.4545e+06
 azov_decon,core_area_um2,3.92164e+06
 azov_decon,die_area_um2,4.06938e+06
-azov_decon,excepted_endpoints,446
+azov_decon,excepted_endpoints,442
 azov_decon,exceptions,10
-azov_decon,hold_slack_ns,0.050066
+azov_decon,hold_slack_ns,0.050038
 azov_decon,max_delays_ns,8.333
 azov_decon,period_ns,8.333
-azov_decon,power_mw,73.8281
-azov_decon,setup_slack_ns,0.086155
-azov_decon,synth_cells,61122
-azov_decon,timed_endpoints,49641
-azov_decon,wire_length_um,4.18233e+06
+azov_decon,power_mw,75.4474
+azov_decon,setup_slack_ns,0.238006
+azov_decon,synth_cells,59076
+azov_decon,timed_endpoints,50003
+azov_decon,wire_length_um,4.14886e+06

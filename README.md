@@ -44,8 +44,9 @@ before the ECO (`rel11_release_own`; `make signoff: 0 of 12 steps failed`).
 Every figure names the run that made it; the runs are listed in the
 [run table](runs/runs.csv) with a record for each run that decided
 something, and the record [Release 1.1](runs/release_1_1.rst) gives the runs
-of this release. `runs/signoff.csv` comes from `rc2_record`, and the release
-run found each of its 23 figures within its bar.
+of this release. The `runs/signoff.csv` of its release commit came from
+`rc2_record`, and the release run found each of its 23 figures within its
+bar; on main it now holds 1.2's record (`rel12_record`).
 
 | target | limit | 1.1 measured | run |
 |---|---|---|---|
@@ -81,9 +82,14 @@ Release 1.1 stays the release until 1.2 is signed off. Main's flow builds 1.2
 on the same RTL: spare cells in the base layers, register names that the
 equivalence checks pair by, and a tree stage and global route that give the
 worst setup path back its margin. The 1.2 candidate final is `r12d_final`,
-built by `make final THREADS=8` from commit `8f68163`. Its record run was
-cut off before the DRC decks ended and wrote no record, and no release run
-has been made, so none of it is signed off. What the candidate has shown:
+built by `make final THREADS=8` from commit `8f68163`, and built again into
+the same databases from an empty build folder (`rel12_final`). Its record
+run passed: **SIGNOFF PASS**, 29 checks passed, `equiv` and `rtl` with every
+register paired, and the kit's DRC decks, the extra decks among them, with 0
+markers (`rel12_record`, `make signoff-record`, which wrote
+`runs/signoff.csv`). The release run from a clean checkout of the commit
+that holds that record is still to be made, so 1.2 is not yet the release.
+What the candidate has shown:
 
 - Spare cells: 42 clusters of spare gates, ties and scan flip-flops, 1,566
   cells in 20,118.1 um2 (two `sdff` on `clk` in each, four `hsdff` on `hclk`
@@ -96,8 +102,8 @@ has been made, so none of it is signed off. What the candidate has shown:
 - Equivalence: synthesis keeps every register's name and the tree stage
   names each gate copy after its gate. On `r12d_final`, `equiv` proved 11,742
   registers and 2,012 of 2,012 macro inputs, and `rtl` passed 7 of 7 items
-  with no register without a partner (`r12d_signoff`, a partial sign-off
-  run; the full record run is still to give its lines).
+  with no register without a partner, in a partial sign-off run
+  (`r12d_signoff`) and in the full record run (`rel12_record`).
 - Worst setup at slow: +0.238 ns (`r12d_signoff`, `u_specmul`'s
   `coef_difference_q[12]`), against +0.086 ns on 1.1 and the +0.2 ns target.
   1.1's worst path, in the first rotator, now has its launch and capture
@@ -184,12 +190,10 @@ their check, and the integration notes, from the 1.1 final (`rel11_views`,
 
 Open (nothing that the sign-off judges; `signoff/pending` is empty):
 
-- release 1.2: the candidate final `r12d_final` (flow of `8f68163`) passes a
-  partial sign-off run and the project's own checks; its record run
-  (`r12d_record`) passed 27 groups, `equiv` and `rtl` among them, but was
-  cut off while the extra DRC decks ran, so a full record run and the
-  release run from a clean checkout are still to be made, and the integration notes give the 1.2 candidate's spare cells but
-  still 1.1's clock, port and supply figures;
+- release 1.2: the candidate final `r12d_final` (flow of `8f68163`) passes
+  the record run (`rel12_record`, SIGNOFF PASS) and the project's own
+  checks, and the integration notes come from it; the release run from a
+  clean checkout of the record commit is still to be made;
 
 - mutants 100 and 110 (idle clock gating and SRAM enables) survive the main
   bench; the idle checks, an extra bench, catch both, but a release does not
@@ -243,7 +247,8 @@ signoff/azov_decon.toml` signs the block off.
 
 `build/` holds every result and is not committed. `runs/signoff.csv` holds the
 main figures for the sign-off's record check; `make signoff-record` writes it,
-and the committed copy comes from the full run `rc2_record` on the 1.1 final.
+and the committed copy comes from the full run `rel12_record` on the 1.2 final
+(1.1's, from `rc2_record`, is in its release commit `2a302fe`).
 
 ## Layout of the repository
 
