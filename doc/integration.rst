@@ -10,7 +10,10 @@ The notes describe the release 1.2 final, built by the flow of ``8f68163`` on
 the RTL of release 1.0 (run ``r12d_final``). A fresh clone built it again from
 an empty build folder into the same databases, byte for byte, its GDS
 differing only in its dates (run ``rel12_final``), and wrote the same views
-(``rel12_views``). Against release 1.1
+(``rel12_views``). The release commit is ``ba361a0``, and its release run
+from a clean checkout built the ECO and final once more into the same
+databases and passed with the release bars (``rel12_release``). Against
+release 1.1
 it adds 42 clusters of spare cells (section Spare cells), new register names
 for equivalence and a new tree stage; its pins, outline, straps and SRAM
 places are those of release 1.0. Each figure names the run it came from in
@@ -20,7 +23,9 @@ extraction, by the scan shift and floorplan checks, and from the hand-off views
 and their check (all in run ``r12d_own``), and from a sign-off run of some
 groups (``r12d_signoff``), which also gave the IR drop and the power totals.
 DRC, LVS and the sign-off's record come from the record run of this final
-(``rel12_record``).
+(``rel12_record``), and the verdict from its release run (``rel12_release``),
+whose ``make signoff`` ran the project's own checks again on the release
+final with the same results (``rel12_release_own``).
 
 Release 1.0's notes stay in the history at its release commit ``118b3fb``,
 and their last form, with that release run's figures, at ``b3671cf``. Release
@@ -811,13 +816,15 @@ Not signed off, and estimates
      - figure
      - run
    * - sign-off
-     - SIGNOFF PASS in the record run on this final, 29 checks passed, with
-       ``equiv`` and ``rtl`` pairing every register (``rel12_record``). The
-       release run from a clean checkout of the record commit is to follow.
-     - ``rel12_record``
+     - SIGNOFF PASS with the release bars on this final, 30 checks passed
+       and none open (``rel12_release``), and SIGNOFF PASS in its record
+       run with 29 checks, the kit's extra DRC decks among them
+       (``rel12_record``). In both, ``equiv`` and ``rtl`` pair every
+       register.
+     - ``rel12_release``, ``rel12_record``
    * - density
      - not checked, as the block draws no fill
-     - ``rel12_record``
+     - ``rel12_record``, ``rel12_release``
    * - static IR drop
      - 0.30% on ``VDD``, below TopMetal1 alone. The analysis held every
        TopMetal1 strap at the supply, so the straps, the chip's grid and its
@@ -833,7 +840,7 @@ Not signed off, and estimates
    * - RTL against netlist
      - 103 of 37,595 compare points rest on 20,000 random cycles, not a
        proof.
-     - ``r12d_signoff``, ``rel12_record``
+     - ``r12d_signoff``, ``rel12_record``, ``rel12_release``
    * - spare cells
      - placed, tied, on scan and in every check, but no ECO has used them
        yet, so no change has been routed to them

@@ -15,11 +15,12 @@ clean-checkout ``rel11_final``) with the 1.2 candidate final ``r12d_final``,
 built by ``make final THREADS=8`` from ``8f68163`` into an empty build folder.
 Every figure is at the slow corner unless named otherwise.
 
-Status of this record: the candidate, its partial sign-off run and its own
-checks, the record run on it (``rel12_record``, SIGNOFF PASS) and a rebuild
-of it from an empty build folder (``rel12_final``) are here. The release run
-from a clean checkout of the record commit is the next step; until it passes,
-release 1.1 stays the release.
+Release 1.2 is commit ``ba361a0``, judged by the release run
+``rel12_release`` (SIGNOFF PASS with the release bars) from a clean checkout
+of it. The record run before it (``rel12_record``) passed too, and a rebuild
+from an empty build folder (``rel12_final``) gave the same databases as
+``r12d_final``, so every figure read on ``r12d_final`` holds for the release
+final.
 
 Runs
 ----
@@ -65,6 +66,15 @@ Runs
        ``make final THREADS=8``, then ``make views`` and ``check-views``
      - every database and view byte-identical to ``r12d_final``'s (GDS and
        SPEF apart from their dates); views check 329 of 329
+   * - ``rel12_release``
+     - clean checkout of ``ba361a0`` on the build folder of ``rel12_final``,
+       ``make signoff THREADS=8 SIGNOFF_JOBS=10``: ECO and final again, views
+       and their check, ``signoff run --release -j 10``
+     - SIGNOFF PASS, release bars, 30 checks passed and none open
+   * - ``rel12_release_own``
+     - the same ``make signoff``'s own steps on the release run's extraction
+     - 0 of 12 steps failed; every figure equal to ``r12d_own``'s and
+       ``r12d_power``'s
 
 Spare cells: plan and build
 ---------------------------
@@ -341,5 +351,50 @@ The mutants group, which counts the extra benches in a record run, caught 26
 of 30 and 17 of 20 control mutants; by the main bench alone, which binds at a
 release, 26 of 30 and 15 of 20, as on 1.1.
 
-Still to be run for release 1.2: ``make signoff`` from a clean checkout of
-the commit that holds this record.
+``rel12_release``: a fresh clone of ``ba361a0`` in a folder of its own,
+with ``build/`` linked to the folder that ``rel12_final`` had built from
+empty in the same session, ran ``make signoff THREADS=8 SIGNOFF_JOBS=10``
+from 05:03 to 06:13. The routed block's extraction was made anew, and its
+SPEF carries a new date, so the ECO's inputs changed: both ECO passes and
+the final ran again (38 hold buffers in pass 1 and 6 in pass 2, as in
+``r12d_final``) into
+the same ODB, DEF and netlists, byte for byte, and a GDS identical apart from
+its dates. The views and their check followed (329 of 329), then the full
+sign-off with the release bars, from 05:35 to 05:52. Verdict::
+
+  SIGNOFF PASS azov_decon: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals the record's, and the ``record`` group found all 23
+within their bars. ``lock`` passed 3 of 3. At a release of over 10,000 cells
+the ``drc`` group runs 590 of the kit's rules and leaves the extra decks out;
+the record run ran them (862 rules, 0 markers). The mutants group, by the
+main bench alone: 26 of 30 and 15 of 20, survivors 3, 8, 10 and 23, and 95,
+100, 104, 105 and 110 of the control mutants, as on 1.1. Its ``equiv`` and
+``rtl`` lines::
+
+  PASS  equiv        6 of 6 items passed, 565 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+  PASS  rtl          7 of 7 items passed, 670 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+          note: not a full proof: 103 of 37595 compare points rest on 20000 random cycles (ict_tile_info_in[17], ict_tile_info_in[18], ict_tile_info_in[19] and 100 more)
+
+Its items are those of the record run: ``equiv`` 11,742 of 11,742 registers,
+11,729 of 11,729 clocks and resets and 2,012 of 2,012 macro inputs, with an
+empty ``points.txt``; ``rtl`` 11,960 of 12,063 registers proved and the other
+103 on random cycles with 0 differences. So both full runs of 1.2 pass both
+checks with no register without a partner and no macro input differing.
+
+``rel12_release_own``: the same ``make signoff``'s own steps on the release
+run's extraction: views check 329 of 329; scan shift through 8 chains
+(11,683 flip-flops on ``clk`` in 7, 140 on ``hclk``); reset check; clock
+tree ``clk`` 2.154 to 2.545 ns (0.391) and ``hclk`` 0.732 to 0.938 ns, the
+spare flip-flops inside both, 3,682 buffers, 318 gates, no dummy load, no
+clock pin on a branch net; worst paths and the core reset's recovery
+(+4.568, +6.725 ns) and removal (+2.145, +0.737 ns); power report with the
+spare class (the file equal to ``r12d_power``'s apart from its paths and
+build time); floorplan check with the spare clusters (52.46%, 332.9 um and
+258.9 um); integration figures (equal to ``r12d_own``'s apart from their
+paths); enable nets (32 pins over a limit on the routed block before the ECO,
+none on a clock gate's enable net). ``make signoff: 0 of 12 steps failed``.
