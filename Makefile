@@ -111,7 +111,8 @@ flow-ci: gating $(SPARES_ODB)
 	SDC_MODE=func PLACED_ODB=$(SPARES_ODB) $(RUN_OPENROAD) scripts/check_flow_ci.tcl 2>&1 | tee $(BUILD_DIR)/spares/check_flow_ci_func.txt
 	SDC_MODE=shift PLACED_ODB=$(SPARES_ODB) $(RUN_OPENROAD) scripts/check_flow_ci.tcl 2>&1 | tee $(BUILD_DIR)/spares/check_flow_ci_shift.txt
 
-# CI: function checks beside the flow through the spare cells, then the early sign-off
+# CI: function checks beside the flow through the spare cells, the bench of change eco1, then the
+# early sign-off
 SIGNOFF_CONFIG := signoff/azov_decon.toml
 CI_DIR := $(BUILD_DIR)/ci
 
@@ -127,6 +128,8 @@ ci:
 	tail -1 $(CI_DIR)/model.log; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD_DIR)/signoff/ci-function > $(CI_DIR)/function.log 2>&1 & function_pid=$$!; \
 	if $(MAKE) --no-print-directory flow-ci THREADS=8 > $(CI_DIR)/flow.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL flow through the spare cells"; tail -20 $(CI_DIR)/flow.log; fi; \
+	if signoff validate $(ECO1_CONFIG) > $(CI_DIR)/eco1.log 2>&1 && $(MAKE) --no-print-directory eco1-copy eco1-bench >> $(CI_DIR)/eco1.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL change eco1 bench"; fi; \
+	tail -4 $(CI_DIR)/eco1.log; \
 	if wait $$function_pid; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL function sign-off"; fi; \
 	cat $(CI_DIR)/function.log; \
 	if signoff run $(SIGNOFF_CONFIG) --early $(SPARES_ODB) --out $(BUILD_DIR)/signoff/ci-early > $(CI_DIR)/early.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL early sign-off"; fi; \
@@ -356,6 +359,198 @@ power-report:
 
 own-checks: scan-shift reset-xcheck power-report clock-tree
 
+# CHANGE ECO1: PATCHED COPY AND BENCH
+# The base tree stays as released; the change is a patch applied to a copy under $(ECO1_DIR).
+ECO1_DIR := $(BUILD_DIR)/eco1
+ECO1_PATCH := eco/eco1/header_widening.patch
+ECO1_CONFIG := signoff/azov_decon_eco1.toml
+ECO1_DESIGN := $(ECO1_DIR)/design.json
+ECO1_SOURCES := design.json $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*' | sort)
+ECO1_RTL_FILES := $(addprefix $(ECO1_DIR)/,$(RTL_FILES))
+ECO1_SYNTH_NETLIST := $(ECO1_DIR)/synth/$(DESIGN).synth.v
+ECO1_MOVED := def moved: if . == null then . else map($$dir + .) end; \
+  .files |= moved | .inc |= moved | .model = $$dir + .model | \
+  .bench.files |= moved | .bench.inc |= moved | .bench.data |= moved
+
+.PHONY: eco1-copy eco1-synth eco1-bench
+
+eco1-copy: $(ECO1_DESIGN)
+eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+$(ECO1_DIR)/copy.sha: $(ECO1_PATCH) $(ECO1_SOURCES) FORCE
+	$(stamp)
+
+# Every path in the copy's design.json names the copy, but the runs keep the base's plusargs and
+# so their names, which the sign-off configuration refers to. The bench then reads the base's
+# tests/cases, equal to the copy's while the patch adds no case; a patch that does must give +cases.
+$(ECO1_DESIGN): $(ECO1_DIR)/copy.sha
+	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/model $(ECO1_DIR)/tb $(ECO1_DIR)/tests $@
+	tar -c --exclude=__pycache__ rtl model tb tests | tar -x -C $(ECO1_DIR)
+	patch -p1 -d $(ECO1_DIR) --no-backup-if-mismatch < $(ECO1_PATCH)
+	jq --arg dir $(ECO1_DIR)/ '$(ECO1_MOVED)' design.json > $@
+
+$(ECO1_RTL_FILES): $(ECO1_DESIGN) ;
+
+# SYNTHESIS OF THE CHANGE
+$(ECO1_DIR)/synth/inputs.sha: flow/synth.tcl $(SETTINGS) $(ECO1_DESIGN) $(ECO1_RTL_FILES) FORCE
+	$(stamp)
+
+$(ECO1_SYNTH_NETLIST): $(ECO1_DIR)/synth/inputs.sha
+	BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL_FILES)" $(YOSYS) -q -l $(ECO1_DIR)/synth/log.txt -c flow/synth.tcl
+
+# BENCH OF THE CHANGE
+eco1-bench: $(ECO1_DESIGN)
+	@mkdir -p $(BUILD_DIR)/signoff
+	signoff run $(ECO1_CONFIG) --only design,bench --out $(BUILD_DIR)/signoff/eco1-bench 2>&1 \
+	  | tee $(BUILD_DIR)/signoff/eco1-bench.log
+
+# CHANGE ECO1: METAL-ONLY ECO ON THE 1.2 FINAL
+# The spares take the change on the base's final database. Every other net keeps its wires: a
+# scratch design from the DEF holds them as special wires while the changed nets are routed on
+# Metal1 to Metal4, and only those nets' wires go back into the database.
+ECO1_SETTINGS := eco/eco1/settings.tcl flow/settings_spares.tcl $(LAYOUT_SETTINGS)
+ECO1_CONNECT_DIR := $(ECO1_DIR)/connect
+ECO1_ROUTE_DIR := $(ECO1_DIR)/route
+ECO1_FINAL_DIR := $(ECO1_DIR)/final
+ECO1_CONNECT_ODB := $(ECO1_CONNECT_DIR)/$(DESIGN).odb
+ECO1_WIRES := $(ECO1_ROUTE_DIR)/wires.txt
+ECO1_ODB := $(ECO1_FINAL_DIR)/$(DESIGN).odb
+ECO1_GDS := $(ECO1_FINAL_DIR)/$(DESIGN).gds
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: eco1-connect eco1-route eco1-final
+
+eco1-connect: $(ECO1_CONNECT_ODB)
+eco1-route: $(ECO1_WIRES)
+eco1-final: $(ECO1_ODB) $(ECO1_GDS)
+
+$(ECO1_CONNECT_DIR)/inputs.sha: eco/eco1/connect.tcl eco/eco1/def_wires.py $(ECO1_SETTINGS) $(FINAL_ODB) FORCE
+	$(stamp)
+
+$(ECO1_CONNECT_ODB): $(ECO1_CONNECT_DIR)/inputs.sha
+	$(RUN_OPENROAD) eco/eco1/connect.tcl 2>&1 | tee $(ECO1_CONNECT_DIR)/log.txt
+	python3 eco/eco1/def_wires.py held --def $(ECO1_CONNECT_DIR)/$(DESIGN).def --changed $(ECO1_CONNECT_DIR)/changed.txt \
+	  --lef $(TECH_LEF) --out $(ECO1_CONNECT_DIR)/held.txt
+
+$(ECO1_ROUTE_DIR)/inputs.sha: eco/eco1/route.tcl eco/eco1/def_wires.py $(ECO1_SETTINGS) $(ECO1_CONNECT_ODB) FORCE
+	$(stamp)
+
+$(ECO1_WIRES): $(ECO1_ROUTE_DIR)/inputs.sha
+	$(RUN_OPENROAD) eco/eco1/route.tcl 2>&1 | tee $(ECO1_ROUTE_DIR)/log.txt
+	python3 eco/eco1/def_wires.py routes --def $(ECO1_ROUTE_DIR)/$(DESIGN).def --changed $(ECO1_CONNECT_DIR)/changed.txt \
+	  --lef $(TECH_LEF) --out $@
+
+$(ECO1_FINAL_DIR)/inputs.sha: eco/eco1/splice.tcl $(ECO1_SETTINGS) $(ECO1_CONNECT_ODB) $(ECO1_WIRES) FORCE
+	$(stamp)
+
+$(ECO1_ODB): $(ECO1_FINAL_DIR)/inputs.sha
+	$(RUN_OPENROAD) eco/eco1/splice.tcl 2>&1 | tee $(ECO1_FINAL_DIR)/log.txt
+
+$(ECO1_FINAL_DIR)/gds.sha: $(ECO1_ODB) scripts/stream_gds.py FORCE
+	$(stamp)
+
+$(ECO1_GDS): $(ECO1_FINAL_DIR)/gds.sha
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/stream_gds.py \
+	  -rd def_file=$(ECO1_FINAL_DIR)/$(DESIGN).def -rd out_file=$@ 2>&1 | tee $(ECO1_FINAL_DIR)/gds.log
+
+# VIEWS OF THE CHANGE
+# The base's view script on the change's final, one corner a session as for the base.
+ECO1_VIEWS_DIR := $(ECO1_DIR)/views
+ECO1_VIEW_FILES := $(subst $(VIEWS_DIR)/,$(ECO1_VIEWS_DIR)/,$(VIEW_FILES))
+ECO1_VIEW_RUN = BUILD_DIR=$(ECO1_DIR) $(RUN_OPENROAD) flow/views.tcl 2>&1 | tee
+
+.PHONY: eco1-views eco1-check-views
+
+eco1-views: $(ECO1_VIEW_FILES)
+
+$(ECO1_VIEWS_DIR)/inputs.sha: flow/views.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(ECO1_ODB) $(ECO1_GDS) FORCE
+	$(stamp)
+
+$(ECO1_VIEW_FILES) &: $(ECO1_VIEWS_DIR)/inputs.sha
+	cp $(ECO1_GDS) $(ECO1_VIEWS_DIR)/$(DESIGN).gds
+	VIEW=lef $(ECO1_VIEW_RUN) $(ECO1_VIEWS_DIR)/lef.log
+	VIEW=netlist $(ECO1_VIEW_RUN) $(ECO1_VIEWS_DIR)/netlist.log
+	VIEW=spef CORNER=slow $(ECO1_VIEW_RUN) $(ECO1_VIEWS_DIR)/spef_slow.log
+	VIEW=spef CORNER=fast $(ECO1_VIEW_RUN) $(ECO1_VIEWS_DIR)/spef_fast.log
+	VIEW=sdc MODE=func $(ECO1_VIEW_RUN) $(ECO1_VIEWS_DIR)/sdc_func.log
+	VIEW=sdc MODE=shift $(ECO1_VIEW_RUN) $(ECO1_VIEWS_DIR)/sdc_shift.log
+	VIEW=lib CORNER=slow $(ECO1_VIEW_RUN) $(ECO1_VIEWS_DIR)/lib_slow.log
+	VIEW=lib CORNER=fast $(ECO1_VIEW_RUN) $(ECO1_VIEWS_DIR)/lib_fast.log
+
+eco1-check-views: $(ECO1_VIEW_FILES) scripts/check_views.tcl
+	BUILD_DIR=$(ECO1_DIR) $(RUN_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(ECO1_VIEWS_DIR)/check.txt
+
+# SIGN-OFF OF THE CHANGE
+# Its own configuration, held to the base's locked limits, with the frozen check against the
+# base's final. The own checks read the change's final, its patched copy and its extraction.
+ECO1_SIGNOFF_DIR := $(BUILD_DIR)/signoff/eco1-full
+ECO1_SPEF_DIR := $(ECO1_SIGNOFF_DIR)/parasitics
+ECO1_INPUTS := $(ECO1_ODB) $(ECO1_GDS) $(ECO1_SYNTH_NETLIST) $(ECO1_DESIGN) $(FINAL_ODB)
+# The nets of the change, as its connect stage lists them
+ECO1_NETS = $$(awk '$$1 == "net" {print $$2}' $(ECO1_CONNECT_DIR)/changed.txt)
+
+.PHONY: eco1-signoff-run eco1-signoff-record eco1-scan-shift eco1-reset-xcheck eco1-clock-tree \
+  eco1-paths eco1-changed-paths eco1-power eco1-floorplan eco1-integration-figures eco1-pictures
+
+eco1-signoff-run: $(ECO1_INPUTS)
+	@mkdir -p $(BUILD_DIR)/signoff
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(ECO1_SIGNOFF_DIR) 2>&1 | tee $(BUILD_DIR)/signoff/eco1-full.log
+
+eco1-signoff-record: $(ECO1_INPUTS)
+	@mkdir -p $(BUILD_DIR)/signoff
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD_DIR)/signoff/eco1-record 2>&1 \
+	  | tee $(BUILD_DIR)/signoff/eco1-record.log
+
+eco1-scan-shift: $(ECO1_ODB)
+	@mkdir -p $(ECO1_DIR)/scan_sim
+	BUILD_DIR=$(ECO1_DIR) scripts/scan_shift_sim 2>&1 | tee $(ECO1_DIR)/scan_sim/report.txt
+
+eco1-reset-xcheck: $(ECO1_DESIGN)
+	@mkdir -p $(ECO1_DIR)/reset_xcheck
+	BUILD_DIR=$(ECO1_DIR) DESIGN_JSON=$(ECO1_DESIGN) scripts/reset_xcheck 2>&1 | tee $(ECO1_DIR)/reset_xcheck/report.txt
+
+eco1-clock-tree: $(ECO1_ODB)
+	CLOCK_ODB=$(ECO1_ODB) CLOCK_SPEF=$(ECO1_SPEF_DIR)/slow_1p08V_125C.spef $(RUN_OPENROAD) scripts/report_clock_tree.tcl \
+	  2>&1 | tee $(ECO1_FINAL_DIR)/clock_tree.txt
+
+eco1-paths: $(ECO1_ODB)
+	CORNER=slow PATHS_ODB=$(ECO1_ODB) PATHS_SPEF=$(ECO1_SPEF_DIR)/slow_1p08V_125C.spef $(RUN_OPENROAD) scripts/report_paths.tcl \
+	  2>&1 | tee $(ECO1_FINAL_DIR)/paths_slow.txt
+	CORNER=fast PATHS_ODB=$(ECO1_ODB) PATHS_SPEF=$(ECO1_SPEF_DIR)/fast_1p32V_m40C.spef $(RUN_OPENROAD) scripts/report_paths.tcl \
+	  2>&1 | tee $(ECO1_FINAL_DIR)/paths_fast.txt
+
+# The changed nets' worst paths on the base's final and on the change's, each with its own
+# sign-off extraction.
+eco1-changed-paths: $(ECO1_ODB) $(FINAL_ODB)
+	for corner in slow fast; do \
+	  spef=$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+	  CORNER=$$corner PATHS_ODB=$(FINAL_ODB) PATHS_SPEF=$(SIGNOFF_DIR)/parasitics/$$spef PATHS_NETS="$(ECO1_NETS)" \
+	    $(RUN_OPENROAD) eco/eco1/changed_paths.tcl > $(ECO1_FINAL_DIR)/changed_paths_base_$$corner.txt 2>&1 || exit 1; \
+	  CORNER=$$corner PATHS_ODB=$(ECO1_ODB) PATHS_SPEF=$(ECO1_SPEF_DIR)/$$spef PATHS_NETS="$(ECO1_NETS)" \
+	    $(RUN_OPENROAD) eco/eco1/changed_paths.tcl > $(ECO1_FINAL_DIR)/changed_paths_$$corner.txt 2>&1 || exit 1; \
+	done
+	grep -h -A20 "^CHANGED PATHS" $(ECO1_FINAL_DIR)/changed_paths_base_slow.txt $(ECO1_FINAL_DIR)/changed_paths_slow.txt \
+	  $(ECO1_FINAL_DIR)/changed_paths_base_fast.txt $(ECO1_FINAL_DIR)/changed_paths_fast.txt
+
+eco1-power: $(ECO1_ODB)
+	@mkdir -p $(ECO1_DIR)/power
+	DESIGN_JSON=$(ECO1_DESIGN) scripts/power_report --stage final --odb $(ECO1_ODB) --spef $(ECO1_SPEF_DIR)/typ_1p20V_25C.spef \
+	  --out $(ECO1_DIR)/power 2>&1 | tee $(ECO1_DIR)/power/report.txt
+
+eco1-floorplan: $(ECO1_ODB)
+	CHANGE_SETTINGS=eco/eco1/settings.tcl PLACED_ODB=$(ECO1_ODB) $(RUN_OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(ECO1_FINAL_DIR)/check_floorplan.txt
+
+eco1-integration-figures: $(ECO1_ODB) $(ECO1_GDS)
+	scripts/integration_figures --odb $(ECO1_ODB) --def $(ECO1_FINAL_DIR)/$(DESIGN).def --gds $(ECO1_GDS) \
+	  --parasitics $(ECO1_SPEF_DIR) --out $(ECO1_FINAL_DIR)/integration_figures.txt
+
+# runs/layout.png from the change's final, and runs/eco1_spares.png marking its spares and nets.
+eco1-pictures: $(ECO1_ODB)
+	IMAGE_DB=$(ECO1_ODB) IMAGE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) scripts/layout_image.tcl
+	IMAGE_DB=$(ECO1_ODB) IMAGE_PNG=runs/eco1_change.png CHANGE_LIST=$(ECO1_CONNECT_DIR)/changed.txt QT_QPA_PLATFORM=offscreen \
+	  $(RUN_OPENROAD) eco/eco1/change_image.tcl
+
 # FULL SIGN-OFF (outside CI)
 # Rebuilds every stage to the GDS, extracts it, runs the ECO round on it, writes the
 # hand-off views, runs the whole sign-off in both modes at every corner, then the project's
@@ -399,14 +594,31 @@ power-final: $(FINAL_ODB)
 	@mkdir -p $(BUILD_DIR)/power
 	scripts/power_report --stage final --odb $(FINAL_ODB) --spef $(SIGNOFF_SPEF_TYP) 2>&1 | tee $(BUILD_DIR)/power/report.txt
 
-signoff:
+# Release 1.3: the base level and the change, each with its own checks. A level whose final
+# fails runs no further step of its own.
+BASE_STEPS := final views check-views signoff-run scan-shift reset-xcheck clock-tree-final paths-final \
+  power-final floorplan-final integration-figures enable-nets-routed
+ECO1_STEPS := eco1-final eco1-views eco1-check-views eco1-signoff-run eco1-scan-shift eco1-reset-xcheck \
+  eco1-clock-tree eco1-paths eco1-changed-paths eco1-power eco1-floorplan eco1-integration-figures
+
+.PHONY: signoff-base signoff-eco1
+
+signoff-base signoff-eco1:
 	@mkdir -p $(BUILD_DIR)/signoff
-	@failed=0; \
-	for step in final views check-views signoff-run scan-shift reset-xcheck clock-tree-final paths-final power-final floorplan-final integration-figures enable-nets-routed; do \
+	@failed=0; steps="$(if $(filter signoff-base,$@),$(BASE_STEPS),$(ECO1_STEPS))"; \
+	for step in $$steps; do \
 	  if ! $(MAKE) --no-print-directory $$step; then \
-	    failed=$$((failed+1)); echo "make signoff: $$step failed"; \
-	    if [ $$step = final ]; then echo "make signoff: no final, so the other steps are not run"; break; fi; \
+	    failed=$$((failed+1)); echo "make $@: $$step failed"; \
+	    if [ $$step = final ] || [ $$step = eco1-final ]; then echo "make $@: no final, so the other steps are not run"; break; fi; \
 	  fi; \
 	done; \
-	echo "make signoff: $$failed of 12 steps failed"; \
+	echo "make $@: $$failed of $$(echo $$steps | wc -w) steps failed"; \
+	test $$failed -eq 0
+
+signoff:
+	@failed=0; \
+	for level in signoff-base signoff-eco1; do \
+	  $(MAKE) --no-print-directory $$level || failed=$$((failed+1)); \
+	done; \
+	echo "make signoff: $$failed of 2 levels failed"; \
 	test $$failed -eq 0

@@ -177,7 +177,7 @@ trailer. A tile with no kept sample gives the header and the trailer.
      - ``{1, group}``
      - 0
      - tile count
-     - 0
+     - ``{00, widening}``
      - tick number of tile tick 16
    * - sample
      - ``{0, group}``
@@ -191,6 +191,12 @@ trailer. A tile with no kept sample gives the header and the trailer.
      - number of sample beats in the tile
      - 1
      - tick number of tile tick 111
+
+A header's widening is the tile's own, 0 to 3, taken with its beat 0 as above.
+It lets a downstream formatter rebuild each region's core from its widened edges
+without following the ``GROUPn`` writes. Releases before 1.3 give 0 in
+``tdata[15:12]`` of the header, and ``ID`` reads the same on both, so the
+formatter must know the block's release from the chip.
 
 ``m_axis_tvalid`` stays high and the beat stays unchanged until
 ``m_axis_tready`` takes it. The header leaves as soon as the output side starts
@@ -398,3 +404,6 @@ Requests that meet
      - ``ENABLE`` stays 0; the write answers OKAY
    * - trailer accepted and ``FRAME_ERR`` in one cycle
      - both bits set
+   * - ``GROUPn`` write that reaches ``clk`` near a beat 0 of group n
+     - the tile takes the old or the new threshold and widening, and its header
+       carries the widening that it was cut with

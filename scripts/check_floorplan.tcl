@@ -1,6 +1,12 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow settings_spares.tcl]
 
+# A metal-only change names the spares that it uses, and those that its router could not reach.
+set change_spares {}
+set blocked_spares {}
+if {[info exists ::env(CHANGE_SETTINGS)]} {
+  source $::env(CHANGE_SETTINGS)
+}
 set placed_odb [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : $checkpoint(place)}]
 set floorplan_odb [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : $checkpoint(floorplan)}]
 
@@ -273,9 +279,19 @@ set touchable 0
 set wrong_clock 0
 set heavy_ties 0
 set unstitched 0
+set used_count [dict create]
+set blocked_count [dict create]
+set used_found {}
+set unlisted_used 0
 foreach inst [$block getInsts] {
   if {![regexp "^${spare_prefix}_(c\\d+)_(\[a-z0-9\]+)_(\\d+)\$" [$inst getName] -> cluster kind index]} continue
   dict incr spare_count "$cluster $kind"
+  set listed [expr {[$inst getName] in $change_spares}]
+  if {$listed} {
+    lappend used_found [$inst getName]
+    dict incr used_count "$cluster $kind"
+  }
+  if {[$inst getName] in $blocked_spares} { dict incr blocked_count "$cluster $kind" }
   set box [$inst getBBox]
   if {[dict exists $cluster_boxes $cluster]} {
     lassign [dict get $cluster_boxes $cluster] x0 y0 x9 y9
@@ -291,7 +307,7 @@ foreach inst [$block getInsts] {
     incr wrong_master
     puts "      [$inst getName] is $master"
   }
-  if {!$flop && ![$inst isDoNotTouch]} { incr touchable }
+  if {!$flop && !$listed && ![$inst isDoNotTouch]} { incr touchable }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
     if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
@@ -300,7 +316,7 @@ foreach inst [$block getInsts] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
       if {$kind in {tielo tiehi} && $loads > $spare_tie_fanout} { incr heavy_ties }
-      if {!$flop && $kind ni {tielo tiehi}} { incr driven_outputs }
+      if {!$flop && $kind ni {tielo tiehi} && !$listed} { incr driven_outputs }
     }
   }
   if {$flop} {
@@ -346,7 +362,43 @@ puts "      spares by kind: [join $kind_totals {, }]"
 check [expr {$wrong_master == 0}] "$wrong_master spares of the wrong cell"
 check [expr {$touchable == 0}] "$touchable spare gates or ties without dont_touch"
 check [expr {$loose_inputs == 0}] "$loose_inputs spare inputs unconnected"
-check [expr {$driven_outputs == 0}] "$driven_outputs spare gate outputs in use"
+check [expr {$driven_outputs == 0}] "$driven_outputs spare gate outputs in use outside the change's list"
+
+# SPARES OF A CHANGE
+# Each listed spare drives a net and has lost dont_touch, and no other spare gate drives one.
+if {[llength $change_spares]} {
+  set missing [lmap name $change_spares {expr {$name in $used_found ? [continue] : $name}}]
+  set idle {}
+  foreach name $used_found {
+    set inst [$block findInst $name]
+    set driving 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set driving 1 }
+    }
+    if {!$driving || [$inst isDoNotTouch]} { lappend idle $name }
+  }
+  check [expr {![llength $missing] && ![llength $idle]}] \
+    "[expr {[llength $used_found] - [llength $idle]}] of [llength $change_spares] listed spares in use ([join $change_spares {, }])[expr {[llength $missing] ? ", missing: $missing" : ""}][expr {[llength $idle] ? ", unused: $idle" : ""}]"
+  set used_totals {}
+  set blocked_totals {}
+  set left_totals {}
+  foreach {kind cell count} [concat $planned_kinds [list hsdff sg13g2_sdfrbpq_1 $planned_hclk_flops]] {
+    set used 0
+    set blocked 0
+    set total 0
+    foreach cluster $clusters {
+      if {[dict exists $used_count "$cluster $kind"]} { incr used [dict get $used_count "$cluster $kind"] }
+      if {[dict exists $blocked_count "$cluster $kind"]} { incr blocked [dict get $blocked_count "$cluster $kind"] }
+      if {[dict exists $spare_count "$cluster $kind"]} { incr total [dict get $spare_count "$cluster $kind"] }
+    }
+    if {$used} { lappend used_totals "$kind $used" }
+    if {$blocked} { lappend blocked_totals "$kind $blocked" }
+    lappend left_totals "$kind [expr {$total - $used - $blocked}]"
+  }
+  puts "      spares used by kind: [join $used_totals {, }]"
+  puts "      spares out of reach of the router: [expr {[llength $blocked_totals] ? [join $blocked_totals {, }] : "none"}] ([join $blocked_spares {, }])"
+  puts "      spares left by kind: [join $left_totals {, }]"
+}
 # Scan pins wait for the chains, so a database before stitching may leave them open.
 set stitched 0
 foreach inst [$block getInsts] {
@@ -417,6 +469,27 @@ check [expr {[llength $centres] && $farthest <= $planned_distance_um * $dbu}] \
   [format "farthest register %.1f um from a spare cluster (plan at most %d; %s)" [expr {$farthest / double($dbu)}] $planned_distance_um $farthest_name]
 check [expr {[llength $hclk_centres] && $farthest_hclk <= $planned_distance_um * $dbu}] \
   [format "farthest hclk register %.1f um from a cluster with hclk flip-flops (plan at most %d)" [expr {$farthest_hclk / double($dbu)}] $planned_distance_um]
+# Reach of each kind that a change has drawn on, over the clusters that still hold one that the
+# router can reach.
+foreach kind [lsort -unique [lmap key [dict keys $used_count] {lindex $key 1}]] {
+  set left_centres {}
+  foreach cluster $clusters centre $centres {
+    set total [expr {[dict exists $spare_count "$cluster $kind"] ? [dict get $spare_count "$cluster $kind"] : 0}]
+    set used [expr {[dict exists $used_count "$cluster $kind"] ? [dict get $used_count "$cluster $kind"] : 0}]
+    incr used [expr {[dict exists $blocked_count "$cluster $kind"] ? [dict get $blocked_count "$cluster $kind"] : 0}]
+    if {$total > $used} { lappend left_centres $centre }
+  }
+  set reach 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match ${spare_prefix}_c* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set reach [expr {max($reach, [nearest_run [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $left_centres])}]
+  }
+  check [expr {[llength $left_centres] && $reach <= $planned_distance_um * $dbu}] \
+    [format "farthest register %.1f um from a cluster with %s left, %d clusters (plan at most %d)" \
+      [expr {$reach / double($dbu)}] $kind [llength $left_centres] $planned_distance_um]
+}
+
 foreach macro $macros {
   if {[string match *u_fsb_ram* [$macro getName]]} { set fsb_box [$macro getBBox] }
   if {[string match *u_rsp_ram* [$macro getName]]} { set rsp_box [$macro getBBox] }
