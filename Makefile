@@ -484,7 +484,7 @@ eco1-check-views: $(ECO1_VIEW_FILES) scripts/check_views.tcl
 # Its own configuration, held to the base's locked limits, with the frozen check against the
 # base's final. The own checks read the change's final, its patched copy and its extraction.
 ECO1_SIGNOFF_DIR := $(BUILD_DIR)/signoff/eco1-full
-ECO1_SPEF_DIR := $(ECO1_SIGNOFF_DIR)/parasitics
+ECO1_SPEF_DIR ?= $(ECO1_SIGNOFF_DIR)/parasitics
 ECO1_INPUTS := $(ECO1_ODB) $(ECO1_GDS) $(ECO1_SYNTH_NETLIST) $(ECO1_DESIGN) $(FINAL_ODB)
 # The nets of the change, as its connect stage lists them
 ECO1_NETS = $$(awk '$$1 == "net" {print $$2}' $(ECO1_CONNECT_DIR)/changed.txt)

@@ -524,3 +524,88 @@ stands:
      - low
      - Rewritten.
      - plan text
+
+Header widening change review
+-----------------------------
+
+The section Header widening change of the plan was reviewed from the
+requirements, the plan and the change's patch, by a reviewer who had no part in
+the change. The findings and where each stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - The scoreboard takes a group's new threshold and widening when the AHB
+       write completes, while ``clk`` takes them up to about 24 cycles later.
+       A beat 0 accepted in between may legally get the old pair, and the bench
+       would then fail a correct design. No run made that race, which is the
+       one the change is for.
+     - medium
+     - For a tile whose beat 0 falls in that window the scoreboard accepts the
+       old or the new pair, picks the one that the header's bits 13:12 name and
+       checks the samples against it. One run places a write so that it meets
+       a beat 0 on purpose, and fails if no tile raced.
+     - run ``eco1_function2``
+   * - CR-2
+     - The interface still gave 0 in the header's ``tdata[15:12]``, and its
+       table of requests that meet had no row for a configuration write that
+       meets a beat 0.
+     - medium
+     - The header row gives the widening in bits 13:12 from release 1.3, and a
+       new row says that such a tile takes either pair and reports the one it
+       was cut with.
+     - Azov-DECON interface, sections Output stream and Requests that meet
+   * - CR-3
+     - The ``a21oi`` is not in the output word fix's allowance, ``c15`` is left
+       with no usable ``mux2`` while the count said every cluster kept each
+       kind, and seven tie loads are freed, not six.
+     - low
+     - The plan names the allowance that the ``a21oi`` comes from and the
+       seven loads. The floorplan check counts ``spare_c15_mux2_0`` as out of
+       the router's reach and gives the reach of the free ``mux2`` without it
+       (391.7 um). Pin access of the other spares is known only where a route
+       has tried them, and stays open.
+     - run ``eco1_own`` (floorplan check); open: pin access of untried spares
+   * - CR-4
+     - The tests as listed would pass a splice that dropped a changed net's
+       wires, and the route stage's antenna check saw each branch alone.
+     - low
+     - The test list names the routing check (no open), antennas, DRC and LVS
+       on the change's final, and the record names the 12 nets.
+     - run ``eco1_partial`` (routing, antenna, LVS), ``eco1_drc``
+   * - CR-5
+     - The lock covers the base bench only. The change's bench is a patch
+       that its own sign-off runs from the build folder, and no lock covers
+       that copy.
+     - low
+     - The patched bench fails on the unpatched RTL and on the 1.2 final with
+       a message that names the header bits, so it is seen to check the change.
+       The copy stays outside the lock, which the project cannot extend, and
+       this stays open.
+     - runs ``eco1_bench_on_base_rtl`` and ``eco1_bench_on_base``; open: no
+       lock on the change's bench
+   * - CR-6
+     - Section Clock tree says that each ECO pass routes the trunk nets again
+       on Metal4 and Metal5, which would change Metal5, and nothing stopped a
+       net routed again from losing Metal5 wires.
+     - low
+     - The plan says that the trunk rule belongs to the base flow's repair
+       passes. The connect stage stops when a net that it routes again has a
+       wire on a held layer, and does so on ``net24151`` of the 1.2 final.
+     - plan text; run ``eco1_held_check``
+   * - CR-7
+     - ``ID`` reads the same on releases 1.2 and 1.3, so software cannot tell
+       whether header bits 13:12 carry the widening.
+     - low
+     - The interface says that ``ID`` does not change with a metal-only
+       release and that the formatter must know the release from the chip. A
+       revision field in the block would need a change of its own, and this
+       stays open.
+     - Azov-DECON interface, section Output stream; open

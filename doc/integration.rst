@@ -6,26 +6,42 @@ with seven SRAM macros inside, its supply pins on TopMetal1 and its signal
 pins on three edges. These notes give the chip what it needs to place, supply,
 clock, time and test the block.
 
-The notes describe the release 1.2 final, built by the flow of ``8f68163`` on
-the RTL of release 1.0 (run ``r12d_final``). A fresh clone built it again from
-an empty build folder into the same databases, byte for byte, its GDS
-differing only in its dates (run ``rel12_final``), and wrote the same views
-(``rel12_views``). The release commit is ``ba361a0``, and its release run
-from a clean checkout built the ECO and final once more into the same
-databases and passed with the release bars (``rel12_release``). Against
-release 1.1
-it adds 42 clusters of spare cells (section Spare cells), new register names
-for equivalence and a new tree stage; its pins, outline, straps and SRAM
-places are those of release 1.0. Each figure names the run it came from in
-the run table. Most were read on ``r12d_final`` by ``make integration-figures``,
-by the clock tree report and the worst-path report with the sign-off's
-extraction, by the scan shift and floorplan checks, and from the hand-off views
-and their check (all in run ``r12d_own``), and from a sign-off run of some
-groups (``r12d_signoff``), which also gave the IR drop and the power totals.
-DRC, LVS and the sign-off's record come from the record run of this final
-(``rel12_record``), and the verdict from its release run (``rel12_release``),
-whose ``make signoff`` ran the project's own checks again on the release
-final with the same results (``rel12_release_own``).
+The notes describe the release 1.3 final, a metal-only change on the release
+1.2 final that puts each tile's widening in the header beat (section Release
+1.3). The 1.2 final, built by the flow of ``8f68163`` on the RTL of release 1.0
+(run ``r12d_final``), is its start. A fresh clone built that final again from an
+empty build folder into the same databases, byte for byte (run
+``rel12_final``), and its release commit ``ba361a0`` passed with the release
+bars (``rel12_release``). The 1.3 final comes from it by the change's scripted
+stages (``eco1_final``), and its sign-off's record run passed (``eco1_record``).
+Its pins, outline, straps, SRAM places and every cell are those of the 1.2
+final. Each figure names the run it came from in the run table. Figures that
+the change could move were read again on the 1.3 final by ``make
+integration-figures``, the clock tree and worst-path reports, the scan shift
+and floorplan checks and the views' check, with the record run's extraction
+(run ``eco1_own``). The others are the 1.2 final's, read by the same scripts
+(``r12d_own``) or in a sign-off run of some groups (``r12d_signoff``), and are
+unchanged, since the change adds no cell and moves no wire outside its 12 nets.
+
+Release 1.3
+-----------
+
+* The header beat carries the tile's widening in ``tdata[13:12]``, the value
+  taken with its beat 0, and ``tdata[15:14]`` stay 0 (Azov-DECON interface,
+  section Output stream). Sample and trailer beats are unchanged. ``ID`` reads
+  0xDEC00128 as before, so software must know the release from the chip.
+* Three spare cells of cluster ``spare_c15`` make the change: ``mux2_1`` for
+  bit 12, ``aoi21_0`` and ``inv_0`` for bit 13. Eight nets are routed again and
+  four gain a branch, all on Metal1 to Metal4. Metal5, TopMetal1 and the vias
+  between them are as in 1.2, and so are the base layers.
+* Views: the LEF and both SDC views equal 1.2's. In the Liberty views
+  ``m_axis_tvalid``'s clock to output is 13.2 ps later at slow (2.919 ns at 1
+  fF) and 3.9 ps at fast (1.232 ns), and every other value moves by under 1 ps.
+  The netlist and SPEF views carry the new nets.
+* Spares: 1,563 of the 1,566 cells stay unused. One of them,
+  ``spare_c15_mux2_0``, is out of the router's reach, so ``spare_c15`` has no
+  usable ``mux2``, and every other cluster still holds each kind (section
+  Spare cells).
 
 Release 1.0's notes stay in the history at its release commit ``118b3fb``,
 and their last form, with that release run's figures, at ``b3671cf``. Release
@@ -41,10 +57,10 @@ only its own corner loaded, because with both loaded the fast view takes the
 slow clock-to-output and hides hold misses at the chip. ``make check-views``
 loads the abstract and both Liberty views together, puts the block in a
 wrapper and reports the port timing of the section Port timing. On this final
-it times all 329 port checks on 183 pins (``r12d_own``). Each view is written
+it times all 329 port checks on 183 pins (``eco1_own``). Each view is written
 in an OpenROAD session of its own: the fast Liberty view gives
-``m_axis_tvalid`` 1.228 ns from the clock pin to a rising output at 1 fF, the
-slow one 2.906 ns.
+``m_axis_tvalid`` 1.232 ns from the clock pin to a rising output at 1 fF, the
+slow one 2.919 ns (1.2: 1.228 ns and 2.906 ns).
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +441,9 @@ plus the Liberty mean above, and ``make check-views`` times them so.
 The slack columns are the worst port of each row against its budget, setup at
 slow and hold at fast. They come from a flat timing of the final with the
 sign-off's extraction by ``make integration-figures``, with the Liberty views'
-figures from ``make check-views`` beside them (both ``r12d_own``). Against the
+figures from ``make check-views`` beside them (both ``r12d_own``). On the 1.3
+final the ``m_axis`` outputs' setup slack is 3.077 ns and ``m_axis_tready``'s
+1.489 ns, and every other row is unchanged (``eco1_own``). Against the
 release 1.1 final two setup slacks fell by about 1 ns and 1.7 ns: the
 ``s_axis`` inputs (worst ``s_axis_tvalid``, 0.823 ns against 1.785 ns) and the
 AHB outputs (worst ``hrdata[1]``, 1.778 ns against 3.439 ns). Both worst
@@ -476,7 +494,7 @@ smallest hold slack, 0.059 ns on ``s_axis_tdata[10]``, is 0.036 ns below
      - 4.2
      - 
      - 30
-     - 3.090
+     - 3.077
      - 0.132
      - 2.901 / 0.113
    * - ``m_axis_tready`` (in)
@@ -484,7 +502,7 @@ smallest hold slack, 0.059 ns on ``s_axis_tdata[10]``, is 0.036 ns below
      - 4.2
      - ``buf_4``
      - 30
-     - 1.490
+     - 1.489
      - 0.114
      - 1.845 / 0.198
    * - ``hsel``, ``haddr``, ``htrans[1]``, ``hwrite``, ``hsize``,
@@ -727,6 +745,20 @@ A run from a register to a cluster centre is L-shaped, horizontal then
 vertical or the reverse, and passes over no SRAM, since no route crosses one.
 The farthest registers lie within the specified 400 um (``r12d_final``).
 
+Release 1.3 uses ``spare_c15_mux2_1``, ``spare_c15_aoi21_0`` and
+``spare_c15_inv_0``, which have lost ``dont_touch`` and drive the header bits
+13:12 of the output word. The router found no access to the X pin of
+``spare_c15_mux2_0`` with the other wires held, so that cell counts as out of
+reach. Left for later changes are 167 ``inv``, 83 ``aoi21`` and 82 ``mux2``,
+and every other kind as built. Every register lies within 332.9 um of a
+cluster with a free ``inv`` or ``aoi21``, and within 391.7 um of one with a
+usable ``mux2`` (floorplan check, ``eco1_own``).
+
+.. figure:: ../runs/eco1_change.png
+
+   The spares and the 12 nets of release 1.3 on its final, the nets in green
+   and the spares labelled (``eco1_final``, drawn by ``make eco1-pictures``).
+
 =================================  =========  ========  ==============================================  =============
 registers                          counted    run (um)  farthest register                               cluster
 =================================  =========  ========  ==============================================  =============
@@ -816,12 +848,12 @@ Not signed off, and estimates
      - figure
      - run
    * - sign-off
-     - SIGNOFF PASS with the release bars on this final, 30 checks passed
-       and none open (``rel12_release``), and SIGNOFF PASS in its record
-       run with 29 checks, the kit's extra DRC decks among them
-       (``rel12_record``). In both, ``equiv`` and ``rtl`` pair every
+     - 1.3: the record run of the change's configuration passed (RECORD),
+       and its release run from a clean checkout is still to come. 1.2:
+       SIGNOFF PASS with the release bars, 30 checks passed and none open
+       (``rel12_release``). In every run ``equiv`` and ``rtl`` pair every
        register.
-     - ``rel12_release``, ``rel12_record``
+     - ``eco1_record``, ``rel12_release``
    * - density
      - not checked, as the block draws no fill
      - ``rel12_record``, ``rel12_release``
@@ -842,6 +874,6 @@ Not signed off, and estimates
        proof.
      - ``r12d_signoff``, ``rel12_record``, ``rel12_release``
    * - spare cells
-     - placed, tied, on scan and in every check, but no ECO has used them
-       yet, so no change has been routed to them
-     - ``r12d_own``
+     - three used by release 1.3; pin access of the others is known only
+       where a route has tried them
+     - ``eco1_own``

@@ -48,10 +48,11 @@ gui::show {
   foreach name $nets {
     incr marked [select -type Net -name $name -highlight 0]
   }
-  foreach name $spares {
+  # The spares of one cluster sit side by side, so their labels stack above the first.
+  set box [[$block findInst [lindex $spares 0]] getBBox]
+  foreach name $spares index [lsearch -all $spares *] {
     incr marked [select -type Inst -name $name -highlight 1]
-    set box [[$block findInst $name] getBBox]
-    add_label -position [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 6}]] \
+    add_label -position [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 8 + 12 * $index}]] \
       -color white -size 12 $name
   }
   gui::clear_selections
