@@ -579,7 +579,7 @@ the change. The findings and where each stands:
      - low
      - The test list names the routing check (no open), antennas, DRC and LVS
        on the change's final, and the record names the 12 nets.
-     - run ``eco1_partial`` (routing, antenna, LVS), ``eco1_drc``
+     - runs ``eco1_partial`` (routing, antenna, LVS) and ``eco1_record`` (DRC)
    * - CR-5
      - The lock covers the base bench only. The change's bench is a patch
        that its own sign-off runs from the build folder, and no lock covers

@@ -848,8 +848,10 @@ Not signed off, and estimates
      - figure
      - run
    * - sign-off
-     - 1.3: the record run of the change's configuration passed (RECORD),
-       and its release run from a clean checkout is still to come. 1.2:
+     - 1.3: SIGNOFF PASS in the record run of the change's configuration,
+       30 checks passed, the kit's extra DRC decks among them
+       (``eco1_record``); its release run from a clean checkout is still
+       to come. 1.2:
        SIGNOFF PASS with the release bars, 30 checks passed and none open
        (``rel12_release``). In every run ``equiv`` and ``rtl`` pair every
        register.

@@ -579,7 +579,50 @@ column. Only the failures that name a run are recorded in the run table.
        extraction; every pin in one group, every input read
      - a missing or truncated SPEF, and the extraction of another final (run
        ``r9_eco_integration``)
+   * - ``make eco1-floorplan``
+     - the floorplan check on the change's final, with the change's list of
+       spares: each listed spare drives a net and has lost ``dont_touch``, no
+       other spare gate drives one, the count of spares used, out of reach and
+       left by kind, and the reach of each kind used
+     - the 1.2 final with the change's list, 0 of 3 in use (run
+       ``eco1_floorplan_base``)
+   * - ``make eco1-connect``, its held-layer check
+     - a net that the change routes again has no wire on Metal5 or above
+     - ``net24151`` of the 1.2 final, which has Metal5 (run
+       ``eco1_held_check``)
+   * - ``make eco1-route``, the splice's list
+     - every changed net has a route in the scratch design
+     - a change list with a net that the DEF lacks (``def_wires: no routing
+       for no_such_net``)
 
 The ratio limits of the power check have not been seen to trip. On the
 release final, idle is 4.8% and one group 54.1% of full load (runs
 ``rel1_final_power`` and ``rel1_record_own``).
+
+Header widening change
+----------------------
+
+Release 1.3's change (Azov-DECON plan, Header widening change) is tested by the
+same runs on a copy of the tree with the change's patch applied, whose bench
+part changes only what the header's new bits need:
+
+* The scoreboard expects the widening that each tile was cut with in the
+  header's bits 13:12 and 0 in bits 15:14. A wrong pair of bits fails the run
+  with ``header widening bits 13:12 expected 2 got 0`` and the tile named.
+* Each run prints how many headers it checked at each widening. Over the twelve
+  runs the counts are 20, 17, 76 and 14 at widenings 0 to 3, so every value is
+  checked and no case is added (run ``eco1_function``).
+* A ``GROUPn`` write reaches ``clk`` through the configuration handshake, so a
+  tile whose beat 0 is accepted before ``CONFIG_BUSY`` falls may take the old
+  or the new pair. For such a tile, at most 30 cycles after the write, the
+  scoreboard accepts either, takes the one that the header names, and checks
+  the samples and the trailer against its expected file. The run ``regs`` ends
+  with two writes that meet a beat 0, one tile taking the old pair and one the
+  new, and fails unless both race (``header widening raced: 2 tiles, old 1 new
+  1``, run ``eco1_function2``).
+* The unit vectors of the output side expect the new header word.
+
+The patched bench fails on the base RTL and on the 1.2 final, and the 1.2 bench
+fails on the change's final (record Release 1.3, section Benches both ways).
+Coverage and the mutants drawn are those of release 1.2, with the same
+verdicts.

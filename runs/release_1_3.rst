@@ -126,7 +126,7 @@ Frozen figures
 
    * - figure
      - goal
-     - run ``eco1_partial``
+     - runs ``eco1_partial`` and ``eco1_record``
    * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
      - 0
      - 0, 0, 0, 0
@@ -307,8 +307,42 @@ the smallest load) and 3.9 ps at fast; every other value moves by under 1 ps.
 The netlist differs in the 3 new nets, the 2 moved ``a22oi`` inputs and the 3
 spares' pins.
 
+Record run
+----------
+
+``make eco1-signoff-record SIGNOFF_JOBS=7`` on the change's final, 07:55 to
+09:38 (run ``eco1_record``)::
+
+    PASS  frozen       10 of 10 items passed, 262 s
+    PASS  gatesim      24 of 24 items passed, 440 s
+    PASS  equiv        6 of 6 items passed, 651 s
+    PASS  rtl          7 of 7 items passed, 674 s
+    PASS  lvs          11 of 11 items passed, 815 s
+    PASS  drc          3 of 3 items passed, 6143 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS azov_decon_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+* ``equiv`` against the synthesis of the patched RTL: 72 of 72 outputs, 11,742
+  of 11,742 registers' next states, 11,729 registers' clocks and resets, and
+  2,012 of 2,012 macro inputs proved; ``points.txt`` is empty.
+* ``rtl`` against the patched RTL: 11,960 of 12,063 registers proved, the other
+  103 compare points on 64 random runs of 20,000 cycles with 0 differences.
+  Neither check reports a register without a partner.
+* DRC: 862 rules of the kit's decks, the extra decks among them, 0 markers,
+  and the GDS holds every shape and cell of the database. Density is not
+  checked, as the block draws no fill.
+* Setup +0.238 ns (``func``, slow) and hold +0.050 ns (fast), as 1.2. Power
+  75.449 mW (1.2: 75.447), clock power 13.51 mW, clock pin slew 109.15 ps, IR
+  drop 0.30% on ``VDD`` and 0.06% on ``VSS``.
+* ``runs/signoff.csv`` gained the 21 rows of ``azov_decon_eco1``; the rows of
+  ``azov_decon`` stay as ``rel12_record`` wrote them. ``synth_cells`` is 60,980.
+
 Not run or open
 ---------------
+
+* The release run, ``make signoff`` from a clean checkout of the release
+  commit with an empty build folder, is still to come.
 
 * Pin access of the spares is known only for the cells that a route has tried.
 * The change's bench is a patch outside the lock.

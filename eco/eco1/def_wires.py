@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Wires of a DEF's regular nets, as shapes for held nets or as wire-encoder steps for routed ones.
-
-held:   every routed net that is not routed again, one line a shape, for special wires
-        (N net / R layer x1 y1 x2 y2 / V via x y). A net that gains a pin gives up the wire
-        nearest that pin as the pin of a branch (B index inst pin layer x1 y1 x2 y2).
-routes: the changed nets' routing, one line a step of dbWireEncoder
-        (N net, or A net for a branch to append / P layer / T layer / X x y [ext] / V via /
-        R dx1 dy1 dx2 dy2)
-"""
 import argparse
 import re
 import sys
@@ -255,7 +246,11 @@ def encoder_steps(name, rule, paths):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    # held: one line a shape of each net that keeps its wires (N net, R layer x1 y1 x2 y2,
+    # V via x y), and the pin of each branch (B index inst pin layer x1 y1 x2 y2).
+    # routes: one line a step of dbWireEncoder (N net, or A net for a branch to append;
+    # P layer, T layer, X x y [ext], V via, R dx1 dy1 dx2 dy2).
+    parser = argparse.ArgumentParser(description="wires of a DEF's regular nets")
     parser.add_argument("mode", choices=["held", "routes"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--changed", required=True, help="the connect stage's changed.txt")

@@ -8,15 +8,63 @@ inverse transforms, and sends the samples above a per-group threshold out on a
 second stream. Registers and the spectrum load use AHB-Lite. The block is hardened
 flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
-![Routed layout of azov_decon, the release 1.2 final (r12d_final, rebuilt byte for byte from an empty build folder as rel12_final; picture by make pictures-layout)](runs/layout.png)
+![Routed layout of azov_decon, the release 1.3 final: the 1.2 final with the header widening change in its metal layers (eco1_final; picture by make eco1-pictures)](runs/layout.png)
 
-## Status: release 1.2, signed off
+## Status: release 1.2 signed off, release 1.3 recorded
 
 | release | commit | judging run | what changed |
 |---|---|---|---|
 | 1.0 | `118b3fb` | `rel2_release` (SIGNOFF PASS, release bars) | first release: the final of the clock trunk |
 | 1.1 | `2a302fe` | `rel11_release` (SIGNOFF PASS, release bars) | clock power recovery on the same RTL: local clock trees grown in eights from the sinks and sized for their load, no dummy loads, the core reset and the gate copies' enable nets built as buffered trees, the trunk's double-width rule kept through the ECO; `clk` network 31.93 to 11.35 mW in the sign-off's power check |
 | 1.2 | `ba361a0` | `rel12_release` (SIGNOFF PASS, release bars) | spare cells in the base layers on the same RTL: 42 clusters of 1,566 spare gates, ties and scan flip-flops within 333 um of every register; register names kept through synthesis and the tree stage, so that `equiv` and `rtl` pair every register in both full runs; a tree stage that balances to a window set once and pads register leaves for setup, and global route that buffers long stages: worst setup at slow +0.086 to +0.238 ns, `clk` skew 0.568 to 0.391 ns |
+| 1.3 | to come | its release run from a clean checkout is still to come; record run `eco1_record` | the header beat carries the tile's widening in `tdata[13:12]`, a metal-only change on the 1.2 final through three spare cells, with Metal5 and the grid's layers held |
+
+### Release 1.3: the header's widening
+
+Release 1.3 changes the function in the metal layers alone, on the 1.2 final:
+the header beat carries the tile's widening in `tdata[13:12]`, the value
+taken with its beat 0, so that the event formatter downstream no longer has to
+follow the `GROUPn` writes, which race a tile's capture (interface, Output
+stream). Its RTL is 1.2's, frozen at `3adca58`, with the patch in
+`eco/eco1/`: `make` applies it to a copy under `build/eco1/`, and the base
+tree stays as released, so that `make final` still builds the 1.2 final byte
+for byte. A later base-layer release folds the patch into `rtl/`. The plan's
+section Header widening change gives the gates, the spares, the layers held
+and the tests, and the record [Release 1.3](runs/release_1_3.rst) gives the
+runs.
+
+| figure of the change | value | run |
+|---|---|---|
+| spares used | `spare_c15_mux2_1` (bit 12), `spare_c15_aoi21_0` and `spare_c15_inv_0` (bit 13), cluster `c15`, the nearest to the four header registers | `eco1_final`, `eco1_own` |
+| cells added, removed, resized, moved | 0, 0, 0, 0 (`frozen`) | `eco1_record` |
+| nets rerouted | 12 of at most 12: 8 routed again, 4 that only gain a pin extended by a branch, every other wire as in 1.2 | `eco1_record`, `eco1_final` |
+| layers held | Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2 and the base layers unchanged (`frozen`); the new wires on Metal1 to Metal4 and Via1 to Via3 | `eco1_record` |
+| changed paths, worst setup at slow through `push_data[12]` and `[13]` | 1.620 and 2.179 ns (1.2: 2.049 and 2.558 ns); the header registers' worst paths 1.570 and 1.610 ns as in 1.2 | `eco1_own` |
+| bench both ways | the patched bench passes on the patched RTL, its synthesis and the change's final, and fails on the 1.2 final naming header bits 13:12; the 1.2 bench fails on the change's final | `eco1_partial`, `eco1_bench_on_base`, `base_bench_on_eco1` |
+| spares left | 1,563 of 1,566 unused, `spare_c15_mux2_0` of them out of the router's reach; every register within 332.9 um of a free `inv` or `aoi21`, 391.7 um of a usable `mux2` | `eco1_own` |
+
+The 1.3 figures come from the change's final as the stages of `010a457`
+build it, with the record run on the tree of `b5a1335`.
+
+The change's own sign-off configuration, `signoff/azov_decon_eco1.toml`,
+includes the locked limits unchanged and adds the `[frozen]` table against
+the 1.2 final with its goals. Its record run (`eco1_record`, `make
+eco1-signoff-record`) gave **SIGNOFF PASS** with 30 checks passed, the frozen check, the goals
+on its figures and the kit's extra DRC decks (862 rules, 0 markers) among
+them, with `equiv` and `rtl` pairing every register, and wrote its rows into
+`runs/signoff.csv` beside the base level's. The release run, `make signoff`
+from a clean checkout with `build/` a link to an empty folder, which builds
+both finals and runs both levels with the release bars and the own checks,
+is still to come, so 1.2 stays the signed-off release until it passes.
+
+Every target of 1.2 holds on the 1.3 final in its record run and own checks
+(`eco1_record`, `eco1_own`), with the figures of the table below unchanged
+but for these: `synth_cells` 60,980 for the synthesis of the patched RTL,
+power 75.449 mW, standard cells 58.873 mW, and the `m_axis` outputs' setup
+slack 3.077 ns (1.2: 3.090 ns). The targets table stays 1.2's until 1.3's
+release run.
+
+![Release 1.3: the three spare cells of cluster c15 and the 12 changed nets in green, on the 1.3 final (eco1_final; make eco1-pictures)](runs/eco1_change.png)
 
 Release 1.2 is commit `ba361a0`, judged by the run `rel12_release`.
 Its RTL is release 1.0's (frozen at `3adca58`); only the flow and the
@@ -171,6 +219,17 @@ copies' enable nets buffered by the tree stage, with no slew or capacitance
 miss on them before the ECO; the hand-off views and their check, and the
 integration notes, from the 1.2 final (`rel12_release_own`, `r12d_own`).
 
+Closed for release 1.3 (the record [Release 1.3](runs/release_1_3.rst)):
+the change's patch, its synthesis, the scripted ECO on the 1.2 final and the
+change's final, rebuilt byte for byte by its stages (`eco1_final`); its own
+sign-off configuration with the frozen check; the record run of that
+configuration (`eco1_record`); the benches both ways, the race of a
+`GROUPn` write with a beat 0 made and checked in the run `regs`
+(`eco1_function2`, `eco1_race_bite`); the change's views and their check
+(`eco1_views`) and the own checks on its final (`eco1_own`); the review of
+the change's plan (design review, section Header widening change review); CI
+on `b5a1335` (`ci_b5a1335`: 5 passed, 0 failed).
+
 Open (nothing that the sign-off judges; `signoff/pending` is empty):
 
 - mutants 100 and 110 (idle clock gating and SRAM enables) survive the main
@@ -178,7 +237,17 @@ Open (nothing that the sign-off judges; `signoff/pending` is empty):
   count an extra bench;
 - the cell count, near twice the planned 32,000, which the specification
   corrects from the first synthesis rather than cutting function;
-- no ECO has used the spare cells yet, so no change has been routed to them.
+- release 1.3: its record run is in (`eco1_record`), but its release run,
+  `make signoff` from a clean checkout of its final commit, is still to come;
+- pin access is known only for the spare cells that a route has tried: the
+  first route of the change found `spare_c15_mux2_0`'s X pin under a held
+  Metal2 wire (`eco1_first_route`), and a later change reads its router's
+  report before it settles on a cell;
+- the change's bench is a patch applied to a copy, outside the lock; it is
+  seen to check the change, since it fails on the base RTL and on the 1.2
+  final with a message that names header bits 13:12;
+- `ID` reads the same on releases 1.2 and 1.3, so software must know the
+  release from the chip to read the header's widening.
 
 Known weaknesses: the IR figure feeds the grid over every TopMetal1 strap
 (no pads or bumps are named as sources), so it is the drop below TopMetal1
@@ -203,9 +272,10 @@ clock-gate paths (the tile information in `u_engine`, and a ready term in
 ## Tools
 
 The project needs the `signoff` command (the sign-off), Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3
-and the IHP SG13G2 PDK in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run
-signoff/azov_decon.toml` signs the block off.
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3,
+GNU patch and the IHP SG13G2 PDK in `$PDK_ROOT`. Only `SIGNOFF PASS` from
+`signoff run signoff/azov_decon.toml` signs the block off, and for release
+1.3 also from `signoff run signoff/azov_decon_eco1.toml`.
 
 ## Use
 
@@ -220,15 +290,23 @@ signoff/azov_decon.toml` signs the block off.
 | `make views`, `check-views` | GDS, abstract LEF, netlist, SPEF and Liberty for the slow and fast corners (one corner a session), SDC for `func` and `shift`; then the abstract and both Liberty views timed together in a wrapper |
 | `make scan-shift`, `clock-tree-final`, `paths-final`, `power-final`, `floorplan-final`, `reset-xcheck` | the project's own checks: the first five on the final (`paths-final` gives the worst setup, hold, recovery and removal paths at slow and fast), the last on the RTL |
 | `make enable-nets-routed` | the routed block before the ECO: no slew or capacitance miss on a clock gate's enable or test enable net |
-| `make signoff` | every stage from a clean checkout, the ECO, the views and their check, the full sign-off run with the release bars (`--release`, which compares its figures with `runs/signoff.csv`) and the own checks; takes hours, runs outside CI, and keeps each stage by content so that a stopped run resumes |
+| `make signoff` | every stage from a clean checkout, the ECO, the views and their check, the full sign-off run with the release bars (`--release`, which compares its figures with `runs/signoff.csv`) and the own checks, for the base level and then for the change's final; takes hours, runs outside CI, and keeps each stage by content so that a stopped run resumes |
 | `make signoff-record` | a full sign-off run of its own that writes `runs/signoff.csv` (`--record`) |
 | `make pictures-layout`, `pictures-spares` | the layout picture and the spare cluster picture in `runs/` |
+| `make eco1-copy`, `eco1-synth`, `eco1-bench` | release 1.3's change: the patched copy under `build/eco1/`, its synthesis with the base settings, and its bench by the sign-off's bench check |
+| `make eco1-final` | the change's scripted ECO on the 1.2 final: connect the spares, route the changed nets on Metal1 to Metal4 with every other wire held, splice them back, and stream the GDS |
+| `make eco1-views`, `eco1-check-views`, `eco1-signoff-run`, `eco1-signoff-record` | the change's views and their check, and its sign-off with the release bars or with `--record` |
+| `make eco1-scan-shift`, `eco1-reset-xcheck`, `eco1-clock-tree`, `eco1-paths`, `eco1-changed-paths`, `eco1-power`, `eco1-floorplan`, `eco1-integration-figures`, `eco1-pictures` | the own checks on the change's final, the changed nets' paths before and after, and its pictures |
+| `make signoff-base`, `signoff-eco1` | each level's part of `make signoff` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
 `build/` holds every result and is not committed. `runs/signoff.csv` holds the
-main figures for the sign-off's record check; `make signoff-record` writes it,
-and the committed copy comes from the full run `rel12_record` on the 1.2 final
-(1.1's, from `rc2_record`, is in its release commit `2a302fe`).
+main figures for the sign-off's record check, a block of rows for each level;
+`make signoff-record` writes the base level's and `make eco1-signoff-record`
+the change's. The committed rows of `azov_decon` come from the full run
+`rel12_record` on the 1.2 final, and those of `azov_decon_eco1` from
+`eco1_record` on the 1.3 final (1.1's, from `rc2_record`, are in its release
+commit `2a302fe`).
 
 ## Layout of the repository
 
@@ -242,5 +320,6 @@ and the committed copy comes from the full run `rel12_record` on the 1.2 final
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | one Tcl script per flow stage |
 | `scripts/` | the project's own checks and the layer RC fit |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of the block and of the change, locked limits, pending list |
+| `eco/eco1/` | release 1.3's change: the patch of RTL and bench, and the scripted ECO's stages and settings |
 | `runs/` | run table and run records |
