@@ -111,21 +111,27 @@ flow-ci: gating $(SPARES_ODB)
 	SDC_MODE=func PLACED_ODB=$(SPARES_ODB) $(RUN_OPENROAD) scripts/check_flow_ci.tcl 2>&1 | tee $(BUILD_DIR)/spares/check_flow_ci_func.txt
 	SDC_MODE=shift PLACED_ODB=$(SPARES_ODB) $(RUN_OPENROAD) scripts/check_flow_ci.tcl 2>&1 | tee $(BUILD_DIR)/spares/check_flow_ci_shift.txt
 
-# CI: function checks beside the flow through the spare cells, the bench of change eco1, then the
-# early sign-off
+# CI: function checks beside the flow through the spare cells, the register block's unit bench, the
+# bench of change eco1, then the early sign-off
 SIGNOFF_CONFIG := signoff/azov_decon.toml
 CI_DIR := $(BUILD_DIR)/ci
 
-.PHONY: ci model-test
+.PHONY: ci model-test unit-ahb
 
 model-test:
 	python3 model/test_model.py
+
+# The register block's unit bench, with resets struck across each crossing
+unit-ahb:
+	tb/unit/run_ahb.sh $(BUILD_DIR)/unit_ahb
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
 	if python3 model/test_model.py > $(CI_DIR)/model.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL model self-test"; fi; \
 	tail -1 $(CI_DIR)/model.log; \
+	if tb/unit/run_ahb.sh $(BUILD_DIR)/unit_ahb > $(CI_DIR)/unit_ahb.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL register block unit bench"; fi; \
+	grep -E '^(PASS|FAIL|hresetn strikes|rst_n strikes)' $(CI_DIR)/unit_ahb.log | tail -4; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD_DIR)/signoff/ci-function > $(CI_DIR)/function.log 2>&1 & function_pid=$$!; \
 	if $(MAKE) --no-print-directory flow-ci THREADS=8 > $(CI_DIR)/flow.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL flow through the spare cells"; tail -20 $(CI_DIR)/flow.log; fi; \
 	if signoff validate $(ECO1_CONFIG) > $(CI_DIR)/eco1.log 2>&1 && $(MAKE) --no-print-directory eco1-copy eco1-bench >> $(CI_DIR)/eco1.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL change eco1 bench"; fi; \

@@ -510,6 +510,18 @@ column. Only the failures that name a run are recorded in the run table.
        traced length, and the lengths of the chains of each clock domain add up
        to that domain's scan flip-flops
      - a netlist with one chain's last scan enable tied low
+   * - ``make unit-ahb``
+     - the register block's unit bench (Icarus). Besides its register, window
+       and event cases, it asserts ``hresetn`` at 100 times in 0.5 ns steps
+       from the rise of a configuration request, for 40 ns and for 1 us, and
+       checks at every ``clk`` edge until the reset snapshot arrives that
+       ``clk`` holds the old or the new settings of both groups. It asserts
+       ``rst_n`` at 100 times in 0.5 ns steps after ``clk`` refuses a window
+       access, for 60 ns and for 300 ns, reads and writes alike, and checks
+       that the access answers ERROR
+     - the register block of release 1.3, whose settings and answer took
+       their reset values (67 of 200 ``hresetn`` strikes and 127 of 200
+       ``rst_n`` strikes failed, run ``unit_ahb_pre_mend``)
    * - ``make reset-xcheck``
      - four-state RTL simulation: no control output is X or Z from reset on
      - the RTL before the output stream's ``tlast`` and ``tuser`` registers

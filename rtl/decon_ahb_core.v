@@ -6,7 +6,7 @@ module decon_ahb_core (
     input  wire        bus_alive,            // hclk domain, low while hresetn is asserted
 
     input  wire        config_request,       // hclk domain
-    input  wire        config_enable,        // held while config_request is up
+    input  wire        config_enable,        // snapshot, held until the next transfer starts
     input  wire [15:0] config_thresh0,
     input  wire [1:0]  config_widen0,
     input  wire [15:0] config_thresh1,
@@ -14,7 +14,7 @@ module decon_ahb_core (
     output reg         config_acknowledge,
 
     input  wire        access_request,       // hclk domain
-    input  wire        access_write,         // held while access_request is up
+    input  wire        access_write,         // held until the next access starts
     input  wire [9:0]  access_address,
     input  wire [23:0] access_write_data,
     output reg         access_acknowledge,
@@ -151,22 +151,29 @@ module decon_ahb_core (
         if (!rst_n) begin
             window_request <= 1'b0;
             access_acknowledge <= 1'b0;
-            access_error <= 1'b0;
         end else if (window_request) begin
             if (window_done) begin
                 window_request <= 1'b0;
                 access_acknowledge <= 1'b1;
-                access_error <= 1'b0;
             end
         end else if (access_new) begin
             if (access_allowed) begin
                 window_request <= 1'b1;
             end else begin
                 access_acknowledge <= 1'b1;
-                access_error <= 1'b1;
             end
         end else if (!access_request_seen) begin
             access_acknowledge <= 1'b0;
+        end
+    end
+
+    // The answer has no reset, like the read data, so that rst_n never changes it while hclk
+    // may still take it behind its synchronized acknowledge.
+    always @(posedge clk) begin
+        if (window_request & window_done) begin
+            access_error <= 1'b0;
+        end else if (~window_request & access_new & ~access_allowed) begin
+            access_error <= 1'b1;
         end
     end
 

@@ -17,7 +17,7 @@ module decon_ahb_slave (
     output reg         irq,
 
     output reg         config_request,
-    output reg         config_enable,
+    output reg         config_enable,        // snapshot, held from the transfer's start to the next
     output reg  [15:0] config_thresh0,
     output reg  [1:0]  config_widen0,
     output reg  [15:0] config_thresh1,
@@ -25,8 +25,8 @@ module decon_ahb_slave (
     input  wire        config_acknowledge,   // clk domain
 
     output reg         access_request,
-    output wire        access_write,
-    output wire [9:0]  access_address,
+    output reg         access_write,         // held from the access's start to the next
+    output reg  [9:0]  access_address,
     output reg  [23:0] access_write_data,
     input  wire        access_acknowledge,   // clk domain
     input  wire        access_error,         // held with access_acknowledge
@@ -163,7 +163,6 @@ module decon_ahb_slave (
         end
     end
 
-    // No reset here, so that hresetn never moves a window address that clk may be taking
     always @(posedge hclk) begin
         if (transfer_start) begin
             transfer_index <= start_index;
@@ -192,6 +191,24 @@ module decon_ahb_slave (
         end
     end
 
+    // The snapshot that clk captures. It has no reset and loads only when a transfer starts, so
+    // neither reset changes it while clk may still take it behind its synchronized request.
+    reg        ctrl_enable;
+    reg [15:0] group0_thresh;
+    reg [1:0]  group0_widen;
+    reg [15:0] group1_thresh;
+    reg [1:0]  group1_widen;
+
+    always @(posedge hclk) begin
+        if (config_start) begin
+            config_enable <= ctrl_enable;
+            config_thresh0 <= group0_thresh;
+            config_widen0 <= group0_widen;
+            config_thresh1 <= group1_thresh;
+            config_widen1 <= group1_widen;
+        end
+    end
+
     // The reset snapshot is owed from the start, so the dirty flag resets to 1
     always @(posedge hclk or negedge bus_reset_n) begin
         if (!bus_reset_n) begin
@@ -209,9 +226,6 @@ module decon_ahb_slave (
 
     reg [23:0] window_read_data;
 
-    // The data phase holds the address still until the answer has come back
-    assign access_write = transfer_write;
-    assign access_address = transfer_index;
 
     always @(posedge hclk or negedge bus_reset_n) begin
         if (!bus_reset_n) begin
@@ -223,8 +237,12 @@ module decon_ahb_slave (
         end
     end
 
+    // The access's words have no reset and load only when an access starts, so neither reset
+    // changes them while clk may still take them behind its synchronized request.
     always @(posedge hclk) begin
         if (access_start) begin
+            access_write <= transfer_write;
+            access_address <= transfer_index;
             access_write_data <= {hwdata[27:16], hwdata[11:0]};
         end
     end
@@ -314,31 +332,31 @@ module decon_ahb_slave (
     // ENABLE stays 0 while the spectrum is stale or the core is in reset
     always @(posedge hclk or negedge bus_reset_n) begin
         if (!bus_reset_n) begin
-            config_enable <= 1'b0;
+            ctrl_enable <= 1'b0;
         end else if (core_reset_seen) begin
-            config_enable <= 1'b0;
+            ctrl_enable <= 1'b0;
         end else if (config_write & (transfer_index == INDEX_CTRL)) begin
-            config_enable <= hwdata[0] & ~status_flags[2];
+            ctrl_enable <= hwdata[0] & ~status_flags[2];
         end
     end
 
     always @(posedge hclk or negedge bus_reset_n) begin
         if (!bus_reset_n) begin
-            config_thresh0 <= 16'h7FFF;
-            config_widen0 <= 2'd0;
+            group0_thresh <= 16'h7FFF;
+            group0_widen <= 2'd0;
         end else if (config_write & (transfer_index == INDEX_GROUP0)) begin
-            config_thresh0 <= hwdata[15:0];
-            config_widen0 <= hwdata[17:16];
+            group0_thresh <= hwdata[15:0];
+            group0_widen <= hwdata[17:16];
         end
     end
 
     always @(posedge hclk or negedge bus_reset_n) begin
         if (!bus_reset_n) begin
-            config_thresh1 <= 16'h7FFF;
-            config_widen1 <= 2'd0;
+            group1_thresh <= 16'h7FFF;
+            group1_widen <= 2'd0;
         end else if (config_write & (transfer_index == INDEX_GROUP1)) begin
-            config_thresh1 <= hwdata[15:0];
-            config_widen1 <= hwdata[17:16];
+            group1_thresh <= hwdata[15:0];
+            group1_widen <= hwdata[17:16];
         end
     end
 
@@ -350,11 +368,11 @@ module decon_ahb_slave (
     always @(*) begin
         case (transfer_index)
             INDEX_ID:     register_value = BLOCK_ID;
-            INDEX_CTRL:   register_value = {31'd0, config_enable};
+            INDEX_CTRL:   register_value = {31'd0, ctrl_enable};
             INDEX_STATUS: register_value = status_value;
             INDEX_IRQ_EN: register_value = {29'd0, irq_enable};
-            INDEX_GROUP0: register_value = {14'd0, config_widen0, config_thresh0};
-            INDEX_GROUP1: register_value = {14'd0, config_widen1, config_thresh1};
+            INDEX_GROUP0: register_value = {14'd0, group0_widen, group0_thresh};
+            INDEX_GROUP1: register_value = {14'd0, group1_widen, group1_thresh};
             default:      register_value = 32'd0;
         endcase
     end

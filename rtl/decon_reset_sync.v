@@ -19,7 +19,8 @@ module decon_reset_sync (
         end
     end
 
-    // Scan holds every reset inactive
+    // test_mode holds every internal reset inactive. rst_n still clears the two flip-flops of
+    // this synchronizer, so it must be high during shift.
     assign reset_out_n = sync_stage2_q | test_mode;
 
 endmodule

@@ -115,9 +115,9 @@ reason = "each domain's reset state crosses as a level into a two-stage decon_sy
 scheme = "qualified"
 from = ["u_ahb.config_enable_reg", "u_ahb.config_thresh0[*]_reg", "u_ahb.config_thresh1[*]_reg",
         "u_ahb.config_widen0[*]_reg", "u_ahb.config_widen1[*]_reg"]
-reason = "the configuration snapshot is held still in hclk while its request is up, and clk captures it only after the synchronized request"
+reason = "the configuration snapshot has no reset and loads only when a transfer starts, which is never while clk can still take the last one, and clk captures it only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.access_read_data[*]_reg", "u_ahb.access_error_reg"]
-reason = "the window response is held still in clk while its acknowledge is up, and hclk takes it only after the synchronized acknowledge"
+reason = "the window response has no reset and changes only when clk answers an access, which is never while hclk can still take the last answer, and hclk takes it only after the synchronized acknowledge"

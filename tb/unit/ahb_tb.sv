@@ -365,6 +365,104 @@ module ahb_tb;
         window_address_of = 13'h1000 + 13'(4 * (128 * bin + k));
     endfunction
 
+    // RESETS STRUCK ACROSS A CROSSING
+    // From the transfer's start until clk captures the snapshot sent after the release, clk must
+    // hold the old or the new settings of both groups, never a mixture or the reset values.
+    localparam [31:0] STRIKE_GROUP0_OLD = 32'h0001_0000;
+    localparam [31:0] STRIKE_GROUP0_NEW = 32'h0002_00C8;
+    localparam [31:0] STRIKE_GROUP1 = 32'h0003_0055;
+
+    reg        settings_guarded = 1'b0;
+    reg [35:0] settings_old;
+    reg [35:0] settings_new;
+    realtime   request_rise = 0.0;
+    realtime   strike_release = 1.0e18;
+    integer    strikes_old = 0;
+    integer    strikes_new = 0;
+    integer    settings_faults = 0;
+    reg [35:0] settings_seen;
+
+    always @(posedge dut.u_slave.config_request) begin
+        request_rise = $realtime;
+    end
+
+    always @(posedge clk) begin
+        if (settings_guarded) begin
+            if (({thresh0, widen0, thresh1, widen1} != settings_old) & ({thresh0, widen0, thresh1, widen1} != settings_new)) begin
+                settings_faults = settings_faults + 1;
+                settings_seen = {thresh0, widen0, thresh1, widen1};
+            end
+            if (dut.u_core.config_capture & (request_rise > strike_release)) begin
+                settings_guarded <= 1'b0;
+                if ({thresh0, widen0, thresh1, widen1} == settings_old) begin
+                    strikes_old = strikes_old + 1;
+                end else begin
+                    strikes_new = strikes_new + 1;
+                end
+                check({dut.u_core.config_enable, dut.u_core.config_thresh0, dut.u_core.config_widen0,
+                       dut.u_core.config_thresh1, dut.u_core.config_widen1} == snapshot(0, 18'h07FFF, 18'h07FFF),
+                      "first snapshot after the struck hresetn is not the reset snapshot");
+            end
+        end
+    end
+
+    task automatic strike_config(input real delay, input real width);
+        write_word(ADDRESS_STATUS, 32'h7);
+        write_word(ADDRESS_GROUP1, STRIKE_GROUP1);
+        write_word(ADDRESS_GROUP0, STRIKE_GROUP0_OLD);
+        write_word(ADDRESS_CTRL, 32'h1);
+        wait_config_idle();
+        check(enable & ({thresh0, widen0} == {STRIKE_GROUP0_OLD[15:0], STRIKE_GROUP0_OLD[17:16]}), "settings before the hresetn strike");
+        settings_old = {STRIKE_GROUP0_OLD[15:0], STRIKE_GROUP0_OLD[17:16], STRIKE_GROUP1[15:0], STRIKE_GROUP1[17:16]};
+        settings_new = {STRIKE_GROUP0_NEW[15:0], STRIKE_GROUP0_NEW[17:16], STRIKE_GROUP1[15:0], STRIKE_GROUP1[17:16]};
+        strike_release = 1.0e18;
+        settings_faults = 0;
+        settings_guarded = 1'b1;
+        fork
+            write_word(ADDRESS_GROUP0, STRIKE_GROUP0_NEW);
+            begin
+                @(posedge dut.u_slave.config_request);
+                #(delay);
+                hresetn = 1'b0;
+                #(width);
+                strike_release = $realtime;
+                hresetn = 1'b1;
+            end
+        join
+        sync_hclk();
+        wait_config_idle();
+        check(settings_faults == 0, $sformatf("hresetn struck %.1f ns into the transfer for %.0f ns: clk held thresh0 %04h widen0 %0d thresh1 %04h widen1 %0d for %0d cycles, neither the old nor the new settings",
+                                              delay, width, settings_seen[35:20], settings_seen[19:18], settings_seen[17:2], settings_seen[1:0], settings_faults));
+        check(~settings_guarded, $sformatf("no snapshot after hresetn struck %.1f ns into the transfer", delay));
+        settings_guarded = 1'b0;
+    endtask
+
+    // A window access that clk refuses answers ERROR, whenever rst_n strikes after the refusal
+    task automatic strike_window(input real delay, input bit write, input real width);
+        write_word(ADDRESS_STATUS, 32'h7);
+        write_word(ADDRESS_CTRL, 32'h1);
+        wait_config_idle();
+        check(enable, "clk-side enable not set before the rst_n strike");
+        fork
+            begin
+                queue(write, window_address_of(4, 10), 32'h0123_0456);
+                run();
+            end
+            begin
+                @(posedge dut.u_core.access_acknowledge);
+                #(delay);
+                rst_n_pin = 1'b0;
+                #(width);
+                rst_n_pin = 1'b1;
+            end
+        join
+        check(result_error[0] & result_shape[0], $sformatf("refused window %s answered OKAY with rst_n struck %.1f ns after the refusal",
+                                                           write ? "write" : "read", delay));
+        wait (rst_n);
+        wait_hclk(4);
+        wait_config_idle();
+    endtask
+
     // TESTS
     reg [31:0] value;
     integer    mark;
@@ -711,6 +809,19 @@ module ahb_tb;
         check(spectrum[6 * 128 + 77] == 24'hABCDEF, "window write cut by hresetn did not finish");
         expect_word(window_address_of(6, 77), 32'hFFFFFFFF, 32'h0ABC_0DEF);
 
+        // hresetn struck across a configuration transfer, then rst_n across a refused window access
+        for (int step = 0; step < 100; step++) begin
+            strike_config(0.5 * step, 40.0);
+            strike_config(0.5 * step, 1000.0);
+        end
+        check(strikes_old > 0 && strikes_new > 0, $sformatf("hresetn strikes left %0d tiles on the old settings and %0d on the new", strikes_old, strikes_new));
+        $display("hresetn strikes: %0d kept the old settings, %0d took the new", strikes_old, strikes_new);
+        for (int step = 0; step < 100; step++) begin
+            strike_window(0.5 * step, step % 2, 60.0);
+            strike_window(0.5 * step, (step + 1) % 2, 300.0);
+        end
+        $display("rst_n strikes: %0d refused window accesses", 2 * 100);
+
         wait_hclk(10);
         if (errors == 0) begin
             $display("PASS ahb_tb");
@@ -721,7 +832,7 @@ module ahb_tb;
     end
 
     initial begin
-        #2000000;
+        #20000000;
         $display("FAIL ahb_tb: timeout");
         $finish;
     end
