@@ -634,7 +634,7 @@ Test
    * - shift
      - 1
      - 1
-     - both 25 MHz (40 ns), every port 8 ns each way
+     - both 25 MHz (40 ns), every port 8 ns each way, ``rst_n`` high
      - ``azov_decon_shift.sdc``
    * - capture
      - 1
@@ -642,11 +642,12 @@ Test
      - not timed
      - 
 
-``test_mode`` opens the units' root clock gates and holds every reset
-inactive. ``scan_en`` opens every register clock gate and selects the scan
-path. Both are static within a mode. Eight chains run from ``scan_in[i]`` to
-``scan_out[i]``, seven on ``clk`` and one on ``hclk``, so no chain crosses a
-domain and none has a lockup latch.
+``test_mode`` opens the units' root clock gates and holds every internal reset
+inactive. ``rst_n`` still clears the two flip-flops of its synchronizer, so it
+must be high during shift. ``scan_en`` opens every register clock gate and
+selects the scan path. Both are static within a mode. Eight chains run from
+``scan_in[i]`` to ``scan_out[i]``, seven on ``clk`` and one on ``hclk``, so no
+chain crosses a domain and none has a lockup latch.
 
 .. list-table::
    :header-rows: 1

@@ -97,7 +97,9 @@ Ports
      - in
      - 1
      - static
-     - scan test: the units' root clock gates open, every reset inactive
+     - scan test. It opens the units' root clock gates and holds every
+       internal reset inactive. ``rst_n`` still clears the two flip-flops of
+       its synchronizer, so it must be high during shift.
    * - ``scan_en``
      - in
      - 1
@@ -143,7 +145,9 @@ Each accepted beat is checked in this order.
 
 Each dropped tile sets ``STATUS.FRAME_ERR``. A dropped tile produces no output
 and advances neither the tile count nor the tick numbering of its group.
-Discarding goes on whatever the enable.
+Discarding goes on whatever the enable. While it discards, the block counts as
+having a tile part received: ``s_axis_tready`` stays high and the datapath is
+not drained.
 
 Tile numbering and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,7 +205,8 @@ formatter must know the block's release from the chip.
 ``m_axis_tvalid`` stays high and the beat stays unchanged until
 ``m_axis_tready`` takes it. The header leaves as soon as the output side starts
 the tile, whatever the samples are. With ``m_axis_tready`` held high, a tile
-whose ticks 16 to 111 are all kept leaves in about 1,560 cycles by design.
+whose ticks 16 to 111 are all kept leaves in at most 1,577 cycles, counted from
+the handshake of its header to that of its trailer.
 
 Under output backpressure the block stops taking tiles once both output buffers
 and both input buffers hold tiles. Nothing is lost, and ``s_axis_tready`` falls.
@@ -222,7 +227,9 @@ Registers
 The registers live in ``hclk``. Accesses must be 32-bit words (``hsize`` = 2)
 on word addresses. Any other size or an unaligned address gets an ERROR
 response and changes nothing. Unlisted addresses below 0x1000 read as zero,
-ignore writes and answer OKAY.
+ignore writes and answer OKAY. Bits outside the listed fields read as zero and
+ignore writes. A write to ``ID`` or to a read-only bit is ignored and answers
+OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -277,19 +284,27 @@ Status bits
 * ``TILE_DONE`` is set when a trailer is accepted at ``m_axis``.
 * ``FRAME_ERR`` is set when a tile is dropped by the framing rules.
 * ``SPEC_STALE`` is set by ``hresetn`` and when ``rst_n`` is seen asserted. It
-  tells the host that the response spectrum must be loaded before the datapath
-  is enabled. While it is set, a write to ``CTRL`` leaves ``ENABLE`` at 0.
+  stays 1 while ``CORE_RESET`` is 1. It tells the host that the response
+  spectrum must be loaded before the datapath is enabled. While it is set, a
+  write to ``CTRL`` leaves ``ENABLE`` at 0.
 * ``ENABLED`` and ``DRAINED`` are the ``clk`` side's enable and drained state,
   through synchronizers. The datapath is drained when no tile is part received
-  or in flight, the engine has stopped, and the output side is idle.
+  or in flight, the engine has stopped, and the output side is idle. After
+  ``hresetn`` they read 0 until their synchronizers have run two ``hclk``
+  cycles.
 * ``CORE_RESET`` is ``rst_n`` as seen in ``hclk``. It rises within three
   ``hclk`` cycles of ``rst_n`` falling and falls within three cycles of its
   rising.
-* ``CONFIG_BUSY`` is high while a configuration transfer is in flight.
+* ``CONFIG_BUSY`` is high from a write of ``CTRL`` or ``GROUPn`` until its
+  transfer has ended. It is also high while ``CORE_RESET`` is 1 and after
+  ``hresetn``, until the transfer of the snapshot sent again or of the reset
+  snapshot has ended.
 
-An event in the same cycle as a write of 1 to its bit leaves the bit set. ``irq``
-is the OR of ``STATUS[2:0] & IRQ_EN[2:0]``, from a flip-flop, so it follows a
-change one ``hclk`` cycle later.
+Each ``STATUS`` bit follows its event, and ``ENABLED`` and ``DRAINED`` the
+``clk`` side's state, within five ``hclk`` cycles. An event in the same cycle
+as a write of 1 to its bit leaves the bit set. ``irq`` is the OR of
+``STATUS[2:0] & IRQ_EN[2:0]``, from a flip-flop, so it follows a change one
+``hclk`` cycle later.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -298,12 +313,16 @@ Configuration transfer
 by a four-phase handshake after each write to any of them. A write to one of
 them while a transfer is in flight waits, with ``hreadyout`` low, until that
 transfer has been acknowledged. Two such writes back to back therefore both take
-effect, in order, and the ``clk`` side never sees a mixture of two snapshots. A
-transfer takes up to about 10 ``hclk`` cycles. The ``clk`` side applies a
-snapshot as it arrives: a new enable at once, and new settings at the next beat
-0 of the group. A tile whose beat 0 is accepted once ``CONFIG_BUSY`` reads 0
-after the write has the new settings. One accepted while the transfer is in
-flight has either the old or the new settings, never a mixture.
+effect, in order, and the ``clk`` side never sees a mixture of two snapshots.
+With ``CORE_RESET`` at 0, ``CONFIG_BUSY`` falls at most 10 ``hclk`` cycles
+after the end of a write made while it read 0, and at most 14 after one made
+while it read 1. The ``clk`` side applies a snapshot as it arrives: a new
+enable at once, and new settings at the next beat 0 of the group. A tile whose
+beat 0 is accepted once ``CONFIG_BUSY`` reads 0 after the write has the new
+settings. One accepted while the transfer is in flight has either the old or
+the new settings, never a mixture. This holds when either reset strikes during
+the transfer, because the snapshot is held in registers without reset from
+the start of its transfer to the start of the next.
 
 While ``CORE_RESET`` is 1, a transfer in flight is abandoned and these writes
 complete at once in the ``hclk`` registers. When ``CORE_RESET`` falls, the
@@ -319,19 +338,24 @@ A window access waits for any configuration transfer in flight, then crosses to
   is made in ``u_rsp_ram`` and answers OKAY, with the coefficient for a read;
 * otherwise it answers ERROR and changes nothing.
 
-While ``CORE_RESET`` is 1, a window access answers ERROR at once from ``hclk``.
-An access takes about 10 ``hclk`` cycles, so a load of 1,024 coefficients takes
-about 0.2 ms. Because enable is cleared in ``clk`` before a later window access
-is decided there, a window write that follows a write of ``ENABLE`` = 0 is
-decided on the new enable and the drained state at that time.
+While ``CORE_RESET`` is 1, a window access answers ERROR at once from ``hclk``,
+with the two ERROR cycles and no wait before them. Otherwise an access ends at
+most 10 ``hclk`` cycles after its address phase. One that directly follows
+another window access can take 3 cycles more, because the acknowledge of that
+access must clear first, and one that meets a configuration transfer waits up
+to 9 cycles more for it. A load of 1,024 coefficients by back-to-back writes
+therefore takes at most 0.25 ms. Because enable is cleared in ``clk`` before a
+later window access is decided there, a window write that follows a write of
+``ENABLE`` = 0 is decided on the new enable and the drained state at that time.
 
 Enable, disable and drain
 -------------------------
 
 Setting ``ENABLE`` lets ``s_axis`` take tiles. Clearing it lets a part received
 tile finish, then holds ``s_axis_tready`` low. Tiles already taken are
-processed and sent. ``STATUS.DRAINED`` then rises, and the spectrum can be
-loaded.
+processed and sent. A tile begun by a group change after ``ENABLE`` is cleared
+is taken and sent as well. ``STATUS.DRAINED`` then rises, at most four ``hclk``
+cycles after the last trailer is accepted, and the spectrum can be loaded.
 
 Resets
 ------
@@ -351,7 +375,8 @@ other domain running.
        as lost
      - ``CORE_RESET`` rises; ``ENABLE`` is cleared and ``SPEC_STALE`` set; a
        configuration transfer in flight is abandoned; window accesses answer
-       ERROR; other registers keep their values and accept writes
+       ERROR; other registers keep their values and accept writes; an event
+       that has not yet reached ``STATUS`` can be lost
    * - ``rst_n`` released
      - comes up disabled and drained
      - ``CORE_RESET`` falls and the whole snapshot is sent again, still with
@@ -359,9 +384,10 @@ other domain running.
    * - ``hresetn`` asserted
      - the enable is cleared within three ``clk`` cycles; a part received tile is finished and
        every accepted tile is processed and sent with its own settings; events
-       raised during the reset are lost
+       raised before the ``clk`` side has seen the release, up to one ``hclk``
+       and three ``clk`` cycles after it, are lost
      - every register returns to its reset value; ``hreadyout`` is high and
-       ``hresp`` OKAY
+       ``hresp`` OKAY; ``irq`` is low
    * - ``hresetn`` released
      - receives the reset snapshot (disabled, reset settings)
      - takes an access in the first ``hclk`` cycle

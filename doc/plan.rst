@@ -68,7 +68,7 @@ drops 16 ticks at each end.
    * - registers
      - ``u_ahb``
      - AHB-Lite slave, register file, spectrum window, interrupt, crossings
-     - one transfer per 2 or more ``hclk`` cycles
+     - a register access per ``hclk`` cycle, a window access per 13 or fewer
 
 Arithmetic
 ----------
@@ -331,8 +331,8 @@ reads four words a tick for ticks 16 - N to 111 + N and hands 16 samples a tick 
 ``u_roi``, which keeps a window of seven ticks for the widening, sends the kept
 samples of each tick, then the trailer beat with ``tlast``. The output buffer is
 released when ``u_iwt`` has read its last tick. ``u_iwt`` stalls while ``u_roi``
-has samples to send, so a tile with every sample kept takes 1,538 beats and
-about 1,560 cycles.
+has samples to send, so a tile with every sample kept takes 1,538 beats and,
+for a widening of N, 1,553 + 8 N cycles from the header to the trailer.
 
 Memories
 --------
@@ -400,7 +400,7 @@ most 2,400 cycles from a tile's last input beat to its first output beat.
      - about 2,060
 
 At full load (two groups) a tile arrives every 2,880 cycles on average, so the
-engine is busy about 71% of the time. The output side needs at most about 1,560
+engine is busy about 71% of the time. The output side needs at most 1,577
 cycles for a tile and has about 1,870 before the engine wants its buffer again,
 so the rule that holds the engine for its output buffer costs nothing without
 backpressure.
@@ -424,6 +424,18 @@ Crossings use two-flip-flop synchronizers behind the ``decon_sync`` wrapper.
   decided in ``clk``, and return their response and read data by acknowledge.
 * Each domain's reset state is synchronized into the other.
 
+The data of a crossing must stay still for as long as the other domain can
+take it, whatever either reset does. The snapshot that ``clk`` captures, and
+the window access's address, write flag and data, are therefore registers
+without reset in ``hclk`` that load only when a transfer or access starts. The
+registers that the host reads keep their ``hresetn`` reset. The window
+response and read data are registers without reset in ``clk`` that change only
+when ``clk`` answers an access. After ``hresetn`` falls, ``clk`` takes a
+request in flight within three of its cycles or never, while ``hclk`` starts
+the next one no sooner than four ``hclk`` cycles later (two of reset at the
+least, then two for its synchronizers). This holds for any ``hclk`` period
+above three quarters of the ``clk`` period.
+
 Clock gating has two levels. Each unit has one root gate
 (``decon_clock_gate``, cell ``sg13g2_slgcp_1``) whose enable comes straight
 from a flip-flop that is computed one cycle early, so the enable settles well
@@ -433,8 +445,10 @@ gates registers by their enables. At least 90% of flip-flops sit behind a gate.
 An idle unit holds its operand registers, and its memories have ``A_MEN`` low.
 
 Every flip-flop is a scan flip-flop. ``test_mode`` forces the units' root clock
-gates on and every reset inactive. The register clock gates that synthesis adds
-take ``scan_en`` as their test enable, so in ``shift`` every flip-flop is clocked,
+gates on and holds every internal reset inactive. ``rst_n`` still clears the
+two flip-flops of its synchronizer, so it must be high during shift. The
+register clock gates that synthesis adds take ``scan_en`` as their test
+enable, so in ``shift`` every flip-flop is clocked,
 while in capture and in functional operation under ``test_mode`` each register
 keeps its enable. There are eight chains, seven on
 ``clk`` and one on ``hclk``, so no chain crosses a domain and no lockup latch
