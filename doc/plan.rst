@@ -961,13 +961,14 @@ needs the widening that each tile was cut with. Following the WIDEN writes over
 AHB cannot give it, because a write near a tile's beat 0 races the capture in
 ``clk``. Sample and trailer beats are unchanged.
 
-The change is made in the metal layers alone, on the 1.2 final, with no cell
-added, removed, resized or moved. The base tree stays as released, so that make
-still builds the 1.2 final byte for byte. The RTL and test change is a patch in
-``eco/eco1/`` that make applies to a copy of the tree, and the change has a
-sign-off configuration of its own under the same locked limits, with a frozen
-check against the 1.2 final. A later base-layer release folds the patch into the
-RTL.
+The change is made in the metal layers alone, on the base final, with no cell
+added, removed, resized or moved. The base tree stays without it, because the
+locked main bench checks headers without the widening. The RTL and test change
+is a patch in ``eco/eco1/`` that make applies to a copy of the tree, and the
+change has a sign-off configuration of its own under the same locked limits,
+with a frozen check against the base final. Release 1.3 put it on the 1.2
+final; release 1.4 puts it on its own base final, whose register block has the
+mended crossings.
 
 Function and gates
 ~~~~~~~~~~~~~~~~~~
@@ -975,7 +976,7 @@ Function and gates
 In ``u_roi`` the header term of ``push_data`` takes ``sample_info[46:45]`` in
 bits 13:12, which is what ``widen_q`` loads on ``start_accept``. On a header the
 old bits are 0, so each bit becomes ``push_data[b] | start_accept &
-sample_info[b + 33]`` for b = 12 and 13. In the 1.2 netlist ``push_data[12]`` and
+sample_info[b + 33]`` for b = 12 and 13. In the base netlist ``push_data[12]`` and
 ``push_data[13]`` are single nets, each with two loads: the ``a22oi`` that
 selects the output register's next value and the D input of
 ``spare_data_q[b]``. The old driver stays, and the new gates take its loads:
@@ -994,10 +995,10 @@ selects the output register's next value and the D input of
      - A1 ``start_accept``, A2 ``sample_info[46]``, B1 old ``push_data[13]``
 
 ``start_accept`` is the B1 input of the ``a21oi`` that drives ``push_data[12]``.
-That net already has 8 loads, the Liberty fanout limit, so each bit takes the
-next copy back along its buffer chain with a load to spare (``net21641`` and
-``net13014``, 7 loads each). The widening comes from the D nets of ``widen_q``
-(``net24151`` and ``sample_info[46]``). The connect stage finds every net by
+Each bit takes the first copy back along its buffer chain with a load to spare
+under the Liberty fanout limit of 8 (on the 1.4 base ``net13181`` for both bits,
+4 loads before the change and 6 after). The widening comes from the D nets of
+``widen_q`` (``sample_info[45]`` and ``sample_info[46]`` on the 1.4 base). The connect stage finds every net by
 name and query and checks each assumption, such as the ``a21oi``, before it
 changes anything.
 
@@ -1005,9 +1006,11 @@ Spares
 ~~~~~~
 
 The fix takes its cells from the one cluster nearest the centroid of the four
-header registers, ``c15``, 139.4 um away. Its ``mux2_0`` cannot serve, because its
-X pin lies under a Metal2 wire of another net and the router found no access to
-it with that wire held. Bit 12 takes ``spare_c15_mux2_1``. Bit 13 takes the
+header registers, ``c15``, 144.8 um away on the 1.4 base. Its ``mux2_0`` is
+left out. On the 1.2 final its X pin lay under a Metal2 wire of another net and
+the router found no access to it with that wire held, and on the 1.4 base a
+route with both ``mux2`` left a Metal4 short and two antenna faults. Bit 12
+takes ``spare_c15_mux2_1``. Bit 13 takes the
 inverter that the output word fix in section Spare cells allows for, and an
 ``a21oi`` from the allowance of the keep or widening fix, since the output word
 fix has no ``a21oi``. The three spares lose ``dont_touch``, and the seven tie
@@ -1034,7 +1037,10 @@ The router works on Metal1 to Metal4 only. Nets that lose pins (the old
 ``push_data`` bits and three tie nets) are routed again, and the new nets are
 routed. The connect stage stops if a net that it routes again has a wire on a
 held layer. A net that only gains a pin keeps every wire, Metal5 included, and
-gets a branch from the new pin to its nearest wire on Metal2 to Metal4. Only
+gets a branch from the new pin to its wire on Metal2 to Metal4 nearest its
+driver's pin. The branch then meets the driver's diffusion below the layers it
+uses, which the antenna rule needs, since a net's far wires may reach their
+driver only over Metal5. Only
 those wires go back into the database, so 12 nets change and no other wire
 moves. The clock trunk keeps its wires too: the rule in section Clock tree that
 an ECO pass routes the trunk nets again whole applies to the base flow's repair
@@ -1044,17 +1050,17 @@ Tests
 ~~~~~
 
 * The patched bench passes on the patched RTL, on its synthesis and on the
-  change's final netlist. It fails on the 1.2 final's netlist with a message
-  that names header bits 13:12, and the 1.2 bench fails on the change's final.
+  change's final netlist. It fails on the base final's netlist with a message
+  that names header bits 13:12, and the main bench fails on the change's final.
 * Each run prints how many headers it checked at each widening. The runs reach
   all four values, so no case is added.
 * Coverage and mutants run on the patched design at the locked bars.
 * ``equiv`` proves the change's final against the synthesis of the patched RTL,
   and ``rtl`` against the patched RTL.
 * The frozen check holds the base layers, pins, pin order, outline and the held
-  layers against the 1.2 final, with no cell added, removed, resized or moved,
+  layers against the base final, with no cell added, removed, resized or moved,
   and at most the 12 nets above rerouted. The change's record names the 12 nets,
-  and the database differs from the 1.2 final in those nets' wires alone.
+  and the database differs from the base final in those nets' wires alone.
 * The routing check finds every net routed with no open, and the antenna check,
   DRC and LVS run on the change's final GDS, the extended nets included.
 * The floorplan check counts the spares used and left by kind, matches them

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings_layout.tcl]
+source [file join [file dirname [info script]] settings_spares.tcl]
 
 # PASSES
 # ECO_PASS=1 starts from the routed block and times it with the sign-off's own extraction of it.
@@ -227,6 +228,81 @@ if {![llength [hold_violators]]} {
   }
 }
 puts "Delay cells at hold endpoints: $delay_cells"
+
+# SPARE FLIP-FLOP CLOCK PINS
+# The tree stage hangs each spare flip-flop on a leaf net near it, which can leave one far from
+# that net's driver (spare_c30_sdff_1, 241 um away, 228 ps at the typical corner against the
+# 150 ps limit). Such a clock pin moves to the nearest leaf driver with a load to spare, since
+# a spare's clock arrival matters to nothing.
+set spare_clock_reach [expr {200 * [$block getDbUnitsPerMicron]}]
+proc iterm_distance {a b} {
+  lassign [[$a getInst] getLocation] ax ay
+  lassign [[$b getInst] getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+# A pin moves only between leaves that buffers alone join to the same clock port, so that no
+# scan chain changes domain and no spare goes behind a clock gate.
+proc clock_root {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+      return [lindex $ports 0]
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set net [$clock_pin getNet]
+  if {[dict exists $leaf_drivers [$net getName]]} continue
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    dict set leaf_drivers [$net getName] [list $driver [clock_root $net]]
+  }
+}
+set moved_clock_pins 0
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}_c*_sdff_* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set old_driver [net_driver $old_net]
+  if {$old_driver eq "NULL" || [iterm_distance $clock_pin $old_driver] <= $spare_clock_reach} continue
+  set root [clock_root $old_net]
+  if {$root eq ""} { error "[$inst getName] is far from its clock driver behind a clock gate" }
+  set best ""
+  set best_distance $spare_clock_reach
+  dict for {name leaf} $leaf_drivers {
+    lassign $leaf driver leaf_root
+    set net [$block findNet $name]
+    if {$net eq $old_net || $leaf_root ne $root || [llength [$net getITerms]] > 8} continue
+    set distance [iterm_distance $clock_pin $driver]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no leaf clock net within reach of [$inst getName]" }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr moved_clock_pins
+  puts [format "ECO: %s clock pin on %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] $root [$old_net getName] \
+    [expr {[iterm_distance $clock_pin $old_driver] / double([$block getDbUnitsPerMicron])}] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+puts "ECO: spare flip-flop clock pins moved: $moved_clock_pins"
 
 # LEGALIZE
 # Cells with their old master are locked, so that only new and resized cells move.

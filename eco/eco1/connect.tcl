@@ -253,10 +253,16 @@ foreach inst $used_spares {
 foreach net $rerouted {
   puts $report "net [$net getName] route"
 }
+# A branch joins its net at the wire nearest the net's driver, so that the branch meets the
+# driver's diffusion through the layers below it. Joined at the wire nearest the new pin, the
+# widening's branches reached their drivers only over Metal5 and broke the antenna rule on
+# Metal3 (sample_info[45] and [46], cumulative ratios 376 and 358 against 200).
 foreach entry $extended {
   lassign $entry net name pin
   set box [[[$block findInst $name] findITerm $pin] getBBox]
-  puts $report "net [$net getName] extend $name $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+  set anchor [[driver $net] getBBox]
+  puts $report "net [$net getName] extend $name $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]\
+    [expr {([$anchor xMin] + [$anchor xMax]) / 2}] [expr {([$anchor yMin] + [$anchor yMax]) / 2}]"
 }
 close $report
 puts "Changed nets: [expr {[llength $rerouted] + [llength $extended]}], spares used: [llength $used_spares]"

@@ -209,22 +209,28 @@ def held_shapes(name, rule, paths, widths, via_layers, rules, units):
     return shapes
 
 
-def branch_pin(lines, index, inst, pin, x, y, name):
-    """The wire on Metal2 to Metal4 nearest (x, y) becomes the pin of branch index."""
+def branch_pin(lines, index, inst, pin, x, y, name, via_layers, widths, units):
+    """The via on Metal2 to Metal4 nearest (x, y), the net's driver, becomes the pin of branch
+    index: a square of the layer's wire width on the via's point, so that the branch ends on a
+    point of the held wire and joins it there when it is appended."""
     best = None
     for position, line in enumerate(lines):
         words = line.split()
-        if words[0] != "R" or words[1] not in BRANCH_LAYERS:
+        if words[0] != "V":
             continue
-        x1, y1, x2, y2 = (int(value) for value in words[2:6])
-        distance = max(x1 - x, 0, x - x2) + max(y1 - y, 0, y - y2)
+        metals = [layer for layer in (via_layers[words[1]][-1], via_layers[words[1]][0]) if layer in BRANCH_LAYERS]
+        if not metals:
+            continue
+        vx, vy = int(words[2]), int(words[3])
+        distance = abs(vx - x) + abs(vy - y)
         if best is None or distance < best[0]:
-            best = (distance, position)
+            best = (distance, metals[0], vx, vy)
     if best is None:
-        fail("net %s has no wire on %s for a branch" % (name, ", ".join(BRANCH_LAYERS)))
-    words = lines[best[1]].split()
+        fail("net %s has no via on %s for a branch" % (name, ", ".join(BRANCH_LAYERS)))
+    distance, layer, vx, vy = best
+    half = int(round(widths[layer] * units / 2))
     lines = list(lines)
-    lines[best[1]] = "B %d %s %s %s" % (index, inst, pin, " ".join(words[1:6]))
+    lines.append("B %d %s %s %s %d %d %d %d" % (index, inst, pin, layer, vx - half, vy - half, vx + half, vy + half))
     return lines
 
 
@@ -247,7 +253,8 @@ def encoder_steps(name, rule, paths):
 
 def main():
     # held: one line a shape of each net that keeps its wires (N net, R layer x1 y1 x2 y2,
-    # V via x y), and the pin of each branch (B index inst pin layer x1 y1 x2 y2).
+    # V via x y), the pin of each branch (B index inst pin layer x1 y1 x2 y2), and each further
+    # pin that joins a net's branch (J index first inst pin).
     # routes: one line a step of dbWireEncoder (N net, or A net for a branch to append;
     # P layer, T layer, X x y [ext], V via, R dx1 dy1 dx2 dy2).
     parser = argparse.ArgumentParser(description="wires of a DEF's regular nets")
@@ -265,10 +272,16 @@ def main():
         if words and words[0] == "net" and words[2] == "route":
             rerouted.add(words[1])
         elif words and words[0] == "net" and words[2] == "extend":
-            branches.append((words[1], words[3], words[4], int(words[5]), int(words[6])))
+            if len(words) != 9:
+                fail("changed.txt: a branch needs its pin and its driver's place: %s" % line.strip())
+            branches.append((words[1], words[3], words[4], int(words[7]), int(words[8])))
     if not rerouted and not branches:
         fail("no changed nets in %s" % args.changed)
-    branch_names = {"eco1_branch_%d" % index: branch[0] for index, branch in enumerate(branches)}
+    # A net that gains several pins gets one branch net for them all, named after its first.
+    first_branch = {}
+    for index, branch in enumerate(branches):
+        first_branch.setdefault(branch[0], index)
+    branch_names = {"eco1_branch_%d" % index: net for net, index in first_branch.items()}
 
     widths, via_layers = lef_layers(args.lef)
     units, rules, def_vias, nets = def_sections(args.def_file)
@@ -286,8 +299,10 @@ def main():
                     continue
                 lines = held_shapes(name, rule, paths, widths, via_layers, rules, units)
                 for index, (net, inst, pin, x, y) in enumerate(branches):
-                    if net == name:
-                        lines = branch_pin(lines, index, inst, pin, x, y, name)
+                    if net == name and first_branch[net] == index:
+                        lines = branch_pin(lines, index, inst, pin, x, y, name, via_layers, widths, units)
+                    elif net == name:
+                        lines = list(lines) + ["J %d %d %s %s" % (index, first_branch[net], inst, pin)]
                 out.write("N %s\n" % name)
             else:
                 if name in rerouted:

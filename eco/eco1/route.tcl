@@ -15,8 +15,8 @@ set tech [[ord::get_db] getTech]
 
 # HELD NETS
 # Every net that is not routed again becomes special, with its wires as fixed shapes, so that
-# the router can neither move nor reroute it. A net that gains a pin gets a branch net from that
-# pin to the nearest of its wires, which stands in as the branch's pin.
+# the router can neither move nor reroute it. A net that gains pins gets one branch net from
+# them to a via of its wire near its driver, which stands in as the branch's pin.
 proc shape_layer {name} {
   global tech layers
   if {![info exists layers($name)]} {
@@ -72,6 +72,15 @@ while {[gets $file line] >= 0} {
       odb::dbBox_create $bpin [shape_layer $layer] $x1 $y1 $x2 $y2
       $bpin setPlacementStatus FIRM
       puts "Branch $index to [$net getName] from $inst/$pin at $layer $x1 $y1 $x2 $y2"
+    }
+    J {
+      lassign [split $line] kind index first inst pin
+      set branch [$block findNet eco1_branch_$first]
+      if {$branch eq "NULL"} { error "held.txt: pin $index joins branch $first, which has no net" }
+      set iterm [[$block findInst $inst] findITerm $pin]
+      $iterm disconnect
+      $iterm connect $branch
+      puts "Branch $first to [$net getName] also from $inst/$pin"
     }
     default { error "held.txt: unread line $line" }
   }

@@ -14,13 +14,52 @@ set tech [[ord::get_db] getTech]
 # WIRES OF THE CHANGED NETS
 # The scratch route's wires, encoded step by step as the DEF reader would. A branch is encoded
 # on a net of its own and then appended to the wire of the net that it extends.
+# A branch's end lies somewhere on its pin, a square on a via of the held wire. The extraction
+# and the antenna check join an appended path to the held wire only at a common point, and a
+# branch that ended off the via's centre was left open there (spare_c15_aoi21_0/A1 on net13181).
+# So each branch gets a short piece on the pin's layer from the via's centre to its end.
+set pin_boxes {}
+set file [open $connect_dir/held.txt]
+while {[gets $file line] >= 0} {
+  switch -- [string index $line 0] {
+    N { set held_net [string range $line 2 end] }
+    B { dict lappend pin_boxes $held_net [lrange [split $line] 4 8] }
+  }
+}
+close $file
+
 set encoder [odb::dbWireEncoder]
 set open ""
 set nets 0
 set branches 0
+set joins 0
+proc join_pins {net} {
+  global encoder pin_boxes points tech joins
+  if {![dict exists $pin_boxes [$net getName]]} { error "no branch pin for [$net getName]" }
+  set reached 0
+  foreach box [dict get $pin_boxes [$net getName]] {
+    lassign $box layer x1 y1 x2 y2
+    set cx [expr {($x1 + $x2) / 2}]
+    set cy [expr {($y1 + $y2) / 2}]
+    foreach point $points {
+      lassign $point point_layer px py
+      if {$point_layer ne $layer || $px < $x1 || $px > $x2 || $py < $y1 || $py > $y2} continue
+      incr reached
+      if {$px == $cx && $py == $cy} break
+      $encoder newPath [$tech findLayer $layer] ROUTED
+      $encoder addPoint $cx $cy
+      $encoder addPoint $px $py
+      incr joins
+      break
+    }
+  }
+  if {$reached == 0} { error "a branch of [$net getName] reaches none of its pins" }
+}
 proc close_wire {} {
   global encoder open block
   if {$open eq ""} return
+  lassign $open kind net
+  if {$kind eq "A"} { join_pins $net }
   $encoder end
   lassign $open kind net
   if {$kind eq "A"} {
@@ -51,14 +90,17 @@ while {[gets $file line] >= 0} {
       }
       $encoder begin $wire
       set open [list [lindex $words 0] $net]
+      set points {}
     }
     P {
       set layer [$tech findLayer [lindex $words 1]]
       if {$layer eq "NULL"} { error "no layer [lindex $words 1]" }
       $encoder newPath $layer ROUTED
+      set path_layer [lindex $words 1]
     }
     X {
       $encoder addPoint {*}[lrange $words 1 end]
+      lappend points [list $path_layer [lindex $words 1] [lindex $words 2]]
     }
     V {
       set via [$tech findVia [lindex $words 1]]
@@ -69,6 +111,12 @@ while {[gets $file line] >= 0} {
         if {$via eq "NULL"} { error "no via [lindex $words 1]" }
         $encoder addVia $via
       }
+      set via_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      set path_layer [lindex $via_layers [expr {[lindex $via_layers 0] eq $path_layer}]]
+      if {[llength $points]} {
+        lassign [lindex $points end] last_layer vx vy
+        lappend points [list $path_layer $vx $vy]
+      }
     }
     R {
       $encoder addRect {*}[lrange $words 1 end]
@@ -78,7 +126,7 @@ while {[gets $file line] >= 0} {
 }
 close_wire
 close $file
-puts "Nets routed again: $nets, branches appended: $branches"
+puts "Nets routed again: $nets, branches appended: $branches, joined to their pin's via: $joins"
 
 # CHECKS
 set unrouted {}
