@@ -123,8 +123,18 @@ puts [format "Spare cluster %s, %.1f um from the centroid of the %d header regis
   [expr {[lindex $best 1] / double($dbu)}] [llength $registers]]
 
 # GATES
-# Each bit takes a free mux2 of the cluster, or else an a21oi and an inverter, which give
-# push_data | start_accept & widening in two stages.
+# Each bit takes a free mux2 of the cluster while another stays free for a later change, or else
+# an a21oi and an inverter, which give push_data | start_accept & widening in two stages. With
+# both mux2 taken, no register kept a free mux2 within 400 um (412.6 um on the 1.4 base).
+proc free_count {kind} {
+  global block cluster blocked_spares taken
+  set count 0
+  for {set index 0} {1} {incr index} {
+    set inst [$block findInst ${cluster}_${kind}_$index]
+    if {$inst eq "NULL"} { return $count }
+    if {[$inst getName] ni $blocked_spares && [$inst getName] ni $taken} { incr count }
+  }
+}
 proc free_spare {kind} {
   global block cluster blocked_spares taken
   for {set index 0} {1} {incr index} {
@@ -139,7 +149,7 @@ proc free_spare {kind} {
 
 set taken {}
 foreach bit $changed_bits {
-  set mux [free_spare mux2]
+  set mux [expr {[free_count mux2] > 1 ? [free_spare mux2] : ""}]
   if {$mux ne ""} {
     set gates($bit) [list $mux]
   } else {

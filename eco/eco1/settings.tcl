@@ -12,8 +12,6 @@ set eco_top_layer Metal4
 set held_layers {Metal5 TopMetal1 TopMetal2}
 
 # SPARES
-# With spare_c15_mux2_0 on bit 12 and spare_c15_mux2_1 on bit 13, the route with every other
-# wire held ends with a Metal4 short between start_accept and a branch and two antenna faults.
-set blocked_spares {spare_c15_mux2_0}
+set blocked_spares {}
 # The spares that the change uses, as the connect stage picks them
-set change_spares {spare_c15_mux2_1 spare_c15_aoi21_0 spare_c15_inv_0}
+set change_spares {spare_c15_mux2_0 spare_c15_aoi21_0 spare_c15_inv_0}
