@@ -1006,24 +1006,16 @@ Spares
 ~~~~~~
 
 The fix takes its cells from the one cluster nearest the centroid of the four
-header registers, ``c15``, 144.8 um away on the 1.4 base. Its ``mux2_0`` is
-left out. On the 1.2 final its X pin lay under a Metal2 wire of another net and
-the router found no access to it with that wire held, and on the 1.4 base a
-route with both ``mux2`` left a Metal4 short and two antenna faults. Bit 12
-takes ``spare_c15_mux2_1``. Bit 13 takes the
+header registers, ``c15``, 144.8 um away on the 1.4 base. A bit takes a
+``mux2`` only while another stays free in the cluster, because with both
+``mux2`` of ``c15`` used a register would lie 412.6 um from a free ``mux2``,
+over the 400 um bound. Bit 12 takes ``spare_c15_mux2_0``. Bit 13 takes the
 inverter that the output word fix in section Spare cells allows for, and an
 ``a21oi`` from the allowance of the keep or widening fix, since the output word
 fix has no ``a21oi``. The three spares lose ``dont_touch``, and the seven tie
-loads that they held are freed (``spare_c15_tielo_net5`` and ``net2`` keep 5
-loads each, ``net0`` keeps 7).
-
-``c15`` has no usable ``mux2`` left after this change. The floorplan check
-counts ``spare_c15_mux2_0`` as out of reach, and with ``c15`` left out every
-register still lies within 391.7 um of a cluster with a free ``mux2``, under the
-400 um bound. A later fix of the output word that needs two ``mux2`` would take
-them from ``c14`` or ``c23``, or use ``aoi22`` and inverters in ``c15``. Pin
-access is known only for the spares that a route has tried, so a later change
-reads its router's report before it settles on a cell.
+loads that they held are freed. Pin access is known only for the spares that a
+route has tried, so a later change reads its router's report before it settles
+on a cell.
 
 Layers held
 ~~~~~~~~~~~
@@ -1036,13 +1028,14 @@ which every net outside the change is special and its wires are fixed shapes.
 The router works on Metal1 to Metal4 only. Nets that lose pins (the old
 ``push_data`` bits and three tie nets) are routed again, and the new nets are
 routed. The connect stage stops if a net that it routes again has a wire on a
-held layer. A net that only gains a pin keeps every wire, Metal5 included, and
-gets a branch from the new pin to its wire on Metal2 to Metal4 nearest its
-driver's pin. The branch then meets the driver's diffusion below the layers it
-uses, which the antenna rule needs, since a net's far wires may reach their
-driver only over Metal5. Only
-those wires go back into the database, so 12 nets change and no other wire
-moves. The clock trunk keeps its wires too: the rule in section Clock tree that
+held layer. A net that only gains pins keeps every wire, Metal5 included, and
+gets one branch from its new pins to a via of its wire on Metal2 to Metal4
+nearest its driver's pin. The branch then meets the driver's diffusion below
+the layers it uses, which the antenna rule needs, since a net's far wires may
+reach their driver only over Metal5. It also ends on a point of the held wire,
+where the extraction joins it. Only those wires go back into the database, so
+11 nets change (8 routed again and 3 branched, ``net13181`` with two new pins)
+and no other wire moves. The clock trunk keeps its wires too: the rule in section Clock tree that
 an ECO pass routes the trunk nets again whole applies to the base flow's repair
 passes, not to a metal-only change.
 
@@ -1059,7 +1052,7 @@ Tests
   and ``rtl`` against the patched RTL.
 * The frozen check holds the base layers, pins, pin order, outline and the held
   layers against the base final, with no cell added, removed, resized or moved,
-  and at most the 12 nets above rerouted. The change's record names the 12 nets,
+  and at most 12 nets rerouted. The change's record names the 11 nets,
   and the database differs from the base final in those nets' wires alone.
 * The routing check finds every net routed with no open, and the antenna check,
   DRC and LVS run on the change's final GDS, the extended nets included.

@@ -614,7 +614,7 @@ release final, idle is 4.8% and one group 54.1% of full load (runs
 Header widening change
 ----------------------
 
-Release 1.3's change (Azov-DECON plan, Header widening change) is tested by the
+The header widening change (Azov-DECON plan, Header widening change) is tested by the
 same runs on a copy of the tree with the change's patch applied, whose bench
 part changes only what the header's new bits need:
 
@@ -634,7 +634,7 @@ part changes only what the header's new bits need:
   1``, run ``eco1_function2``).
 * The unit vectors of the output side expect the new header word.
 
-The patched bench fails on the base RTL and on the 1.2 final, and the 1.2 bench
-fails on the change's final (record Release 1.3, section Benches both ways).
-Coverage and the mutants drawn are those of release 1.2, with the same
-verdicts.
+The patched bench fails on the base RTL and on the 1.2 final, and the main
+bench fails on the change's final (record Release 1.3, section Benches both
+ways). The change's sign-off runs its own coverage and mutants on the patched
+design at the locked bars.

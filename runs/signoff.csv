@@ -7,19 +7,19 @@ azov_decon,bench_latency_cycles,2234
 azov_decon,bench_one_group_end_ns,364376
 azov_decon,bench_one_group_start_ns,220364
 azov_decon,bench_tile_cycles,2048
-azov_decon,cell_area_um2,1.4545e+06
+azov_decon,cell_area_um2,1.47714e+06
 azov_decon,core_area_um2,3.92164e+06
 azov_decon,die_area_um2,4.06938e+06
 azov_decon,excepted_endpoints,442
 azov_decon,exceptions,10
-azov_decon,hold_slack_ns,0.050038
+azov_decon,hold_slack_ns,0.050065
 azov_decon,max_delays_ns,8.333
 azov_decon,period_ns,8.333
-azov_decon,power_mw,75.4474
-azov_decon,setup_slack_ns,0.238006
-azov_decon,synth_cells,59076
-azov_decon,timed_endpoints,50003
-azov_decon,wire_length_um,4.14886e+06
+azov_decon,power_mw,75.8861
+azov_decon,setup_slack_ns,0.220356
+azov_decon,synth_cells,61095
+azov_decon,timed_endpoints,50198
+azov_decon,wire_length_um,4.24444e+06
 azov_decon_eco1,bench_full_load_end_ns,525297
 azov_decon_eco1,bench_full_load_start_ns,429290
 azov_decon_eco1,bench_idle_end_ns,224998

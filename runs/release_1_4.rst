@@ -1,0 +1,207 @@
+Release 1.4
+===========
+
+Release 1.4 is release 1.3's function with the register block's crossings
+mended, on a new base layout. Its RTL is ``rtl/`` of ``aaea5df``. The header's
+widening is still the patch in ``eco/eco1/``, applied by the change's stages
+as a metal-only change on the new base final, because the locked main bench
+checks headers without it.
+
+The fault
+---------
+
+Two crossings between ``hclk`` and ``clk`` carried data that the sending
+domain's own reset cleared, while the receiving domain could still take that
+data behind its synchronized request or acknowledge for up to two of its own
+clock edges.
+
+* The configuration registers ``CTRL``, ``GROUP0`` and ``GROUP1`` were
+  themselves the snapshot, with ``hresetn`` as their asynchronous clear.
+  ``hresetn`` also clears ``config_request``, but ``u_config_request_sync``
+  still holds the request for two ``clk`` edges, and the capture then loaded
+  the reset settings (threshold 0x7FFF, widening 0). A tile taken during the
+  reset was cut with settings that nobody wrote.
+* ``access_error`` in ``clk`` took ``rst_n`` as its clear. ``u_access_ack_sync``
+  in ``hclk`` still delivered the acknowledge, so a refused window access
+  answered OKAY.
+
+The mend
+--------
+
+* ``hclk`` loads a snapshot without reset (37 flip-flops) when a transfer
+  starts, and ``clk`` captures that. The registers that the host reads keep
+  their ``hresetn`` reset.
+* The window access's address and write flag load, like its data, when the
+  access starts (11 flip-flops without reset), so an address phase after a
+  reset can't move them.
+* ``access_error`` has no reset, like ``access_read_data``, and changes only
+  when ``clk`` answers an access.
+
+After ``hresetn`` falls, ``clk`` takes a request in flight within three of its
+cycles or never, and ``hclk`` starts the next transfer or access no sooner
+than four ``hclk`` cycles later, so the snapshot and the access words stay
+still while ``clk`` can take them at any ``hclk`` period above three quarters
+of the ``clk`` period (Azov-DECON specification, Clocks and resets). The
+qualified crossing entries of both sign-off configurations give these reasons.
+
+Strikes
+-------
+
+The register block's unit bench (``make unit-ahb``) asserts ``hresetn`` at 100
+times in 0.5 ns steps from the rise of a ``GROUP0`` request (0x0001_0000 to
+0x0002_00C8, with ``GROUP1`` at 0x0003_0055), once for 40 ns and once for
+1 us. At every ``clk`` edge until the reset snapshot has been captured it
+checks that ``clk`` holds the old or the new settings of both groups. It then
+asserts ``rst_n`` at 100 times in 0.5 ns steps after ``clk`` has refused a
+window access (``ENABLE`` set), for 60 ns and for 300 ns, on reads and writes,
+and checks that each access answers ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register block
+     - ``hresetn`` strikes failed
+     - ``rst_n`` strikes failed
+     - run
+   * - release 1.3 (``82d8a38``)
+     - 67 of 200, ``clk`` left at 0x7FFF and widening 0 for 128 cycles or
+       more, strikes 1.0 to 19.5 ns after the request
+     - 127 of 200 answered OKAY, strikes 5.0 to 49.5 ns after the refusal
+     - ``unit_ahb_pre_mend``
+   * - mended (``aaea5df``)
+     - 0 of 200 (8 kept the old settings, 192 took the new, each followed by
+       the reset snapshot)
+     - 0 of 200
+     - ``unit_ahb``
+
+The main bench passes 16 of 16 runs on the mended RTL (``bench_mend``), with
+the same tile period and latency as before (2,048 and 2,234 cycles). The
+strike cases run in Icarus on the RTL only. No strike moves an address phase
+into a reset, so the window words' own loading is covered by the argument
+above, not by a strike.
+
+Base layout
+-----------
+
+``make final THREADS=8`` built every stage of the mended RTL from an empty
+build folder (21:21 to 22:57, run ``r14_final``). Synthesis gave 61,102
+cells. Global route read -0.489 ns of setup at slow, on an ``o21ai_1`` inside
+the first twiddle rotator that drives 225 fF through a 3.34 ns edge. The
+sign-off's extraction of the routed block read -0.862 ns, and the first ECO
+pass sized 20 cells and swapped pins on 7, after which both passes left no
+setup or hold miss at any corner by their own extraction.
+
+The first record run on that final (``r14_record_first``) failed one check:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 227.79 ps (at most 150), spare_c30_sdff_1/CLK; 2 of 11867 pins over
+
+The tree stage had hung ``spare_c30_sdff_1`` on the leaf of
+``clock_tap_ne_s_1_10``, 241 um from that buffer, beside a spare flip-flop of
+cluster ``c40``. The ECO passes now move a spare flip-flop's clock pin that
+lies over 200 um from its leaf driver to the nearest leaf of the same clock,
+joined to the port by buffers alone, with a load to spare. On this final that
+moved one pin, to ``net26139`` 29 um away, and the second pass moved none.
+The other checks of the first run passed, LVS, ``equiv``, ``rtl`` and the
+mutants among them. Its extra DRC decks were stopped when the final was
+rebuilt.
+
+The change on the new base
+--------------------------
+
+The connect stage picks cluster ``c15``, 144.8 um from the four header
+registers, as in release 1.3. Both bits take ``start_accept`` from
+``net13181`` (4 loads), and the widening from ``sample_info[45]`` and
+``sample_info[46]``. With release 1.3's picks, ``spare_c15_mux2_1`` for bit 12
+and ``spare_c15_aoi21_0`` with ``spare_c15_inv_0`` for bit 13 and ``mux2_0``
+left out, the change's floorplan check failed: with no usable ``mux2`` left in
+``c15``, a register lay 412.6 um from a cluster with a free ``mux2``, against
+the plan's 400 um (``r14_eco1_own_first``). A trial with both ``mux2`` had
+left a Metal4 short and two antenna faults in the route
+(``r14_eco1_mux2_trial``, branches joined at their nearest wires). A bit now
+takes a ``mux2`` only while another stays free, so bit 12 takes
+``spare_c15_mux2_0``, which routes clean, and ``mux2_1`` stays free.
+
+Two faults of the branches needed changes to the change's stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch joined at
+     - result on the change's final
+   * - the net's wire nearest the new pin (release 1.3's rule)
+     - antenna faults on ``sample_info[45]`` and ``[46]``, cumulative ratios
+       376 and 358 on Metal3 against 200, because those wires reach their
+       drivers only over Metal5
+   * - the wire nearest the driver's pin
+     - antenna clean, but ``parasitics`` failed on ``net13181``, whose branch
+       to ``spare_c15_mux2_1/S`` ended off the held wire's points and was
+       left open in the extraction (run ``r14_eco1_quick_first``)
+   * - a via of the wire nearest the driver, one branch net for every new pin
+       of a net
+     - antenna clean, every branch on a point of its net's wire, 11 nets
+       changed (8 routed again, 3 branched)
+
+The scratch route reports shorts between each branch and its own net where
+the branch meets its pin on the held via. Those shapes belong to one net once
+spliced, and the sign-off's routing, antenna, LVS and DRC checks judge the
+spliced final.
+
+Base level sign-off
+-------------------
+
+The record run on the base final (``r14_record``, ``signoff run
+signoff/azov_decon.toml -j 6 --record``, 23:44 to 01:58) gave **SIGNOFF
+PASS** with 29 checks passed and wrote the level's rows into
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 8231 s
+   SIGNOFF PASS azov_decon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (``rel12_record``)
+     - release 1.4 base (``r14_record``)
+   * - cells after synthesis
+     - 59,076
+     - 61,095
+   * - setup at slow (``func``); hold at fast
+     - +0.238 ns; +0.050 ns
+     - +0.220 ns; +0.050 ns
+   * - clock pin slew at typical
+     - 109.15 ps
+     - 106.62 ps
+   * - power at full load; of it clock
+     - 75.45 mW; 13.51 mW
+     - 75.89 mW; 13.45 mW
+   * - IR drop on ``VDD``
+     - 0.30%
+     - 0.29%
+   * - ``equiv`` registers; ``rtl`` registers proved
+     - every register; 103 points on random cycles
+     - 11,790 of 11,790; 12,008 of 12,111, 103 points on random cycles
+   * - DRC with the extra decks; LVS
+     - 0 markers; clean
+     - 0 markers (862 rules); clean
+
+The own checks on the same final passed (``r14_own``): clock tree ``clk``
+2.153 to 2.626 ns with 0.473 ns of skew, within 2.7 and 0.6 ns; idle 6.1% and
+one group 55.4% of 59.31 mW of standard cells; 98.7% of flip-flops behind
+gates; scan shift through every chain; reset recovery +4.793 ns at slow;
+every register within 323.8 um of a spare cluster; views 329 of 329.
+
+The ``crossings`` check reads structure only. The two qualified entries'
+reasons rest on the strikes above and on the reset widths of the
+specification, which no check of the sign-off measures.

@@ -8,63 +8,67 @@ inverse transforms, and sends the samples above a per-group threshold out on a
 second stream. Registers and the spectrum load use AHB-Lite. The block is hardened
 flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
-![Routed layout of azov_decon, the release 1.3 final: the 1.2 final with the header widening change in its metal layers (eco1_final; picture by make eco1-pictures)](runs/layout.png)
+![Routed layout of azov_decon, the release 1.4 final: the 1.4 base final with the header widening change in its metal layers (picture by make eco1-pictures, run r14_eco1_own)](runs/layout.png)
 
-## Status: release 1.2 signed off, release 1.3 recorded
+## Status: release 1.2 signed off; release 1.4 base level passes its record run, its change level is in sign-off
 
 | release | commit | judging run | what changed |
 |---|---|---|---|
 | 1.0 | `118b3fb` | `rel2_release` (SIGNOFF PASS, release bars) | first release: the final of the clock trunk |
 | 1.1 | `2a302fe` | `rel11_release` (SIGNOFF PASS, release bars) | clock power recovery on the same RTL: local clock trees grown in eights from the sinks and sized for their load, no dummy loads, the core reset and the gate copies' enable nets built as buffered trees, the trunk's double-width rule kept through the ECO; `clk` network 31.93 to 11.35 mW in the sign-off's power check |
 | 1.2 | `ba361a0` | `rel12_release` (SIGNOFF PASS, release bars) | spare cells in the base layers on the same RTL: 42 clusters of 1,566 spare gates, ties and scan flip-flops within 333 um of every register; register names kept through synthesis and the tree stage, so that `equiv` and `rtl` pair every register in both full runs; a tree stage that balances to a window set once and pads register leaves for setup, and global route that buffers long stages: worst setup at slow +0.086 to +0.238 ns, `clk` skew 0.568 to 0.391 ns |
-| 1.3 | to come | its release run from a clean checkout is still to come; record run `eco1_record` | the header beat carries the tile's widening in `tdata[13:12]`, a metal-only change on the 1.2 final through three spare cells, with Metal5 and the grid's layers held |
+| 1.3 | `82d8a38` | record run `eco1_record` only; never released | the header beat carries the tile's widening in `tdata[13:12]`, a metal-only change on the 1.2 final. Its register block lets a reset of one domain change a crossing's data while the other domain may still take it (`unit_ahb_pre_mend`), so it is replaced by 1.4 |
+| 1.4 | to come | base level: record run `r14_record` (SIGNOFF PASS); change level: record run `r14_eco1_record` in progress; the release run from a clean checkout is still to come | the register block's crossings mended on a new base layout, with 1.3's header widening as the same metal-only change on that base |
 
-### Release 1.3: the header's widening
+### Release 1.4: crossings mended
 
-Release 1.3 changes the function in the metal layers alone, on the 1.2 final:
-the header beat carries the tile's widening in `tdata[13:12]`, the value
-taken with its beat 0, so that the event formatter downstream no longer has to
-follow the `GROUPn` writes, which race a tile's capture (interface, Output
-stream). Its RTL is 1.2's, frozen at `3adca58`, with the patch in
-`eco/eco1/`: `make` applies it to a copy under `build/eco1/`, and the base
-tree stays as released, so that `make final` still builds the 1.2 final byte
-for byte. A later base-layer release folds the patch into `rtl/`. The plan's
-section Header widening change gives the gates, the spares, the layers held
-and the tests, and the record [Release 1.3](runs/release_1_3.rst) gives the
-runs.
+In the register block, the configuration snapshot that `clk` captures, and
+the window access's address, write flag and data, are registers without reset
+in `hclk` that load only when a transfer or access starts. The window answer
+`access_error` in `clk` has no reset, like the read data. Neither `hresetn`
+nor `rst_n` can then change a crossing's data while the other domain may
+still take it (Azov-DECON specification, Clocks and resets). Every other
+function is 1.3's, the header's widening included, which stays the patch in
+`eco/eco1/` applied by the change's stages on the new base final, because the
+locked main bench checks headers without it. The record
+[Release 1.4](runs/release_1_4.rst) gives the fault, the mend, the strikes and
+the layout runs.
 
-| figure of the change | value | run |
+| figure | value | run |
 |---|---|---|
-| spares used | `spare_c15_mux2_1` (bit 12), `spare_c15_aoi21_0` and `spare_c15_inv_0` (bit 13), cluster `c15`, the nearest to the four header registers | `eco1_final`, `eco1_own` |
-| cells added, removed, resized, moved | 0, 0, 0, 0 (`frozen`) | `eco1_record` |
-| nets rerouted | 12 of at most 12: 8 routed again, 4 that only gain a pin extended by a branch, every other wire as in 1.2 | `eco1_record`, `eco1_final` |
-| layers held | Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2 and the base layers unchanged (`frozen`); the new wires on Metal1 to Metal4 and Via1 to Via3 | `eco1_record` |
-| changed paths, worst setup at slow through `push_data[12]` and `[13]` | 1.620 and 2.179 ns (1.2: 2.049 and 2.558 ns); the header registers' worst paths 1.570 and 1.610 ns as in 1.2 | `eco1_own` |
-| bench both ways | the patched bench passes on the patched RTL, its synthesis and the change's final, and fails on the 1.2 final naming header bits 13:12; the 1.2 bench fails on the change's final | `eco1_partial`, `eco1_bench_on_base`, `base_bench_on_eco1` |
-| spares left | 1,563 of 1,566 unused, `spare_c15_mux2_0` of them out of the router's reach; every register within 332.9 um of a free `inv` or `aoi21`, 391.7 um of a usable `mux2` | `eco1_own` |
+| register block unit bench, 200 `hresetn` strikes across a configuration transfer and 200 `rst_n` strikes after a refused window access | 1.3's block: 67 and 127 strikes failed; mended block: 0 and 0 | `unit_ahb_pre_mend`, `unit_ahb` |
+| main bench on the mended RTL | 16 of 16 runs, tile period 2,048 and latency 2,234 cycles as before | `bench_mend`, `r14_record` |
+| base level, record run with the kit's extra DRC decks | **SIGNOFF PASS**, 29 checks passed; DRC 862 rules, 0 markers (8,231 s); LVS clean | `r14_record` |
+| `equiv`, base final against its synthesis | 11,790 of 11,790 registers, 2,012 of 2,012 macro inputs, 72 of 72 outputs | `r14_record` |
+| `rtl`, base final against the RTL | 12,008 of 12,111 registers proved, 103 points on 64 random runs of 20,000 cycles with 0 differences | `r14_record` |
+| setup at slow (`func`), hold at fast, base final | +0.220 ns, +0.050 ns; `shift` setup +7.009 ns | `r14_record` |
+| power at full load, of it clock; clock pin slew at typical; IR drop | 75.89 mW, 13.45 mW; 106.62 ps; 0.29% on `VDD` | `r14_record` |
+| cells after synthesis | 61,095 (1.2: 59,076) | `r14_record` |
+| mutants caught by the main bench | 26 of 30, control 16 of 20 | `r14_record` |
+| spare flip-flop clock pins moved by the ECO passes | 1 (`spare_c30_sdff_1`, 241 um from its leaf driver gave 228 ps of clock pin slew in `r14_record_first`) | `r14_final2` |
 
-The 1.3 figures come from the change's final as the stages of `010a457`
-build it, with the record run on the tree of `b5a1335`.
+### The header's widening (change eco1)
+
+The header beat carries the tile's widening in `tdata[13:12]`, the value taken
+with its beat 0, so that the event formatter downstream need not follow the
+`GROUPn` writes, which race a tile's capture (interface, Output stream). The
+change is made in the metal layers alone on the base final: `make` applies
+the patch to a copy under `build/eco1/`, synthesises it, and the change's
+stages connect three spare cells and route only the changed nets on Metal1 to
+Metal4 with every other wire held. The plan's section Header widening change
+gives the gates, the spares, the layers held and the tests.
+
+| figure of the change on the 1.4 base | value | run |
+|---|---|---|
+| spares used | `spare_c15_mux2_0` (bit 12), `spare_c15_aoi21_0` and `spare_c15_inv_0` (bit 13), cluster `c15`, 144.8 um from the four header registers; `spare_c15_mux2_1` stays free | `r14_eco1_own` |
+| nets changed | 11: 8 routed again, 3 branched from a via of their wire nearest the driver (`net13181` with two new pins) | `r14_eco1_quick2` |
+| cells added, removed, resized, moved | 0, 0, 0, 0 (`frozen`) | `r14_eco1_quick2` |
+| spare reach after the change | every register within 323.8 um of a cluster with a free `mux2`, `aoi21` or `inv` | `r14_eco1_own` |
 
 The change's own sign-off configuration, `signoff/azov_decon_eco1.toml`,
 includes the locked limits unchanged and adds the `[frozen]` table against
-the 1.2 final with its goals. Its record run (`eco1_record`, `make
-eco1-signoff-record`) gave **SIGNOFF PASS** with 30 checks passed, the frozen check, the goals
-on its figures and the kit's extra DRC decks (862 rules, 0 markers) among
-them, with `equiv` and `rtl` pairing every register, and wrote its rows into
-`runs/signoff.csv` beside the base level's. The release run, `make signoff`
-from a clean checkout with `build/` a link to an empty folder, which builds
-both finals and runs both levels with the release bars and the own checks,
-is still to come, so 1.2 stays the signed-off release until it passes.
-
-Every target of 1.2 holds on the 1.3 final in its record run and own checks
-(`eco1_record`, `eco1_own`), with the figures of the table below unchanged
-but for these: `synth_cells` 60,980 for the synthesis of the patched RTL,
-power 75.449 mW, standard cells 58.873 mW, and the `m_axis` outputs' setup
-slack 3.077 ns (1.2: 3.090 ns). The targets table stays 1.2's until 1.3's
-release run.
-
-![Release 1.3: the three spare cells of cluster c15 and the 12 changed nets in green, on the 1.3 final (eco1_final; make eco1-pictures)](runs/eco1_change.png)
+the base final with its goals. Its record run on the 1.4 change's final is in
+progress; its figures go in this table when it ends.
 
 Release 1.2 is commit `ba361a0`, judged by the run `rel12_release`.
 Its RTL is release 1.0's (frozen at `3adca58`); only the flow and the
@@ -103,8 +107,8 @@ Every figure names the run that made it; the runs are listed in the
 something, and the record [Release 1.2](runs/release_1_2.rst) gives the runs
 of this release, the spare plan against what was built, both full runs'
 `equiv` and `rtl` lines, the worst paths before and after, and the clock tree
-and power split of 1.1 against 1.2. `runs/signoff.csv` comes from
-`rel12_record`.
+and power split of 1.1 against 1.2. The `runs/signoff.csv` of 1.2 comes
+from `rel12_record` and stands in its release commit.
 
 | target | limit | 1.2 measured | run |
 |---|---|---|---|
@@ -200,7 +204,7 @@ paired; CI (`.ci/run`) from a fresh clone of the release commit with an
 empty HOME (`ci_ba361a0`: 4 passed, 0 failed); releases 1.1
 (`rel11_release`) and 1.0 (`rel2_release`), SIGNOFF PASS
 with the release bars from clean checkouts; the specification, reference
-model and full-size RTL (frozen at `3adca58`); the testbench, bit-exact on
+model and full-size RTL (release 1.2's at `3adca58`); the testbench, bit-exact on
 every run at RTL and gate level, with the coverage and mutant bars met;
 constraints for `func` and `shift`; the outline fixed as numbers and held by
 the floorplan check (`fp_fixed`) and the goal of at most 4.07 mm2; the flow
@@ -217,36 +221,50 @@ tree, with recovery and removal read at both corners; 1.1's worst setup
 path, fixed at its causes in the tree stage and global route; the gate
 copies' enable nets buffered by the tree stage, with no slew or capacitance
 miss on them before the ECO; the hand-off views and their check, and the
-integration notes, from the 1.2 final (`rel12_release_own`, `r12d_own`).
+integration figures of the 1.2 final (`rel12_release_own`, `r12d_own`).
 
-Closed for release 1.3 (the record [Release 1.3](runs/release_1_3.rst)):
-the change's patch, its synthesis, the scripted ECO on the 1.2 final and the
-change's final, rebuilt byte for byte by its stages (`eco1_final`); its own
-sign-off configuration with the frozen check; the record run of that
-configuration (`eco1_record`); the benches both ways, the race of a
-`GROUPn` write with a beat 0 made and checked in the run `regs`
-(`eco1_function2`, `eco1_race_bite`); the change's views and their check
-(`eco1_views`) and the own checks on its final (`eco1_own`); the review of
-the change's plan (design review, section Header widening change review); CI
-on `b5a1335` (`ci_b5a1335`: 5 passed, 0 failed).
+Closed for release 1.4 (the record [Release 1.4](runs/release_1_4.rst)):
+the mended register block, whose unit bench strikes each reset across its
+crossing and fails on 1.3's block (`unit_ahb_pre_mend`, `unit_ahb`); the new
+base layout and its record run, SIGNOFF PASS with the extra DRC decks and
+`equiv` and `rtl` pairing every register (`r14_record`); the base final's own
+checks, every one passing (`r14_own`: floorplan, clock tree `clk` 2.153 to
+2.626 ns with 0.473 ns of skew, scan shift through 8 chains, reset check,
+power with idle 6.1% and one group 55.4% of 59.31 mW and 98.7% of
+flip-flops behind gates, worst paths with reset recovery +4.793 ns at slow,
+integration figures, views 329 of 329); the change's stages on the new base,
+its frozen, antenna, routing and parasitics checks (`r14_eco1_quick2`) and
+its own checks (`r14_eco1_own`); the documents' bounds and reset rules from
+the mended RTL; CI on `aaea5df` (`ci_aaea5df`: 6 passed, 0 failed).
+
+Release 1.3 (`82d8a38`) was recorded (`eco1_record`) but never released. Its
+stages ran on the 1.2 final, and its figures stand in the record
+[Release 1.3](runs/release_1_3.rst).
 
 Open (nothing that the sign-off judges; `signoff/pending` is empty):
 
+- release 1.4's change level: its record run (`r14_eco1_record`) is in
+  progress, and its views and integration figures come from the change's
+  quick run's extraction;
+- release 1.4's release run, `make signoff` from a clean checkout, is still to
+  come, so 1.2 stays the signed-off release;
 - mutants 100 and 110 (idle clock gating and SRAM enables) survive the main
-  bench; the idle checks, an extra bench, catch both, but a release does not
-  count an extra bench;
+  bench when drawn; the idle checks, an extra bench, catch both, but a release
+  does not count an extra bench. In `r14_record` the control survivors are
+  95, 101, 106 and 107. Mutant 101 (`access_start` stuck at 1 as the load
+  enable of the window access's words) survives the unit bench too: the words
+  then load on every cycle, but the bus holds them through the access, and
+  under the specified reset widths no address phase reaches them before `clk`
+  has taken its request;
 - the cell count, near twice the planned 32,000, which the specification
   corrects from the first synthesis rather than cutting function;
-- release 1.3: its record run is in (`eco1_record`), but its release run,
-  `make signoff` from a clean checkout of its final commit, is still to come;
-- pin access is known only for the spare cells that a route has tried: the
-  first route of the change found `spare_c15_mux2_0`'s X pin under a held
-  Metal2 wire (`eco1_first_route`), and a later change reads its router's
-  report before it settles on a cell;
+- the strikes run on the RTL in Icarus only, with no metastability; no strike
+  puts an address phase inside a reset;
+- pin access is known only for the spare cells that a route has tried;
 - the change's bench is a patch applied to a copy, outside the lock; it is
-  seen to check the change, since it fails on the base RTL and on the 1.2
-  final with a message that names header bits 13:12;
-- `ID` reads the same on releases 1.2 and 1.3, so software must know the
+  seen to check the change, since it fails on the base RTL with a message
+  that names header bits 13:12;
+- `ID` reads the same on releases 1.2, 1.3 and 1.4, so software must know the
   release from the chip to read the header's widening.
 
 Known weaknesses: the IR figure feeds the grid over every TopMetal1 strap
@@ -265,23 +283,24 @@ alone on the same files, a dependence on the run whose cause was not found
 (record [Register names for equivalence](runs/equivalence_names.rst)); with
 every register named, neither failed in 1.2's two full runs.
 
-The RTL is frozen at `3adca58`, which registers the enables of two late
-clock-gate paths (the tile information in `u_engine`, and a ready term in
-`u_roi`). Later changes are to the testbench, the flow and the documents.
+The RTL of releases 1.0 to 1.2 is that of `3adca58`. Release 1.4's RTL,
+`aaea5df`, changes only the register block's crossings, and the header's
+widening stays the patch in `eco/eco1/`.
 
 ## Tools
 
 The project needs the `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3,
 GNU patch and the IHP SG13G2 PDK in `$PDK_ROOT`. Only `SIGNOFF PASS` from
-`signoff run signoff/azov_decon.toml` signs the block off, and for release
-1.3 also from `signoff run signoff/azov_decon_eco1.toml`.
+`signoff run signoff/azov_decon.toml` signs the block off, and from release
+1.3 on also from `signoff run signoff/azov_decon_eco1.toml`.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, function sign-off, flow through global placement and the spare cells with its checks, early sign-off |
+| `make ci` | the test command: model self-test, the register block's unit bench, function sign-off, flow through global placement and the spare cells with its checks, the change's bench, early sign-off |
+| `make unit-ahb` | the register block's unit bench, with resets struck across its crossings |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `report` | one flow stage each, rerun when its inputs' content changes |
 | `make flow-ci` | the flow through global placement and the spare cells, with the floorplan, spare, scan and constraint checks |
 | `make scan-stitch`, `cts`, `grt`, `drt`, `routed` | the layout stages, to the routed database and GDS |
@@ -293,8 +312,8 @@ GNU patch and the IHP SG13G2 PDK in `$PDK_ROOT`. Only `SIGNOFF PASS` from
 | `make signoff` | every stage from a clean checkout, the ECO, the views and their check, the full sign-off run with the release bars (`--release`, which compares its figures with `runs/signoff.csv`) and the own checks, for the base level and then for the change's final; takes hours, runs outside CI, and keeps each stage by content so that a stopped run resumes |
 | `make signoff-record` | a full sign-off run of its own that writes `runs/signoff.csv` (`--record`) |
 | `make pictures-layout`, `pictures-spares` | the layout picture and the spare cluster picture in `runs/` |
-| `make eco1-copy`, `eco1-synth`, `eco1-bench` | release 1.3's change: the patched copy under `build/eco1/`, its synthesis with the base settings, and its bench by the sign-off's bench check |
-| `make eco1-final` | the change's scripted ECO on the 1.2 final: connect the spares, route the changed nets on Metal1 to Metal4 with every other wire held, splice them back, and stream the GDS |
+| `make eco1-copy`, `eco1-synth`, `eco1-bench` | the header widening change: the patched copy under `build/eco1/`, its synthesis with the base settings, and its bench by the sign-off's bench check |
+| `make eco1-final` | the change's scripted ECO on the base final: connect the spares, route the changed nets on Metal1 to Metal4 with every other wire held, splice them back, and stream the GDS |
 | `make eco1-views`, `eco1-check-views`, `eco1-signoff-run`, `eco1-signoff-record` | the change's views and their check, and its sign-off with the release bars or with `--record` |
 | `make eco1-scan-shift`, `eco1-reset-xcheck`, `eco1-clock-tree`, `eco1-paths`, `eco1-changed-paths`, `eco1-power`, `eco1-floorplan`, `eco1-integration-figures`, `eco1-pictures` | the own checks on the change's final, the changed nets' paths before and after, and its pictures |
 | `make signoff-base`, `signoff-eco1` | each level's part of `make signoff` |
@@ -304,9 +323,10 @@ GNU patch and the IHP SG13G2 PDK in `$PDK_ROOT`. Only `SIGNOFF PASS` from
 main figures for the sign-off's record check, a block of rows for each level;
 `make signoff-record` writes the base level's and `make eco1-signoff-record`
 the change's. The committed rows of `azov_decon` come from the full run
-`rel12_record` on the 1.2 final, and those of `azov_decon_eco1` from
-`eco1_record` on the 1.3 final (1.1's, from `rc2_record`, are in its release
-commit `2a302fe`).
+`r14_record` on the 1.4 base final, and those of `azov_decon_eco1` from
+`eco1_record` on the 1.3 final until the change's record run on the 1.4 final
+ends (1.2's, from `rel12_record`, are in `ba361a0`, and 1.1's, from
+`rc2_record`, in `2a302fe`).
 
 ## Layout of the repository
 
@@ -321,5 +341,5 @@ commit `2a302fe`).
 | `flow/` | one Tcl script per flow stage |
 | `scripts/` | the project's own checks and the layer RC fit |
 | `signoff/` | sign-off configurations of the block and of the change, locked limits, pending list |
-| `eco/eco1/` | release 1.3's change: the patch of RTL and bench, and the scripted ECO's stages and settings |
+| `eco/eco1/` | the header widening change: the patch of RTL and bench, and the scripted ECO's stages and settings |
 | `runs/` | run table and run records |
