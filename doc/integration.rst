@@ -6,61 +6,75 @@ with seven SRAM macros inside, its supply pins on TopMetal1 and its signal
 pins on three edges. These notes give the chip what it needs to place, supply,
 clock, time and test the block.
 
-The notes describe the release 1.3 final, a metal-only change on the release
-1.2 final that puts each tile's widening in the header beat (section Release
-1.3). The 1.2 final, built by the flow of ``8f68163`` on the RTL of release 1.0
-(run ``r12d_final``), is its start. A fresh clone built that final again from an
-empty build folder into the same databases, byte for byte (run
-``rel12_final``), and its release commit ``ba361a0`` passed with the release
-bars (``rel12_release``). The 1.3 final comes from it by the change's scripted
-stages (``eco1_final``), and its sign-off's record run passed (``eco1_record``).
-Its pins, outline, straps, SRAM places and every cell are those of the 1.2
-final. Each figure names the run it came from in the run table. Figures that
-the change could move were read again on the 1.3 final by ``make
-integration-figures``, the clock tree and worst-path reports, the scan shift
-and floorplan checks and the views' check, with the record run's extraction
-(run ``eco1_own``). The others are the 1.2 final's, read by the same scripts
-(``r12d_own``) or in a sign-off run of some groups (``r12d_signoff``), and are
-unchanged, since the change adds no cell and moves no wire outside its 12 nets.
+The notes describe the release 1.4 final, a metal-only change on the release
+1.4 base final that puts each tile's widening in the header beat (section
+Release 1.4). The base final is built by the flow of ``9d70e97`` on the RTL of
+``aaea5df``, in which neither reset changes a crossing's data while the other
+domain may take them. The 1.4 final comes from it by the same scripted stages
+that made release 1.3 from the 1.2 final. Its pins, outline, straps, SRAM
+places and every cell are those of the base final. Each figure names the run it
+came from in the run table. The figures were read on the 1.4 final by the
+change's own checks (integration figures, clock tree and worst-path reports,
+scan shift, power and floorplan checks, views and their check) in run
+``r14_eco1_own``, with the extraction of the change's quick sign-off run
+(``r14_eco1_quick2``). On the base final the same scripts give the same
+figures within 1 ps and 0.01 mW (``r14_own``), because the change adds no cell
+and moves no wire outside its 11 nets. The figures of the spares that the
+change uses exist on the 1.4 final alone.
 
-Release 1.3
+The base final is signed off (``r14_record``, SIGNOFF PASS with 29 checks
+passed). The change's own sign-off run (``r14_eco1_record``) has not yet
+reported, so where these notes give a sign-off figure it is the base final's
+from ``r14_record``. On the 1.4 final the frozen, antenna, routing and
+parasitics checks of the sign-off pass (``r14_eco1_quick2``). The frozen check
+finds no cell added, removed, resized or moved.
+
+Release 1.4
 -----------
 
+* The register block's crossings are mended. ``hclk`` loads a configuration
+  snapshot of 37 flip-flops without reset when a transfer starts, and ``clk``
+  captures that snapshot. The window access's address and write flag are 11
+  flip-flops without reset that load, like its data, when the access starts.
+  ``access_error`` in ``clk`` has no reset. The registers that the host reads
+  keep their ``hresetn`` reset (Azov-DECON specification, section Clocks and
+  resets). The ports and the register map are unchanged.
 * The header beat carries the tile's widening in ``tdata[13:12]``, the value
   taken with its beat 0, and ``tdata[15:14]`` stay 0 (Azov-DECON interface,
   section Output stream). Sample and trailer beats are unchanged. ``ID`` reads
-  0xDEC00128 as before, so software must know the release from the chip.
-* Three spare cells of cluster ``spare_c15`` make the change: ``mux2_1`` for
-  bit 12, ``aoi21_0`` and ``inv_0`` for bit 13. Eight nets are routed again and
-  four gain a branch, all on Metal1 to Metal4. Metal5, TopMetal1 and the vias
-  between them are as in 1.2, and so are the base layers.
-* Views: the LEF and both SDC views equal 1.2's. In the Liberty views
-  ``m_axis_tvalid``'s clock to output is 13.2 ps later at slow (2.919 ns at 1
-  fF) and 3.9 ps at fast (1.232 ns), and every other value moves by under 1 ps.
-  The netlist and SPEF views carry the new nets.
-* Spares: 1,563 of the 1,566 cells stay unused. One of them,
-  ``spare_c15_mux2_0``, is out of the router's reach, so ``spare_c15`` has no
-  usable ``mux2``, and every other cluster still holds each kind (section
-  Spare cells).
+  0xDEC00128 as in releases 1.2 and 1.3, so software must know the release
+  from the chip.
+* Three spare cells of cluster ``spare_c15``, 144.8 um from the header
+  registers, make the change: ``mux2_0`` for bit 12, ``aoi21_0`` and
+  ``inv_0`` for bit 13. Eight nets are routed again. Three gain a branch from
+  a via of their wire nearest the driver, one of them (``net13181``) to two
+  new pins. All of it lies on Metal1 to Metal4. Metal5, TopMetal1 and the vias
+  between them are as in the base final, and so are the base layers.
+* Views: the LEF and both SDC views equal the base final's. Every value in
+  the Liberty views is within 1 ps of the base final's, and the netlist and
+  SPEF views carry the new nets.
+* Spares: 1,559 of the 1,562 cells stay unused, ``spare_c15_mux2_1`` among
+  them, and the floorplan check passes on this final (section Spare cells).
 
 Release 1.0's notes stay in the history at its release commit ``118b3fb``,
 and their last form, with that release run's figures, at ``b3671cf``. Release
 1.1's stay at its release commit ``2a302fe``, and their last form at
-``ba639fb``.
+``ba639fb``. Release 1.2's stay at its release commit ``ba361a0``, and their
+last form at ``ebc76ae``. The notes of the release 1.3 final are last at
+``12e1fca``.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the final
-database and GDS. Each Liberty view is written by an OpenROAD session that has
-only its own corner loaded, because with both loaded the fast view takes the
-slow clock-to-output and hides hold misses at the chip. ``make check-views``
-loads the abstract and both Liberty views together, puts the block in a
-wrapper and reports the port timing of the section Port timing. On this final
-it times all 329 port checks on 183 pins (``eco1_own``). Each view is written
-in an OpenROAD session of its own: the fast Liberty view gives
-``m_axis_tvalid`` 1.232 ns from the clock pin to a rising output at 1 fF, the
-slow one 2.919 ns (1.2: 1.228 ns and 2.906 ns).
+``make eco1-views`` writes the hand-off views of this final from its database
+and GDS, as ``make views`` does for the base final. Each Liberty view is
+written by an OpenROAD session that has only its own corner loaded, because
+with both loaded the fast view takes the slow clock-to-output and hides hold
+misses at the chip. ``make eco1-check-views`` loads the abstract and both
+Liberty views together, puts the block in a wrapper and reports the port timing
+of the section Port timing. On this final it times all 329 port checks on 183
+pins (``r14_eco1_own``). The fast Liberty view gives ``m_axis_tvalid`` 1.239 ns
+from the clock pin to a rising output at 1 fF, and the slow one 2.947 ns.
 
 .. list-table::
    :header-rows: 1
@@ -89,13 +103,13 @@ slow one 2.919 ns (1.2: 1.228 ns and 2.906 ns).
 The netlist, SPEF and SDC views reproduce the block's sign-off. On the earlier
 final of the ninth pass, timed flat, they gave its sign-off's own figures,
 0.081 ns of setup slack at slow and 0.035 ns of hold slack at fast
-(``r9_eco``). On this final the sign-off's slack check gives 0.238 ns of setup
-slack at slow and 0.050 ns of hold slack at fast, and passes in both modes at
-every corner (``r12d_signoff``). Release 1.1 had 0.086 ns and 0.050 ns
-(``rc2_final_subset``) and release 1.0 0.218 ns and 0.032 ns (``rel1_record``).
-The views themselves have not been timed flat on this final. The SDC views name
-registers inside the block, so they serve a flat analysis of the block, not
-the chip's SDC.
+(``r9_eco``). The sign-off of the base final gives 0.220 ns of setup slack
+at slow and 0.050 ns of hold slack at fast in the functional mode
+(``r14_record``). The flow's worst-path reports on the 1.4 final, with the
+flow's constraints and the extraction above, give the same two slacks
+(``r14_eco1_own``). The views themselves have not been timed flat on this
+final. The SDC views name registers inside the block, so they serve a flat
+analysis of the block, not the chip's SDC.
 
 Outline and orientation
 -----------------------
@@ -109,18 +123,18 @@ Outline and orientation
      - run
    * - outline
      - 2387.04 x 1704.78 um (4.069 mm2), fixed for the frozen RTL
-     - ``r12d_own``, ``fp_fixed``
+     - ``r14_eco1_own``, ``fp_fixed``
    * - origin
      - lower left corner of the outline (LEF ``FOREIGN azov_decon 0 0``), and
        the GDS top cell spans (0, 0) to (2387.04, 1704.78) um
-     - ``r12d_own``
+     - ``r14_eco1_own``
    * - core
      - 2341.92 x 1674.54 um with its origin at (22.56, 15.12) um
-     - ``r12d_own``
+     - ``r14_eco1_own``
    * - pin edges
      - input stream on the west, AHB, clocks, resets and test on the south,
        output stream on the east, none on the north
-     - ``r12d_own``
+     - ``r14_eco1_own``
 
 The block is placed N or mirrored (FN, FS, S). A quarter turn would put its
 Metal2 pins on an upright edge and its Metal3 pins on a level one, against the
@@ -139,8 +153,8 @@ edges on Metal3 at 0.84 um. The tables give the centre of the first and the
 last pin of each group, x on the south edge and y on the others, from the
 block's origin. Within a group the pins follow each other at the edge's pitch
 in the order listed, and a range ``[a:b]`` lists its bits in that order. All
-positions are read from the final DEF (``r12d_own``) and are
-those of release 1.0.
+positions are read from the final DEF (``r14_eco1_own``) and are those of
+release 1.0.
 
 West edge (Metal3, 36 pins):
 
@@ -238,10 +252,9 @@ Keep-outs
   antenna check and repair see the gates behind the boundary. The block's own
   wire from a pin to those gates is not listed.
 * The block draws no metal fill, and the sign-off's DRC run leaves out the
-  density rules. On this final the kit's decks, the extra decks among them,
-  gave 0 markers (``rel12_record``), as on the release 1.0 and 1.1 finals
-  (``rel1_record``, ``rc2_record``). Fill over the block is the chip's, on the
-  merged GDS.
+  density rules. On the base final it runs 862 KLayout rules, the extra decks
+  included, and finds no marker (``r14_record``). Fill over the block is the
+  chip's, on the merged GDS.
 
 Supplies
 --------
@@ -264,26 +277,28 @@ The block's supply pins are its TopMetal1 straps, upright and interleaved
      - 59.76 to 2327.76
      - 4.0
      - 50.4
-     - ``r12d_own``
+     - ``r14_eco1_own``
    * - ``VSS``
      - 47
      - 34.56 to 2352.96
      - 4.0
      - 50.4
-     - ``r12d_own``
+     - ``r14_eco1_own``
 
 The chip's TopMetal2 runs east to west across the straps and joins each strap
 of both nets with TopVia2 where it crosses it, anywhere between y = 14.90 and
 1689.88 um.
 
-The IR figures below come from the sign-off's static IR analysis of this final
-(``r12d_signoff``). The sign-off configuration names no supply sources, so the
-analysis feeds each net over its block pins on their highest layer: it held
-each whole TopMetal1 strap at the supply (the 46 ``VDD`` and 47 ``VSS`` pin
-shapes were its sources), and the figure is therefore the drop below
-TopMetal1 alone. It was taken at the typical corner (1.2 V) at 75.45 mW, of
-which the SRAMs drew 16.43 mW and the clock network 13.51 mW, during the
-full-load window of the workload run (release 1.1: 73.83 mW, ``rc2_record``).
+The table gives the base final's IR drop from the sign-off's static IR
+analysis (``r14_record``). The sign-off configuration names no supply sources,
+so the analysis feeds each net over its block pins on their highest layer. It
+holds each whole TopMetal1 strap at the supply (the 46 ``VDD`` and 47 ``VSS``
+pin shapes are its sources), and its figure is therefore the drop below
+TopMetal1 alone. It is taken at the typical corner (1.2 V) during the
+full-load window of the workload run. In that window the base final draws
+75.89 mW with its SRAMs, 16.43 mW of it in the SRAMs and 13.45 mW in the clock
+network (``r14_record``). The standard cells of the 1.4 final draw 59.31 mW
+there, with the same 13.45 mW in the clock network (``r14_eco1_own``).
 
 .. list-table::
    :header-rows: 1
@@ -296,26 +311,25 @@ full-load window of the workload run (release 1.1: 73.83 mW, ``rc2_record``).
      - left for the chip
      - run
    * - ``VDD``
-     - 0.302% (3.63 mV)
+     - 0.29% (3.43 mV)
      - (23.04, 1477.98), Metal1 rail at the west end of row 386
      - 3%
-     - 2.70% (32.4 mV)
-     - ``r12d_signoff``
+     - 2.71% (32.6 mV)
+     - ``r14_record``
    * - ``VSS``
-     - 0.057% (0.68 mV)
+     - 0.07% (0.794 mV)
      - (23.04, 226.80), Metal1 rail at the west end of row 56
      - 3%
-     - 2.94% (35.3 mV)
-     - ``r12d_signoff``
+     - 2.93% (35.2 mV)
+     - ``r14_record``
 
 What is left covers TopMetal1 along the straps, the chip's grid and its pads
 or bumps. The straps take little of it when they are joined at both ends or
 more often. A 4 um TopMetal1 strap has 5.25 mohm/um at the kit's 0.021 ohm
-per square, and at the 1.0 IR run's 94.44 mW each ``VDD`` strap carried about
-1.7 mA over its 1675 um; at 1.2's 75.45 mW it carries about 1.4 mA. Joined at
-both ends it drops about 1.5 mV (0.13%) at its middle, and joined at one end
-about 6.0 mV (0.50%), scaled from the 1.0 figures of 1.9 mV and 7.5 mV.
-TopMetal2 across the block every 100 um makes it negligible.
+per square. At the 1.0 IR run's 94.44 mW each ``VDD`` strap carried about
+1.7 mA over its 1675 um, and dropped about 1.9 mV (0.16%) at its middle when
+joined at both ends and about 7.5 mV (0.63%) when joined at one end. TopMetal2
+across the block every 100 um makes it negligible.
 
 Clocks
 ------
@@ -327,23 +341,21 @@ their phase.
 The ``clk`` tree starts at a trunk of four ``sg13g2_buf_16`` stages from the
 ``clk`` pin to one tap in each quarter of the core, and its trees are built
 only below the taps (Azov-DECON specification, section Clock tree). The trunk
-is release 1.0's. Below the taps, release 1.2's tree stage balances every
-branch to one window and pads the register leaves whose inputs lack setup
-slack that their outputs have. On this final the insertion delay and skew at
-slow, 2.545 ns and 0.391 ns, are within the limits of 2.7 ns and 0.6 ns, and
-the clock tree check passes (``r12d_own``). The skew is 0.177 ns smaller than
-on the release 1.1 final (0.568 ns, ``rc2_final_clock_tree``), and the
-earliest sink is 0.161 ns later.
+is release 1.0's. Below the taps, the tree stage balances every branch to one
+window and pads the register leaves whose inputs lack setup slack that their
+outputs have. On this final the insertion delay and skew at slow, 2.626 ns and
+0.473 ns, are within the limits of 2.7 ns and 0.6 ns, and the clock tree check
+passes (``r14_eco1_own``).
 
 Latencies are the late rising edge at every register and SRAM clock pin,
 counted from the clock edge at the port with the driver of the sign-off
 (``sg13g2_buf_8``) and 5% OCV. The mean is that of the registers' early and
-late arrivals, and the port budgets count from it. The table is read by
-``make integration-figures`` on the final with the sign-off's extraction,
-and its slow earliest and latest figures agree with the clock tree report.
-The Liberty views give their own mean in their comment without the driver,
-because the chip's driver replaces it, and ``make check-views`` reads the same
-means. All are in run ``r12d_own``.
+late arrivals, and the port budgets count from it. The table is read by ``make
+eco1-integration-figures`` on the final with the extraction above, and its slow
+earliest and latest figures agree with the clock tree report. The Liberty views
+give their own mean in their comment without the driver, because the chip's
+driver replaces it, and ``make eco1-check-views`` reads the same means. All are
+in run ``r14_eco1_own``.
 
 .. list-table::
    :header-rows: 1
@@ -359,42 +371,43 @@ means. All are in run ``r12d_own``.
      - run
    * - ``clk``
      - slow
-     - 2.154
-     - 2.545
-     - 0.391
-     - 2.214
-     - 2.162
-     - ``r12d_own``
+     - 2.153
+     - 2.626
+     - 0.473
+     - 2.341
+     - 2.291
+     - ``r14_eco1_own``
    * - ``clk``
      - fast
-     - 0.937
-     - 1.110
-     - 0.173
-     - 0.961
-     - 0.943
-     - ``r12d_own``
+     - 0.980
+     - 1.195
+     - 0.214
+     - 1.022
+     - 1.004
+     - ``r14_eco1_own``
    * - ``hclk``
      - slow
-     - 0.732
-     - 0.938
-     - 0.206
-     - 0.807
-     - 0.757
-     - ``r12d_own``
+     - 0.824
+     - 1.000
+     - 0.176
+     - 0.876
+     - 0.825
+     - ``r14_eco1_own``
    * - ``hclk``
      - fast
-     - 0.313
-     - 0.392
-     - 0.079
-     - 0.341
-     - 0.324
-     - ``r12d_own``
+     - 0.357
+     - 0.425
+     - 0.068
+     - 0.377
+     - 0.359
+     - ``r14_eco1_own``
 
-Against the release 1.1 final the ``clk`` means are 0.039 ns later at slow
-(2.214 against 2.175 ns) and 0.018 ns later at fast, and the ``hclk`` means
-0.019 ns and 0.005 ns later; the Liberty means moved by 0.040, 0.018, 0.022
-and 0.006 ns. A chip that balanced its clocks against the release 1.1 figures
-must balance them again against these.
+Against the release 1.3 final (``r12d_own``) the ``clk`` means are 0.127 ns
+later at slow and 0.061 ns later at fast, and the ``hclk`` means 0.069 ns and
+0.036 ns later.
+The Liberty means moved by 0.129, 0.061, 0.068 and 0.035 ns. A chip that
+balanced its clocks against the release 1.3 figures must balance them again
+against these.
 
 The block was closed with ``sg13g2_buf_8`` driving each clock pin and its net.
 That gives these edges at the pins (20% to 80%), and the chip's clocks reach
@@ -409,24 +422,24 @@ the pins with edges no slower:
      - typical, rise / fall (ps)
      - fast, rise / fall (ps)
    * - ``clk``
-     - 49.5 / 46.4
-     - 31.7 / 29.0
-     - 21.2 / 19.5
+     - 48.8 / 45.9
+     - 31.3 / 28.7
+     - 21.0 / 19.3
    * - ``hclk``
-     - 48.3 / 45.5
-     - 31.1 / 28.5
-     - 20.9 / 19.2
+     - 48.8 / 45.9
+     - 31.4 / 28.7
+     - 21.1 / 19.4
 
-All from ``r12d_own``, within 3 ps of the release 1.1 final's. A slower edge
-lengthens the insertion delay and the skew, and raises the slew at the
-registers' clock pins. On this final the sign-off's clocks group, which holds
-every clock pin inside the block to 150 ps at typical, passes with 109.15 ps
-at worst (``r12d_signoff``), against 116.99 ps on the release 1.1 final
-(``rc2_final_subset``).
+All from ``r14_eco1_own``. A slower edge lengthens the insertion delay and the
+skew, and raises the slew at the registers' clock pins. The sign-off's clocks
+group holds every clock pin inside the block to 150 ps at typical, and on the
+base final the slowest edge is 106.62 ps (``r14_record``).
 
 The spare flip-flops hang on leaves of their clock's tree like any register:
-the 84 on ``clk`` see 2.205 to 2.383 ns and the 12 on ``hclk`` 0.732 to
-0.813 ns at slow, inside both ranges above (``r12d_own``).
+the 84 on ``clk`` see 2.153 to 2.580 ns and the 8 on ``hclk`` 0.892 to 0.896 ns
+at slow (``r14_eco1_own``). The ``hclk`` spares lie inside that clock's range.
+The earliest ``clk`` sink is a spare (``spare_c40_sdff_0``), 0.127 ns before
+any other sink of that clock.
 
 Port timing
 -----------
@@ -436,28 +449,15 @@ Port budgets count from the mean clock arrival at the block's registers
 its budget after that mean, and an output leaves the block at least its budget
 before the next one. With the Liberty views the budgets hold when the chip's
 registers on these interfaces are clocked at the block's clock pin arrival
-plus the Liberty mean above, and ``make check-views`` times them so.
+plus the Liberty mean above, and ``make eco1-check-views`` times them so.
 
 The slack columns are the worst port of each row against its budget, setup at
 slow and hold at fast. They come from a flat timing of the final with the
-sign-off's extraction by ``make integration-figures``, with the Liberty views'
-figures from ``make check-views`` beside them (both ``r12d_own``). On the 1.3
-final the ``m_axis`` outputs' setup slack is 3.077 ns and ``m_axis_tready``'s
-1.489 ns, and every other row is unchanged (``eco1_own``). Against the
-release 1.1 final two setup slacks fell by about 1 ns and 1.7 ns: the
-``s_axis`` inputs (worst ``s_axis_tvalid``, 0.823 ns against 1.785 ns) and the
-AHB outputs (worst ``hrdata[1]``, 1.778 ns against 3.439 ns). Both worst
-paths hold one slow stage that the flow leaves alone, since it repairs long
-stages only on paths within 0.3 ns of their limit: from ``s_axis_tvalid`` a
-``buf_2`` drives 13 loads and 423 fF (0.85 ns, 1.33 ns slew) on the way to
-``s_axis_tready_reg``, whose clock comes at 2.156 ns among the earliest, and
-towards ``hrdata[1]`` the read mux's last ``o21ai_1`` drives 134 fF to the
-pin's output buffer (1.63 ns, 2.0 ns slew). The timing of these two paths
-was read with the flow's constraints on the final and the sign-off's slow
-extraction (``r12d_port_paths``). The other setup
-slacks moved by up to 0.63 ns and the hold slacks by up to 0.15 ns; the
-smallest hold slack, 0.059 ns on ``s_axis_tdata[10]``, is 0.036 ns below
-1.1's. Every port keeps a positive slack at both corners.
+extraction above by ``make eco1-integration-figures``, with the Liberty views'
+figures from ``make eco1-check-views`` beside them (both ``r14_eco1_own``).
+The smallest setup slack is 1.435 ns on ``m_axis_tready``, and the smallest
+hold slack 0.085 ns on ``hwdata[22]``. Every port keeps a positive slack at
+both corners.
 
 .. list-table::
    :header-rows: 1
@@ -477,75 +477,75 @@ smallest hold slack, 0.059 ns on ``s_axis_tdata[10]``, is 0.036 ns below
      - 3.3
      - ``buf_4``
      - 10
-     - 0.823
-     - 0.059
-     - 1.260 / 0.133
+     - 1.561
+     - 0.218
+     - 1.982 / 0.335
    * - ``s_axis_tready`` (out)
      - ``clk``
      - 3.3
      - 
      - 10
-     - 3.289
-     - 0.372
-     - 3.126 / 0.345
+     - 3.610
+     - 0.264
+     - 3.441 / 0.234
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``,
        ``m_axis_tlast`` (out)
      - ``clk``
      - 4.2
      - 
      - 30
-     - 3.077
-     - 0.132
-     - 2.901 / 0.113
+     - 3.165
+     - 0.111
+     - 2.972 / 0.089
    * - ``m_axis_tready`` (in)
      - ``clk``
      - 4.2
      - ``buf_4``
      - 30
-     - 1.489
-     - 0.114
-     - 1.845 / 0.198
+     - 1.435
+     - 0.143
+     - 1.801 / 0.234
    * - ``hsel``, ``haddr``, ``htrans[1]``, ``hwrite``, ``hsize``,
        ``hwdata[27:0]``, ``hready``, ``hresetn`` (in)
      - ``hclk``
      - 11
      - ``buf_4``
      - 20
-     - 5.680
-     - 0.063
-     - 5.905 / 0.083
+     - 5.706
+     - 0.085
+     - 5.941 / 0.102
    * - ``hreadyout``, ``hresp``, ``hrdata``, ``irq`` (out)
      - ``hclk``
      - 11
      - 
      - 20
-     - 1.778
-     - 0.305
-     - 1.664 / 0.315
+     - 3.653
+     - 0.324
+     - 3.530 / 0.334
    * - ``scan_in[6:0]``, ``scan_in[7]`` (in)
      - ``clk``, ``hclk``
      - 3.333, 8.0
      - ``buf_4``
      - 20
-     - 3.340
-     - 0.064
-     - 3.636 / 0.083
+     - 3.312
+     - 0.092
+     - 3.621 / 0.113
    * - ``scan_out[6:0]``, ``scan_out[7]`` (out)
      - ``clk``, ``hclk``
      - 3.333, 8.0
      - 
      - 20
-     - 2.584
-     - 0.248
-     - 2.399 / 0.225
+     - 2.680
+     - 0.247
+     - 2.498 / 0.221
    * - ``rst_n`` (in)
      - 
      - 8.333 to the synchronizer, no hold
      - ``buf_4``
      - 20
-     - 7.935
+     - 7.949
      - 
-     - 10.073 / 
+     - 10.195 / 
    * - ``test_mode``, ``scan_en`` (in)
      - 
      - static
@@ -569,10 +569,11 @@ the block's pin.
 
 The Liberty views are an estimate. Their check arcs carry no OCV derate and
 every arc is one value, so against the flat timing they read input setup up to
-0.44 ns better, output setup up to 0.19 ns worse, and hold within 0.09 ns.
-The bound on ``rst_n`` leaves out clock latency, which a model cannot do, so
-it reads 2.1 ns better there. The chip's sign-off times the block flat from
-the netlist and SPEF views, or keeps that margin on the block's inputs.
+0.42 ns better, output setup up to 0.19 ns worse, and hold within
+0.12 ns. The bound on ``rst_n`` leaves out clock latency, which a model
+cannot do, so it reads 2.2 ns better there. The chip's sign-off times
+the block flat from the netlist and SPEF views, or keeps that margin on the
+block's inputs.
 
 Resets
 ------
@@ -603,9 +604,10 @@ while the other domain runs on (Azov-DECON interface, section Resets).
      - ``s_axis`` takes nothing, tiles in flight are lost, ``s_axis_tready``
        and ``m_axis_tvalid`` are low. The AHB slave keeps answering, with
        ``STATUS.CORE_RESET`` at 1 and window accesses answered ERROR.
-     - every register is at reset, ``hreadyout`` is high and ``hresp``
-       OKAY. The datapath finishes the tiles it has taken, with their own
-       settings, and its enable is cleared within three ``clk`` cycles.
+     - every register that the host reads is at reset, ``hreadyout`` is
+       high and ``hresp`` OKAY. The datapath finishes the tiles it has
+       taken, with their own settings, and its enable is cleared within three
+       ``clk`` cycles.
    * - first access after release
      - the core is disabled and drained. The host waits for
        ``STATUS.CORE_RESET`` to fall, loads the spectrum, clears
@@ -613,6 +615,7 @@ while the other domain runs on (Azov-DECON interface, section Resets).
        tile.
      - an access in the first ``hclk`` cycle after the release is taken. The
        core receives the reset snapshot (disabled, reset settings).
+
 
 Test
 ----
@@ -660,22 +663,19 @@ chain crosses a domain and none has a lockup latch.
    * - 0 to 6
      - ``clk``
      - 1,669 each
-     - ``r12d_own``
+     - ``r14_eco1_own``
    * - 7
      - ``hclk``
-     - 140
-     - ``r12d_own``
+     - 184
+     - ``r14_eco1_own``
 
-Every chain shifted through its full length in 1,717 cycles at 40 ns on this
-final's netlist (``r12d_own``). The chains hold the 96 spare flip-flops too,
-84 on the ``clk`` chains of their sectors and 12 on the ``hclk`` chain.
-Against release 1.1 (1,651 or 1,652 on each ``clk`` chain, 131 on ``hclk``)
-the block has 129 more flip-flops: the 96 spares and 33 registers from the
-synthesis that now keeps a flip-flop for each RTL register (record Register
-names for equivalence). In the sign-off's slack
-check on this final, shift
-mode has 6.478 ns of setup slack at slow and 0.050 ns of hold slack at fast
-(``r12d_signoff``).
+Every chain shifted through its full length in 1,717 cycles at 40 ns on
+this final's netlist (``r14_eco1_own``). The chains hold the 92 spare
+flip-flops too, 84 on the ``clk`` chains of their sectors and 8 on the ``hclk``
+chain. The ``hclk`` chain also holds the 37 snapshot and 11 window-access
+flip-flops of the register block, which have no reset but shift like every
+other register. In the sign-off of the base final the shift mode keeps
+7.009 ns of setup slack (``r14_record``).
 
 Spare cells
 -----------
@@ -684,7 +684,7 @@ From release 1.2 on the block carries clusters of spare gates, ties and scan
 flip-flops. They serve no function until a late functional change connects
 them in a metal-only ECO, which leaves the base layers as they are (Azov-DECON
 specification, section Spare cells). Every cluster holds the cells below, and
-the clusters that serve the AHB registers, three on the 1.2 final, add four
+the clusters that serve the AHB registers, two on this final, add four
 flip-flops on ``hclk``:
 
 ==========  ====================  ====================================
@@ -703,69 +703,68 @@ kind        cell                  per cluster
 ``tielo``   ``sg13g2_tielo``      8, on the gate inputs and D
 ``tiehi``   ``sg13g2_tiehi``      1, on RESET_B
 ``sdff``    ``sg13g2_sdfrbpq_1``  2, on ``clk``
-``hsdff``   ``sg13g2_sdfrbpq_1``  4, on ``hclk``, in three clusters
+``hsdff``   ``sg13g2_sdfrbpq_1``  4, on ``hclk``, in two clusters
 ==========  ====================  ====================================
 
-The block has 42 clusters with 1,566 spare cells in 20,118.1 um2 from the LEF
-sizes, read by ``make integration-figures`` (``r12d_final``). A centre is the
-middle of the box round a cluster's cells, at most 78.2 by 68.0 um, from the
-block's origin.
+The block has 42 clusters with 1,562 spare cells in 19,864.1 um2 from
+the LEF sizes, read by ``make eco1-integration-figures`` (``r14_eco1_own``).
+A centre is the middle of the box round a cluster's cells, at most 69.6 by
+56.7 um, from the block's origin.
 
 =============  ========  ========  =================  =============  ========  ========  =================
 cluster        x (um)    y (um)    clocks             cluster        x (um)    y (um)    clocks
 =============  ========  ========  =================  =============  ========  ========  =================
-``spare_c00``  189.84    292.95    ``clk``            ``spare_c21``  1620.00   916.65    ``clk``
-``spare_c01``  498.72    285.39    ``clk``            ``spare_c22``  1940.16   933.66    ``clk``
-``spare_c02``  760.80    249.48    ``clk``            ``spare_c23``  2244.00   816.48    ``clk``
-``spare_c03``  1039.44   170.10    ``clk``, ``hclk``  ``spare_c24``  187.20    1220.94   ``clk``
-``spare_c04``  1333.92   189.00    ``clk``            ``spare_c25``  462.24    1222.83   ``clk``
-``spare_c05``  1634.40   275.94    ``clk``            ``spare_c26``  749.28    1183.14   ``clk``
-``spare_c06``  1928.40   302.40    ``clk``            ``spare_c27``  1026.48   1185.03   ``clk``
-``spare_c07``  2184.24   302.40    ``clk``            ``spare_c28``  1337.52   1175.58   ``clk``
-``spare_c08``  211.20    491.40    ``clk``            ``spare_c29``  1626.72   1209.60   ``clk``
-``spare_c09``  471.36    497.07    ``clk``            ``spare_c30``  1927.92   1067.85   ``clk``
-``spare_c10``  728.88    521.64    ``clk``            ``spare_c31``  2219.76   1065.96   ``clk``
-``spare_c11``  1080.72   485.73    ``clk``, ``hclk``  ``spare_c32``  167.04    1428.84   ``clk``
-``spare_c12``  1341.60   512.19    ``clk``, ``hclk``  ``spare_c33``  441.12    1421.28   ``clk``
-``spare_c13``  1654.56   506.52    ``clk``            ``spare_c34``  751.92    1409.94   ``clk``
-``spare_c14``  1925.76   491.40    ``clk``            ``spare_c35``  1047.84   1425.06   ``clk``
-``spare_c15``  2202.72   512.19    ``clk``            ``spare_c36``  1377.12   1428.84   ``clk``
-``spare_c16``  187.68    841.05    ``clk``            ``spare_c37``  1671.84   1504.44   ``clk``
-``spare_c17``  459.60    941.22    ``clk``            ``spare_c38``  1908.24   1564.92   ``clk``
-``spare_c18``  758.40    941.22    ``clk``            ``spare_c39``  2218.80   1513.89   ``clk``
-``spare_c19``  1082.40   899.64    ``clk``            ``spare_c40``  2035.20   1288.98   ``clk``
-``spare_c20``  1300.08   884.52    ``clk``            ``spare_c41``  2346.00   1281.42   ``clk``
+``spare_c00``  164.88    283.50    ``clk``            ``spare_c21``  1686.24   937.44    ``clk``
+``spare_c01``  482.16    289.17    ``clk``            ``spare_c22``  1906.56   935.55    ``clk``
+``spare_c02``  795.36    243.81    ``clk``            ``spare_c23``  2217.84   850.50    ``clk``
+``spare_c03``  1062.72   190.89    ``clk``            ``spare_c24``  175.68    1168.02   ``clk``
+``spare_c04``  1321.44   194.67    ``clk``            ``spare_c25``  439.92    1175.58   ``clk``
+``spare_c05``  1626.00   274.05    ``clk``            ``spare_c26``  771.60    1190.70   ``clk``
+``spare_c06``  1927.44   294.84    ``clk``            ``spare_c27``  1047.12   1179.36   ``clk``
+``spare_c07``  2208.48   292.95    ``clk``            ``spare_c28``  1348.80   1226.61   ``clk``
+``spare_c08``  173.76    504.63    ``clk``            ``spare_c29``  1616.16   1171.80   ``clk``
+``spare_c09``  457.44    474.39    ``clk``            ``spare_c30``  1937.04   1071.63   ``clk``
+``spare_c10``  745.92    510.30    ``clk``            ``spare_c31``  2224.80   1065.96   ``clk``
+``spare_c11``  1081.68   506.52    ``clk``, ``hclk``  ``spare_c32``  180.48    1428.84   ``clk``
+``spare_c12``  1339.44   519.75    ``clk``, ``hclk``  ``spare_c33``  462.72    1430.73   ``clk``
+``spare_c13``  1643.52   497.07    ``clk``            ``spare_c34``  727.68    1455.30   ``clk``
+``spare_c14``  1942.08   481.95    ``clk``            ``spare_c35``  1040.64   1436.40   ``clk``
+``spare_c15``  2218.56   512.19    ``clk``            ``spare_c36``  1325.52   1443.96   ``clk``
+``spare_c16``  173.52    825.93    ``clk``            ``spare_c37``  1691.76   1536.57   ``clk``
+``spare_c17``  441.12    931.77    ``clk``            ``spare_c38``  1920.00   1551.69   ``clk``
+``spare_c18``  745.68    916.65    ``clk``            ``spare_c39``  2231.52   1530.90   ``clk``
+``spare_c19``  1099.44   867.51    ``clk``            ``spare_c40``  2038.56   1279.53   ``clk``
+``spare_c20``  1317.84   914.76    ``clk``            ``spare_c41``  2334.96   1283.31   ``clk``
 =============  ========  ========  =================  =============  ========  ========  =================
-
-.. figure:: ../runs/spares.png
-
-   The spare clusters on the 1.2 final, each cluster's cells in yellow
-   (``r12d_final``, drawn by ``make pictures-spares``).
 
 A run from a register to a cluster centre is L-shaped, horizontal then
 vertical or the reverse, and passes over no SRAM, since no route crosses one.
-The farthest registers lie within the specified 400 um (``r12d_final``).
-
-Release 1.3 uses ``spare_c15_mux2_1``, ``spare_c15_aoi21_0`` and
-``spare_c15_inv_0``, which have lost ``dont_touch`` and drive the header bits
-13:12 of the output word. The router found no access to the X pin of
-``spare_c15_mux2_0`` with the other wires held, so that cell counts as out of
-reach. Left for later changes are 167 ``inv``, 83 ``aoi21`` and 82 ``mux2``,
-and every other kind as built. Every register lies within 332.9 um of a
-cluster with a free ``inv`` or ``aoi21``, and within 391.7 um of one with a
-usable ``mux2`` (floorplan check, ``eco1_own``).
-
-.. figure:: ../runs/eco1_change.png
-
-   The spares and the 12 nets of release 1.3 on its final, the nets in green
-   and the spares labelled (``eco1_final``, drawn by ``make eco1-pictures``).
+The farthest register from any cluster, and the farthest ``hclk`` register
+from a cluster with ``hsdff``, lie within the specified 400 um
+(``r14_eco1_own``).
 
 =================================  =========  ========  ==============================================  =============
 registers                          counted    run (um)  farthest register                               cluster
 =================================  =========  ========  ==============================================  =============
-all, to any cluster                11,727     332.85    ``u_engine/u_rotator4/operand_re_q[16]_reg``    ``spare_c08``
-``hclk``, to an ``hsdff`` cluster  128        258.93    ``u_ahb/access_write_reg``                      ``spare_c03``
+all, to any cluster                11,775     323.82    ``u_iwt/five_1892_b_q[20]_reg``                 ``spare_c04``
+``hclk``, to an ``hsdff`` cluster  176        345.39    ``u_ahb/u_slave/transfer_index[0]_reg``         ``spare_c11``
 =================================  =========  ========  ==============================================  =============
+
+Release 1.4 uses ``spare_c15_mux2_0``, ``spare_c15_aoi21_0`` and
+``spare_c15_inv_0``, which have lost ``dont_touch`` and drive the header bits
+13:12 of the output word. A bit takes a ``mux2`` only while another stays free
+in the cluster, so bit 13 is made of the ``aoi21`` and the ``inv`` and
+``spare_c15_mux2_1`` stays free. Left for later changes are 167 ``inv``, 83
+``aoi21`` and 83 ``mux2``, and every other kind as built. No spare is out of
+the router's reach. Every register lies within 323.8 um of a cluster with a
+free ``mux2``, ``aoi21`` or ``inv``, and the floorplan check passes on this
+final (``r14_eco1_own``).
+
+.. figure:: ../runs/eco1_change.png
+
+   The spares and the 11 nets of the change on the release 1.4 final, the nets
+   in green and the spares labelled (``r14_eco1_own``, drawn by ``make
+   eco1-pictures``).
 
 An ECO script finds the spares by query on their names, such as
 ``spare_c07_nand2_3`` (``spare_cNN_<kind>_<index>``). The ties drive the nets
@@ -817,21 +816,22 @@ SRAMs
      - (1661.65, 1106.87)
      - N
 
+
 On every SRAM the BIST pins (``A_BIST_*``, and ``B_BIST_*`` on the two-port
 macro) are driven by ``sg13g2_tielo`` and ``A_DLY`` (and ``B_DLY``) by
-``sg13g2_tiehi``, as read from the final (``r12d_own``). No
-BIST pin reaches the block's boundary.
+``sg13g2_tiehi``, as read from the final (``r14_eco1_own``). No BIST pin
+reaches the block's boundary.
 
 These views rest on the SRAMs' abstract or typical-only models and are
 estimates for that part:
 
 * GDS: the SRAMs are the kit's layout. LVS and DRC treat them as black
-  boxes, so nothing inside them is checked. On this final LVS is clean and
-  the kit's DRC decks gave 0 markers outside them (``rel12_record``).
-* Power and IR: the SRAMs' share (16.43 mW of 75.45 mW) comes from their
-  Liberty at the typical corner only, and the IR analysis puts it on each
-  instance through its LEF supply pins, so no drop inside an SRAM is known
-  (``r12d_signoff``).
+  boxes, so nothing inside them is checked. On the base final LVS matches
+  441,504 instances, 86,620 nets and 185 ports (``r14_record``).
+* Power and IR: the SRAMs' share comes from their Liberty at the typical
+  corner only, and the IR analysis puts it on each instance through its LEF
+  supply pins, so no drop inside an SRAM is known. Both figures are the base
+  final's (section Supplies).
 * Fast-corner timing, in the SPEF and SDC views and in ``azov_decon_fast.lib``:
   the SRAMs' fast Liberty is characterized at -55 C, the standard cells at
   -40 C.
@@ -849,34 +849,31 @@ Not signed off, and estimates
      - figure
      - run
    * - sign-off
-     - 1.3: SIGNOFF PASS in the record run of the change's configuration,
-       30 checks passed, the kit's extra DRC decks among them
-       (``eco1_record``); its release run from a clean checkout is still
-       to come. 1.2:
-       SIGNOFF PASS with the release bars, 30 checks passed and none open
-       (``rel12_release``). In every run ``equiv`` and ``rtl`` pair every
-       register.
-     - ``eco1_record``, ``rel12_release``
+     - passed on the base final with 29 checks. The change's own sign-off has
+       not yet reported.
+     - ``r14_record``, ``r14_eco1_record``
    * - density
      - not checked, as the block draws no fill
-     - ``rel12_record``, ``rel12_release``
+     - 
    * - static IR drop
-     - 0.30% on ``VDD``, below TopMetal1 alone. The analysis held every
-       TopMetal1 strap at the supply, so the straps, the chip's grid and its
-       pads or bumps are not in the figure (section Supplies).
-     - ``r12d_signoff``
+     - measured on the base final alone. The analysis holds every TopMetal1
+       strap at the supply, so the straps, the chip's grid and its pads or
+       bumps are not in the figure (section Supplies).
+     - ``r14_record``
    * - capture mode
      - not timed, as the only modes are ``func`` and ``shift``
      - 
    * - Liberty views against flat timing
-     - input setup up to 0.44 ns and hold up to 0.09 ns optimistic, ``rst_n``
-       2.1 ns
-     - ``r12d_own``
+     - input setup up to 0.42 ns and hold up to 0.12 ns optimistic,
+       ``rst_n`` 2.2 ns
+     - ``r14_eco1_own``
    * - RTL against netlist
-     - 103 of 37,595 compare points rest on 20,000 random cycles, not a
-       proof.
-     - ``r12d_signoff``, ``rel12_record``, ``rel12_release``
+     - on the base final, 12,008 of 12,111 registers proved equal to the RTL,
+       103 compare points checked on random cycles alone with 0 differences.
+       Every register (11,790) and all 2,012 macro inputs proved equal to the
+       synthesised netlist.
+     - ``r14_record``
    * - spare cells
-     - three used by release 1.3; pin access of the others is known only
-       where a route has tried them
-     - ``eco1_own``
+     - three used by release 1.4. Pin access of the others is known only
+       where a route has tried them.
+     - ``r14_eco1_own``

@@ -144,6 +144,25 @@ Two faults of the branches needed changes to the change's stages.
      - antenna clean, every branch on a point of its net's wire, 11 nets
        changed (8 routed again, 3 branched)
 
+Worst setup and hold through the changed nets, each final on its own
+extraction (``r14_eco1_own``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - through
+     - base final, slow setup; fast hold
+     - change's final, slow setup; fast hold
+   * - ``push_data[12]``
+     - 2.337 ns; 0.673 ns
+     - 1.709 ns; 0.812 ns
+   * - ``push_data[13]``
+     - 3.364 ns; 0.570 ns
+     - 2.949 ns; 0.662 ns
+   * - ``header_data[12]``, ``[13]``
+     - none
+     - 1.709 and 2.949 ns; 0.479 and 0.444 ns
+
 The scratch route reports shorts between each branch and its own net where
 the branch meets its pin on the held via. Those shapes belong to one net once
 spliced, and the sign-off's routing, antenna, LVS and DRC checks judge the

@@ -64,6 +64,7 @@ gives the gates, the spares, the layers held and the tests.
 | nets changed | 11: 8 routed again, 3 branched from a via of their wire nearest the driver (`net13181` with two new pins) | `r14_eco1_quick2` |
 | cells added, removed, resized, moved | 0, 0, 0, 0 (`frozen`) | `r14_eco1_quick2` |
 | spare reach after the change | every register within 323.8 um of a cluster with a free `mux2`, `aoi21` or `inv` | `r14_eco1_own` |
+| changed paths, worst setup at slow through `push_data[12]` and `[13]` | 1.709 and 2.949 ns (base final: 2.337 and 3.364 ns) | `r14_eco1_own` |
 
 The change's own sign-off configuration, `signoff/azov_decon_eco1.toml`,
 includes the locked limits unchanged and adds the `[frozen]` table against
