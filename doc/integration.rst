@@ -22,10 +22,12 @@ figures within 1 ps and 0.01 mW (``r14_own``), because the change adds no cell
 and moves no wire outside its 11 nets. The figures of the spares that the
 change uses exist on the 1.4 final alone.
 
-The base final is signed off (``r14_record``, SIGNOFF PASS with 29 checks
-passed). The change's own sign-off run (``r14_eco1_record``) has not yet
-reported, so where these notes give a sign-off figure it is the base final's
-from ``r14_record``. On the 1.4 final the frozen, antenna, routing and
+The base final passes its record run (``r14_record``, SIGNOFF PASS with 29
+checks passed). The change's run with the release bars (``r14_eco1_release``)
+passes 30 checks and fails only the comparison with its recorded figures,
+which are still those of release 1.3, and its own record run is to come. Where
+these notes give a sign-off figure it is the base final's from
+``r14_record``. On the 1.4 final the frozen, antenna, routing and
 parasitics checks of the sign-off pass (``r14_eco1_quick2``). The frozen check
 finds no cell added, removed, resized or moved.
 
@@ -849,9 +851,9 @@ Not signed off, and estimates
      - figure
      - run
    * - sign-off
-     - passed on the base final with 29 checks. The change's own sign-off has
-       not yet reported.
-     - ``r14_record``, ``r14_eco1_record``
+     - passed on the base final with 29 checks. On the change's final every
+       check but the comparison with the recorded figures passed.
+     - ``r14_record``, ``r14_eco1_release``
    * - density
      - not checked, as the block draws no fill
      - 

@@ -224,3 +224,22 @@ every register within 323.8 um of a spare cluster; views 329 of 329.
 The ``crossings`` check reads structure only. The two qualified entries'
 reasons rest on the strikes above and on the reset widths of the
 specification, which no check of the sign-off measures.
+
+Change level sign-off
+---------------------
+
+The change's run with the release bars on its final (``r14_eco1_release``,
+02:05 to 02:28) passed 30 checks, frozen (0 cells added, removed, resized or
+moved, 11 nets rerouted), goals, DRC, LVS, ``equiv``, ``rtl``, slack and
+mutants among them, and failed one:
+
+.. code-block:: text
+
+   FAIL  record       22 of 23 items passed
+         fail wire_length_um: 4.2465e+06, recorded as 4.15e+06 (within 8.3e+04)
+   SIGNOFF FAIL azov_decon_eco1 (not signed off): 30 passed; failed: record
+
+The recorded figures of ``azov_decon_eco1`` are those of the 1.3 final, whose
+base had 1.2's wires. The change's record run writes them anew. The one
+started at 01:49 (``r14_eco1_record``) was stopped in its extra DRC decks, so
+the change level is not signed off yet.

@@ -10,7 +10,7 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
 ![Routed layout of azov_decon, the release 1.4 final: the 1.4 base final with the header widening change in its metal layers (picture by make eco1-pictures, run r14_eco1_own)](runs/layout.png)
 
-## Status: release 1.2 signed off; release 1.4 base level passes its record run, its change level is in sign-off
+## Status: release 1.2 signed off; release 1.4 base level passes its record run, its change level passes every check but the record comparison
 
 | release | commit | judging run | what changed |
 |---|---|---|---|
@@ -18,7 +18,7 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 | 1.1 | `2a302fe` | `rel11_release` (SIGNOFF PASS, release bars) | clock power recovery on the same RTL: local clock trees grown in eights from the sinks and sized for their load, no dummy loads, the core reset and the gate copies' enable nets built as buffered trees, the trunk's double-width rule kept through the ECO; `clk` network 31.93 to 11.35 mW in the sign-off's power check |
 | 1.2 | `ba361a0` | `rel12_release` (SIGNOFF PASS, release bars) | spare cells in the base layers on the same RTL: 42 clusters of 1,566 spare gates, ties and scan flip-flops within 333 um of every register; register names kept through synthesis and the tree stage, so that `equiv` and `rtl` pair every register in both full runs; a tree stage that balances to a window set once and pads register leaves for setup, and global route that buffers long stages: worst setup at slow +0.086 to +0.238 ns, `clk` skew 0.568 to 0.391 ns |
 | 1.3 | `82d8a38` | record run `eco1_record` only; never released | the header beat carries the tile's widening in `tdata[13:12]`, a metal-only change on the 1.2 final. Its register block lets a reset of one domain change a crossing's data while the other domain may still take it (`unit_ahb_pre_mend`), so it is replaced by 1.4 |
-| 1.4 | to come | base level: record run `r14_record` (SIGNOFF PASS); change level: record run `r14_eco1_record` in progress; the release run from a clean checkout is still to come | the register block's crossings mended on a new base layout, with 1.3's header widening as the same metal-only change on that base |
+| 1.4 | to come | base level: record run `r14_record` (SIGNOFF PASS); change level: `r14_eco1_release` passes 30 checks and fails only `record`, whose committed rows are still 1.3's, so its record run is to come; the release run from a clean checkout is to come | the register block's crossings mended on a new base layout, with 1.3's header widening as the same metal-only change on that base |
 
 ### Release 1.4: crossings mended
 
@@ -32,7 +32,9 @@ function is 1.3's, the header's widening included, which stays the patch in
 `eco/eco1/` applied by the change's stages on the new base final, because the
 locked main bench checks headers without it. The record
 [Release 1.4](runs/release_1_4.rst) gives the fault, the mend, the strikes and
-the layout runs.
+the layout runs. The 1.4 figures come from the base final built by the
+stages of `9d70e97` on the RTL of `aaea5df`, and from the change's final
+built on it by the stages of `5678140`.
 
 | figure | value | run |
 |---|---|---|
@@ -68,8 +70,13 @@ gives the gates, the spares, the layers held and the tests.
 
 The change's own sign-off configuration, `signoff/azov_decon_eco1.toml`,
 includes the locked limits unchanged and adds the `[frozen]` table against
-the base final with its goals. Its record run on the 1.4 change's final is in
-progress; its figures go in this table when it ends.
+the base final with its goals. Its run with the release bars on the 1.4
+change's final (`r14_eco1_release`) passed 30 checks, frozen, goals, DRC, LVS,
+`equiv`, `rtl` and mutants among them, and failed only `record`: the
+committed rows of `azov_decon_eco1` are 1.3's, and the wire length is 4.2465e6
+um against 4.15e6 um there. A record run of the change writes its rows anew;
+the first one (`r14_eco1_record`) was stopped in its extra DRC
+decks.
 
 Release 1.2 is commit `ba361a0`, judged by the run `rel12_release`.
 Its RTL is release 1.0's (frozen at `3adca58`); only the flow and the
@@ -244,9 +251,11 @@ stages ran on the 1.2 final, and its figures stand in the record
 
 Open (nothing that the sign-off judges; `signoff/pending` is empty):
 
-- release 1.4's change level: its record run (`r14_eco1_record`) is in
-  progress, and its views and integration figures come from the change's
-  quick run's extraction;
+- release 1.4's change level: its record run, which rewrites the
+  `azov_decon_eco1` rows of `runs/signoff.csv`, is to come; until then its
+  run with the release bars fails the record comparison alone
+  (`r14_eco1_release`), and its views and integration figures come from the
+  extraction of `r14_eco1_quick2`;
 - release 1.4's release run, `make signoff` from a clean checkout, is still to
   come, so 1.2 stays the signed-off release;
 - mutants 100 and 110 (idle clock gating and SRAM enables) survive the main
