@@ -243,7 +243,7 @@ flip-flops behind gates, worst paths with reset recovery +4.793 ns at slow,
 integration figures, views 329 of 329); the change's stages on the new base,
 its frozen, antenna, routing and parasitics checks (`r14_eco1_quick2`) and
 its own checks (`r14_eco1_own`); the documents' bounds and reset rules from
-the mended RTL; CI on `aaea5df` (`ci_aaea5df`: 6 passed, 0 failed).
+the mended RTL; CI on `aaea5df` and `40b4522` (`ci_aaea5df`, `ci_40b4522`: 6 passed, 0 failed).
 
 Release 1.3 (`82d8a38`) was recorded (`eco1_record`) but never released. Its
 stages ran on the 1.2 final, and its figures stand in the record
