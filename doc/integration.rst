@@ -23,9 +23,10 @@ and moves no wire outside its 11 nets. The figures of the spares that the
 change uses exist on the 1.4 final alone.
 
 The base final passes its record run (``r14_record``, SIGNOFF PASS with 29
-checks passed). The change's run with the release bars (``r14_eco1_release``)
-passes 30 checks and fails only the comparison with its recorded figures,
-which are still those of release 1.3, and its own record run is to come. Where
+checks passed), and the change's final passes its own (``r14_eco1_record2``,
+SIGNOFF PASS with 30 checks passed), which wrote the change level's figures:
+setup +0.220 ns at slow, hold +0.050 ns at fast and 75.89 mW, as on the base
+final. Where
 these notes give a sign-off figure it is the base final's from
 ``r14_record``. On the 1.4 final the frozen, antenna, routing and
 parasitics checks of the sign-off pass (``r14_eco1_quick2``). The frozen check
@@ -851,9 +852,10 @@ Not signed off, and estimates
      - figure
      - run
    * - sign-off
-     - passed on the base final with 29 checks. On the change's final every
-       check but the comparison with the recorded figures passed.
-     - ``r14_record``, ``r14_eco1_release``
+     - record runs passed on the base final with 29 checks and on the
+       change's final with 30 checks, the extra DRC decks included. The
+       release run from a clean checkout is still to come.
+     - ``r14_record``, ``r14_eco1_record2``
    * - density
      - not checked, as the block draws no fill
      - 

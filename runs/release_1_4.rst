@@ -239,7 +239,64 @@ mutants among them, and failed one:
          fail wire_length_um: 4.2465e+06, recorded as 4.15e+06 (within 8.3e+04)
    SIGNOFF FAIL azov_decon_eco1 (not signed off): 30 passed; failed: record
 
-The recorded figures of ``azov_decon_eco1`` are those of the 1.3 final, whose
-base had 1.2's wires. The change's record run writes them anew. The one
-started at 01:49 (``r14_eco1_record``) was stopped in its extra DRC decks, so
-the change level is not signed off yet.
+The recorded figures of ``azov_decon_eco1`` were those of the 1.3 final,
+whose base had 1.2's wires. The change's record run writes them anew. The one
+started at 01:49 (``r14_eco1_record``) was stopped in its extra DRC decks by
+the end of that session. The next one ran on the same final, unchanged, as
+the build folder's content stamps showed (``r14_eco1_record2``, ``signoff run
+signoff/azov_decon_eco1.toml -j 6 --record``, 03:02 to 05:21) and gave
+**SIGNOFF PASS** with 30 checks passed.
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 8348 s
+   PASS  goals        8 of 8 items passed
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS azov_decon_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure of ``azov_decon_eco1``
+     - release 1.3 (``eco1_record``)
+     - release 1.4 (``r14_eco1_record2``)
+   * - setup at slow (``func``); hold at fast
+     - +0.238 ns; +0.050 ns
+     - +0.220 ns; +0.050 ns
+   * - power at full load
+     - 75.45 mW
+     - 75.89 mW
+   * - cells after synthesis
+     - 60,980
+     - 61,110
+   * - wire length; cell area
+     - 4.150e6 um; 1.4545e6 um2
+     - 4.2465e6 um; 1.4771e6 um2
+   * - DRC with the extra decks; LVS
+     - 0 markers; clean
+     - 0 markers (862 rules); clean
+   * - frozen
+     - 0 cells touched
+     - 0 cells added, removed, resized or moved; 11 nets rerouted
+
+The change's ``equiv`` proves 11,790 of 11,790 registers and 2,012 of 2,012
+macro inputs against the change's synthesis, and ``rtl`` 12,008 of 12,111
+registers against the patched RTL, with 103 points on 64 random runs of
+20,000 cycles and no difference. The mutation check catches 26 of 30 mutants
+and 16 of 20 in control logic; the control survivors are 95, 101, 106 and
+107, as at the base level.
+
+Release run
+-----------
+
+To come: ``make signoff`` in a clean checkout of the release commit, on a
+build folder that a fresh clone filled from empty. That clone (``d8629ed``,
+``make final eco1-final THREADS=8``, 03:03 to 04:40, run ``rel14_final``)
+built the base final and the change's final byte for byte as the candidate
+databases; both GDS files differ from the candidates only in the dates of
+their library and structure headers.

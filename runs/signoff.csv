@@ -28,16 +28,16 @@ azov_decon_eco1,bench_latency_cycles,2234
 azov_decon_eco1,bench_one_group_end_ns,364376
 azov_decon_eco1,bench_one_group_start_ns,220364
 azov_decon_eco1,bench_tile_cycles,2048
-azov_decon_eco1,cell_area_um2,1.4545e+06
+azov_decon_eco1,cell_area_um2,1.47714e+06
 azov_decon_eco1,core_area_um2,3.92164e+06
 azov_decon_eco1,die_area_um2,4.06938e+06
 azov_decon_eco1,excepted_endpoints,442
 azov_decon_eco1,exceptions,10
-azov_decon_eco1,hold_slack_ns,0.050038
+azov_decon_eco1,hold_slack_ns,0.050065
 azov_decon_eco1,max_delays_ns,8.333
 azov_decon_eco1,period_ns,8.333
-azov_decon_eco1,power_mw,75.4486
-azov_decon_eco1,setup_slack_ns,0.238006
-azov_decon_eco1,synth_cells,60980
-azov_decon_eco1,timed_endpoints,50003
-azov_decon_eco1,wire_length_um,4.15003e+06
+azov_decon_eco1,power_mw,75.8874
+azov_decon_eco1,setup_slack_ns,0.220356
+azov_decon_eco1,synth_cells,61110
+azov_decon_eco1,timed_endpoints,50198
+azov_decon_eco1,wire_length_um,4.24654e+06

@@ -10,7 +10,7 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
 ![Routed layout of azov_decon, the release 1.4 final: the 1.4 base final with the header widening change in its metal layers (picture by make eco1-pictures, run r14_eco1_own)](runs/layout.png)
 
-## Status: release 1.2 signed off; release 1.4 base level passes its record run, its change level passes every check but the record comparison
+## Status: release 1.2 signed off; release 1.4 passes its record runs at both levels, its release run from a clean checkout is to come
 
 | release | commit | judging run | what changed |
 |---|---|---|---|
@@ -18,7 +18,7 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 | 1.1 | `2a302fe` | `rel11_release` (SIGNOFF PASS, release bars) | clock power recovery on the same RTL: local clock trees grown in eights from the sinks and sized for their load, no dummy loads, the core reset and the gate copies' enable nets built as buffered trees, the trunk's double-width rule kept through the ECO; `clk` network 31.93 to 11.35 mW in the sign-off's power check |
 | 1.2 | `ba361a0` | `rel12_release` (SIGNOFF PASS, release bars) | spare cells in the base layers on the same RTL: 42 clusters of 1,566 spare gates, ties and scan flip-flops within 333 um of every register; register names kept through synthesis and the tree stage, so that `equiv` and `rtl` pair every register in both full runs; a tree stage that balances to a window set once and pads register leaves for setup, and global route that buffers long stages: worst setup at slow +0.086 to +0.238 ns, `clk` skew 0.568 to 0.391 ns |
 | 1.3 | `82d8a38` | record run `eco1_record` only; never released | the header beat carries the tile's widening in `tdata[13:12]`, a metal-only change on the 1.2 final. Its register block lets a reset of one domain change a crossing's data while the other domain may still take it (`unit_ahb_pre_mend`), so it is replaced by 1.4 |
-| 1.4 | to come | base level: record run `r14_record` (SIGNOFF PASS); change level: `r14_eco1_release` passes 30 checks and fails only `record`, whose committed rows are still 1.3's, so its record run is to come; the release run from a clean checkout is to come | the register block's crossings mended on a new base layout, with 1.3's header widening as the same metal-only change on that base |
+| 1.4 | to come | record runs `r14_record` (base level) and `r14_eco1_record2` (change level), both SIGNOFF PASS; the release run from a clean checkout is to come | the register block's crossings mended on a new base layout, with 1.3's header widening as the same metal-only change on that base |
 
 ### Release 1.4: crossings mended
 
@@ -71,12 +71,17 @@ gives the gates, the spares, the layers held and the tests.
 The change's own sign-off configuration, `signoff/azov_decon_eco1.toml`,
 includes the locked limits unchanged and adds the `[frozen]` table against
 the base final with its goals. Its run with the release bars on the 1.4
-change's final (`r14_eco1_release`) passed 30 checks, frozen, goals, DRC, LVS,
-`equiv`, `rtl` and mutants among them, and failed only `record`: the
-committed rows of `azov_decon_eco1` are 1.3's, and the wire length is 4.2465e6
-um against 4.15e6 um there. A record run of the change writes its rows anew;
-the first one (`r14_eco1_record`) was stopped in its extra DRC
-decks.
+change's final (`r14_eco1_release`) passed 30 checks and failed only
+`record`, because the committed rows of `azov_decon_eco1` were still 1.3's
+(wire length 4.2465e6 um against 4.15e6 um). The change's record run on the
+same final (`r14_eco1_record2`, 03:02 to 05:21) gave **SIGNOFF PASS** with 30
+checks passed, frozen (0 cells added, removed, resized or moved; 11 nets
+rerouted), goals, DRC with the kit's extra decks (862 rules, 0 markers), LVS,
+`equiv` (11,790 of 11,790 registers), `rtl` (12,008 of 12,111 registers
+proved, 103 points on random cycles) and mutants (26 of 30, control 16 of
+20) among them, and wrote the change level's rows into `runs/signoff.csv`:
+setup +0.220 ns at slow, hold +0.050 ns at fast, 75.89 mW, 61,110 cells
+after synthesis, 4.2465e6 um of wire.
 
 Release 1.2 is commit `ba361a0`, judged by the run `rel12_release`.
 Its RTL is release 1.0's (frozen at `3adca58`); only the flow and the
@@ -241,8 +246,9 @@ checks, every one passing (`r14_own`: floorplan, clock tree `clk` 2.153 to
 power with idle 6.1% and one group 55.4% of 59.31 mW and 98.7% of
 flip-flops behind gates, worst paths with reset recovery +4.793 ns at slow,
 integration figures, views 329 of 329); the change's stages on the new base,
-its frozen, antenna, routing and parasitics checks (`r14_eco1_quick2`) and
-its own checks (`r14_eco1_own`); the documents' bounds and reset rules from
+its frozen, antenna, routing and parasitics checks (`r14_eco1_quick2`), its
+own checks (`r14_eco1_own`) and its record run, SIGNOFF PASS with the extra
+DRC decks (`r14_eco1_record2`); the documents' bounds and reset rules from
 the mended RTL; CI on `aaea5df` and `40b4522` (`ci_aaea5df`, `ci_40b4522`: 6 passed, 0 failed).
 
 Release 1.3 (`82d8a38`) was recorded (`eco1_record`) but never released. Its
@@ -251,11 +257,6 @@ stages ran on the 1.2 final, and its figures stand in the record
 
 Open (nothing that the sign-off judges; `signoff/pending` is empty):
 
-- release 1.4's change level: its record run, which rewrites the
-  `azov_decon_eco1` rows of `runs/signoff.csv`, is to come; until then its
-  run with the release bars fails the record comparison alone
-  (`r14_eco1_release`), and its views and integration figures come from the
-  extraction of `r14_eco1_quick2`;
 - release 1.4's release run, `make signoff` from a clean checkout, is still to
   come, so 1.2 stays the signed-off release;
 - mutants 100 and 110 (idle clock gating and SRAM enables) survive the main
