@@ -22,11 +22,14 @@ figures within 1 ps and 0.01 mW (``r14_own``), because the change adds no cell
 and moves no wire outside its 11 nets. The figures of the spares that the
 change uses exist on the 1.4 final alone.
 
-The base final passes its record run (``r14_record``, SIGNOFF PASS with 29
-checks passed), and the change's final passes its own (``r14_eco1_record2``,
-SIGNOFF PASS with 30 checks passed), which wrote the change level's figures:
-setup +0.220 ns at slow, hold +0.050 ns at fast and 75.89 mW, as on the base
-final. Where
+Release 1.4 is commit ``f59d092``. Its release run, ``make signoff`` from a
+fresh clone with an empty build folder (``rel14_release``), gave SIGNOFF PASS
+with the release bars on the base final (30 checks) and on the change's
+final (31 checks, ``frozen`` among them). The base final passes its record
+run (``r14_record``, SIGNOFF PASS with 29 checks passed), and the change's
+final passes its own (``r14_eco1_record2``, SIGNOFF PASS with 30 checks
+passed), which wrote the change level's figures: setup +0.220 ns at slow,
+hold +0.050 ns at fast and 75.89 mW, as on the base final. Where
 these notes give a sign-off figure it is the base final's from
 ``r14_record``. On the 1.4 final the frozen, antenna, routing and
 parasitics checks of the sign-off pass (``r14_eco1_quick2``). The frozen check
@@ -852,10 +855,11 @@ Not signed off, and estimates
      - figure
      - run
    * - sign-off
-     - record runs passed on the base final with 29 checks and on the
-       change's final with 30 checks, the extra DRC decks included. The
-       release run from a clean checkout is still to come.
-     - ``r14_record``, ``r14_eco1_record2``
+     - the release run passed with the release bars on the base final with
+       30 checks and on the change's final with 31; the record runs passed
+       with 29 and 30 checks, the extra DRC decks included.
+     - ``rel14_release``, ``rel14_eco1_release``, ``r14_record``,
+       ``r14_eco1_record2``
    * - density
      - not checked, as the block draws no fill
      - 

@@ -7,6 +7,10 @@ widening is still the patch in ``eco/eco1/``, applied by the change's stages
 as a metal-only change on the new base final, because the locked main bench
 checks headers without it.
 
+Release 1.4 is commit ``f59d092``, judged by the release run
+``rel14_release``: ``make signoff`` from a clean clone of that commit with an
+empty build folder, SIGNOFF PASS with the release bars at both levels.
+
 The fault
 ---------
 
@@ -294,9 +298,89 @@ and 16 of 20 in control logic; the control survivors are 95, 101, 106 and
 Release run
 -----------
 
-To come: ``make signoff`` in a clean checkout of the release commit, on a
-build folder that a fresh clone filled from empty. That clone (``d8629ed``,
-``make final eco1-final THREADS=8``, 03:03 to 04:40, run ``rel14_final``)
-built the base final and the change's final byte for byte as the candidate
-databases; both GDS files differ from the candidates only in the dates of
-their library and structure headers.
+A fresh clone of ``f59d092``, with ``build/`` linked to an empty folder under
+/var/cache, ran ``make signoff THREADS=8 SIGNOFF_JOBS=12`` from 06:09 to 08:46
+(run ``rel14_release``; the log ends ``make signoff: 0 of 2 levels
+failed``). It built every stage from synthesis to the base final (GDS at
+07:29), with the first ECO pass moving ``spare_c30_sdff_1``'s clock pin from
+241.4 um to 29.1 um of its leaf driver and neither pass leaving a trunk net
+open, then the views, the sign-off and the own checks of the base level, and
+then the change's copy, synthesis, stages, final (GDS at 08:11), views,
+sign-off and own checks.
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS azov_decon: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  frozen       10 of 10 items passed, 272 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS azov_decon_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - base level
+     - change level
+   * - ``signoff run --release -j 12``
+     - SIGNOFF PASS, 30 checks, 07:32 to 07:46
+     - SIGNOFF PASS, 31 checks (``frozen`` among them), 08:15 to 08:31
+   * - setup at slow (``func``); hold at fast; ``shift`` setup at slow
+     - +0.220 ns; +0.050 ns; +7.009 ns
+     - +0.220 ns; +0.050 ns; +7.009 ns
+   * - power at full load; of it clock; SRAMs
+     - 75.89 mW; 13.45 mW; 16.43 mW
+     - 75.89 mW; 13.45 mW; 16.43 mW
+   * - ``equiv``; ``rtl``
+     - 11,790 of 11,790 registers; 12,008 of 12,111 proved, 103 points on
+       64 random runs of 20,000 cycles with 0 differences
+     - the same
+   * - ``frozen``
+     - not applicable
+     - 0 cells added, removed, resized or moved; 11 nets rerouted
+   * - DRC; LVS
+     - 590 rules, 0 markers (the extra decks are left out at a release of
+       over 10,000 cells; they ran in the record runs); clean
+     - the same
+   * - mutants caught by the main bench
+     - 26 of 30, control 15 of 20
+     - 26 of 30, control 15 of 20
+   * - own checks (``make signoff-base``, ``signoff-eco1``)
+     - 0 of 12 steps failed (``rel14_release_own``)
+     - 0 of 12 steps failed (``rel14_eco1_release_own``)
+
+The record check compared each level's figures with the rows of
+``runs/signoff.csv`` written by ``r14_record`` and ``r14_eco1_record2``, and
+every one lay within its bar. The own checks gave the figures of ``r14_own``
+and ``r14_eco1_own``: clock tree ``clk`` 2.153 to 2.626 ns with 0.473 ns of
+skew, 59.31 mW of standard cells with idle at 6.1% and one group at 55.4%,
+98.7% of flip-flops behind gates, scan shift through all eight chains, 329
+of 329 view port checks, every register within 323.8 um of a cluster with a
+free ``mux2``, ``aoi21`` or ``inv`` after the change, and through the changed
+nets 1.709 and 2.949 ns of setup at slow.
+
+At the release the mutation check counts the main bench alone. Its control
+survivors are 95, 101, 102, 106 and 107, one more than in the record runs,
+which also count the extra benches: mutant 102 (``tile_open_q`` inverted in
+the inverse wire transform's clock enable) survives the main bench.
+
+The release's databases, by the first 16 hex digits of their SHA-256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256 (first 16 digits)
+   * - base final, ``build/final/azov_decon.odb``; ``.def``
+     - ``f0eada97d085f100``; ``9513cba8217341ec``
+   * - change's final, ``build/eco1/final/azov_decon.odb``; ``.def``
+     - ``376efde4f49b5f4e``; ``668600ccb4ac655b``
+
+An earlier fresh clone (``d8629ed``, ``make final eco1-final THREADS=8``,
+03:03 to 04:40, run ``rel14_final``) had built both finals byte for byte as
+the candidate databases, their GDS files differing only in the dates of
+their library and structure headers. A release run started on that folder
+passed the base level's sign-off and was cut off during the change level by
+the end of its session; this run replaces it.

@@ -10,7 +10,7 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
 ![Routed layout of azov_decon, the release 1.4 final: the 1.4 base final with the header widening change in its metal layers (picture by make eco1-pictures, run r14_eco1_own)](runs/layout.png)
 
-## Status: release 1.2 signed off; release 1.4 passes its record runs at both levels, its release run from a clean checkout is to come
+## Status: release 1.4 signed off at both levels (`rel14_release`), figures from `f59d092`
 
 | release | commit | judging run | what changed |
 |---|---|---|---|
@@ -18,7 +18,7 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 | 1.1 | `2a302fe` | `rel11_release` (SIGNOFF PASS, release bars) | clock power recovery on the same RTL: local clock trees grown in eights from the sinks and sized for their load, no dummy loads, the core reset and the gate copies' enable nets built as buffered trees, the trunk's double-width rule kept through the ECO; `clk` network 31.93 to 11.35 mW in the sign-off's power check |
 | 1.2 | `ba361a0` | `rel12_release` (SIGNOFF PASS, release bars) | spare cells in the base layers on the same RTL: 42 clusters of 1,566 spare gates, ties and scan flip-flops within 333 um of every register; register names kept through synthesis and the tree stage, so that `equiv` and `rtl` pair every register in both full runs; a tree stage that balances to a window set once and pads register leaves for setup, and global route that buffers long stages: worst setup at slow +0.086 to +0.238 ns, `clk` skew 0.568 to 0.391 ns |
 | 1.3 | `82d8a38` | record run `eco1_record` only; never released | the header beat carries the tile's widening in `tdata[13:12]`, a metal-only change on the 1.2 final. Its register block lets a reset of one domain change a crossing's data while the other domain may still take it (`unit_ahb_pre_mend`), so it is replaced by 1.4 |
-| 1.4 | to come | record runs `r14_record` (base level) and `r14_eco1_record2` (change level), both SIGNOFF PASS; the release run from a clean checkout is to come | the register block's crossings mended on a new base layout, with 1.3's header widening as the same metal-only change on that base |
+| 1.4 | `f59d092` | `rel14_release` (SIGNOFF PASS, release bars, at the base level and at the change level) | the register block's crossings mended on a new base layout, with 1.3's header widening as the same metal-only change on that base |
 
 ### Release 1.4: crossings mended
 
@@ -39,6 +39,7 @@ built on it by the stages of `5678140`.
 | figure | value | run |
 |---|---|---|
 | register block unit bench, 200 `hresetn` strikes across a configuration transfer and 200 `rst_n` strikes after a refused window access | 1.3's block: 67 and 127 strikes failed; mended block: 0 and 0 | `unit_ahb_pre_mend`, `unit_ahb` |
+| release run, `make signoff` from a fresh clone with an empty build folder | **SIGNOFF PASS** with the release bars at both levels (30 and 31 checks), the own checks 0 of 12 steps failed at each | `rel14_release`, `rel14_eco1_release` |
 | main bench on the mended RTL | 16 of 16 runs, tile period 2,048 and latency 2,234 cycles as before | `bench_mend`, `r14_record` |
 | base level, record run with the kit's extra DRC decks | **SIGNOFF PASS**, 29 checks passed; DRC 862 rules, 0 markers (8,231 s); LVS clean | `r14_record` |
 | `equiv`, base final against its synthesis | 11,790 of 11,790 registers, 2,012 of 2,012 macro inputs, 72 of 72 outputs | `r14_record` |
@@ -46,7 +47,7 @@ built on it by the stages of `5678140`.
 | setup at slow (`func`), hold at fast, base final | +0.220 ns, +0.050 ns; `shift` setup +7.009 ns | `r14_record` |
 | power at full load, of it clock; clock pin slew at typical; IR drop | 75.89 mW, 13.45 mW; 106.62 ps; 0.29% on `VDD` | `r14_record` |
 | cells after synthesis | 61,095 (1.2: 59,076) | `r14_record` |
-| mutants caught by the main bench | 26 of 30, control 16 of 20 | `r14_record` |
+| mutants caught | by the main bench, which binds at a release: 26 of 30, control 15 of 20; with the extra benches: 26 of 30, control 16 of 20 | `rel14_release`, `r14_record` |
 | spare flip-flop clock pins moved by the ECO passes | 1 (`spare_c30_sdff_1`, 241 um from its leaf driver gave 228 ps of clock pin slew in `r14_record_first`) | `r14_final2` |
 
 ### The header's widening (change eco1)
@@ -83,121 +84,107 @@ proved, 103 points on random cycles) and mutants (26 of 30, control 16 of
 setup +0.220 ns at slow, hold +0.050 ns at fast, 75.89 mW, 61,110 cells
 after synthesis, 4.2465e6 um of wire.
 
-Release 1.2 is commit `ba361a0`, judged by the run `rel12_release`.
-Its RTL is release 1.0's (frozen at `3adca58`); only the flow and the
-documents changed. Every figure in the targets table below comes from the
-1.2 final. Releases 1.0 (`118b3fb`) and 1.1 (`2a302fe`) stay buildable from
-their commits, and their figures stand in the records [Release
-sign-off](runs/signoff_release.rst) and [Release 1.1](runs/release_1_1.rst)
-and, for 1.1, beside 1.2's in the power and clock table below.
+Release 1.4 is commit `f59d092`, judged by the release run `rel14_release`:
+a fresh clone of that commit, with `build/` a link to an empty folder under
+/var/cache, ran `make signoff THREADS=8 SIGNOFF_JOBS=12` from 06:09 to 08:46
+and ended `make signoff: 0 of 2 levels failed`. It built every stage from
+synthesis to the base final and then the change's final, and gave
+**SIGNOFF PASS** with the release bars at both levels, with an empty
+`signoff/pending`: `azov_decon` with 30 checks passed (07:32 to 07:46) and
+`azov_decon_eco1` with 31, `frozen` among them (08:15 to 08:31), each
+level's record figures within their bars. The project's own checks passed on
+both finals with the release run's extraction (`rel14_release_own`,
+`rel14_eco1_release_own`: 0 of 12 steps failed at each level).
 
-`make signoff-record` on the 1.2 final (`rel12_record`, SIGNOFF PASS with
-29 checks passed, the kit's extra DRC decks among them) wrote
-`runs/signoff.csv`, committed in `ba361a0`. A fresh clone of `ba639fb` (the
-flow of `8f68163`), with `build/` a link to an empty folder under
-/var/cache, built every stage from nothing in 1 h 40 min on eight threads
-into the same databases as the candidate final `r12d_final`, byte for byte,
-its GDS differing only in its dates (`rel12_final`), and wrote the same views
-(`rel12_views`). A clean checkout of `ba361a0` on that build folder ran
-`make signoff`: the ECO and the final again, since the routed block's
-extraction, made anew, carries a new date, into the same databases once
-more; the views and their check (329 of 329 port checks); then the full
-sign-off with the release bars: **SIGNOFF PASS** at the level `azov_decon`,
-30 checks passed and none open, with an empty `signoff/pending`, the
-record's 23 figures within their bars, and `equiv` and `rtl` proving the
-final against the synthesised netlist and the RTL with every register paired
-(`rel12_release`, `signoff run --release -j 10`, 05:35 to 05:52). The
-project's own checks pass on the same final with the release run's
-extraction: scan shift through every chain, the spare flip-flops included,
-the reset check, clock tree, worst paths with recovery and removal, power
-with the spare class, floorplan with the spare clusters, integration
-figures, and the enable nets on the routed block before the ECO
-(`rel12_release_own`; `make signoff: 0 of 12 steps failed`, 05:03 to
-06:13).
+The targets below are read on the change's final, which is the block that
+release 1.4 delivers, where its level measures them, and otherwise on the
+base final beneath it (marked base). The record [Release 1.4](runs/release_1_4.rst)
+gives both levels' runs, and 1.2's figures stand in the record
+[Release 1.2](runs/release_1_2.rst). Releases 1.0 (`118b3fb`), 1.1
+(`2a302fe`) and 1.2 (`ba361a0`) stay buildable from their commits.
+
+| target | limit | 1.4 measured | run |
+|---|---|---|---|
+| tile period at saturation | at most 2,200 cycles | 2,048 | bench `workload`, `rel14_eco1_release` |
+| latency, last beat to first output | at most 2,400 cycles | 2,234 | bench `workload`, `rel14_eco1_release` |
+| `clk` setup, every corner, both modes, extracted | met | +0.220 ns (`func`, slow); `shift` +7.009 ns | `rel14_eco1_release` |
+| hold, every corner, both modes, extracted | met | +0.050 ns (fast) | `rel14_eco1_release` |
+| slew, capacitance, fanout | Liberty's, 8 | met, 0 pins over | `rel14_eco1_release` |
+| clock pin slew at typical | 150 ps | 106.62 ps at worst, no clock pin on a branch net | `rel14_eco1_release`, `rel14_eco1_release_own` |
+| `clk` insertion delay and skew, slow | 2.7 ns, 0.6 ns | 2.626 ns and 0.473 ns (earliest sink 2.153 ns) | `rel14_eco1_release_own` |
+| `clk` network power at full load, typical, sign-off's power check | at most 24.0 mW | 13.45 mW of clock power, both trees; `clk` alone 13.373 mW by the power script | `rel14_eco1_release`, `rel14_eco1_release_own` |
+| dummy loads on either tree | none | none; 3,581 `clk` tree buffers and inverters, 323 clock gates | `rel14_eco1_release_own` |
+| trunk with its double-width, double-spacing rule on the final | kept | all trunk nets, none open after either ECO pass (base) | `rel14_release` |
+| gate copies' enable nets on the routed block before the ECO | no slew or capacitance miss | 0 of 33 pins over a limit lie on them (base) | `rel14_release_own` |
+| core reset recovery and removal | met at slow and fast | `core_rst_n` (441 flip-flops): recovery +4.793 ns and +6.909 ns, removal +1.861 ns and +0.605 ns; every asynchronous reset pin: removal +0.622 ns and +0.201 ns (`u_ahb/u_core/bus_running_reg` to `enable_reg`) | `rel14_eco1_release_own`, `rel14_eco1_release` |
+| static IR drop per rail | 3% | 0.29% on `VDD`, 0.07% on `VSS`, fed over every TopMetal1 strap | `rel14_eco1_release` |
+| idle and one-group power | 15% and 60% of full load | 6.1% and 55.4% of 59.31 mW (standard cells, typical, the sign-off's extraction) | `rel14_eco1_release_own` |
+| flip-flops behind clock gates | at least 90% | 98.7% (11,707 of 11,867, the 92 spare flip-flops counted) | `rel14_eco1_release_own` |
+| every flip-flop on scan; scan shift through every chain | all | 11,867 of 11,867, the spares included; 8 chains (11,683 flops on `clk` in 7, 184 on `hclk`) | `rel14_eco1_release_own` |
+| spare cells: every register within a run of a whole cluster | 400 um | 323.8 um, also to a cluster with a free `mux2`, `aoi21` or `inv` after the change; `hclk` registers to an `hclk` cluster 345.4 um | `rel14_eco1_release_own` |
+| die area | at most 4,070,000 um2 | 4,069,378 um2 (2387.04 x 1704.78 um) | `rel14_eco1_release` |
+| utilization at the floorplan, aspect | 53%, 1.4:1 | 52.98%, 1.40 | `rel14_eco1_release_own`, `fp_fixed` |
+| cells (planned about 32,000) | estimate | 61,110 after synthesis (base 61,095) | `rel14_eco1_release`, `rel14_release` |
+| testbench, RTL and gate level | every run passes | 16 of 16 on RTL; 24 of 24 on the synthesised and final netlists | `rel14_eco1_release` |
+| line and branch coverage | 90% | 99.6% and 99.4% by the main bench | `rel14_eco1_release` |
+| mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 by the main bench, which binds at a release; 16 of 20 with the extra benches | `rel14_eco1_release`, `r14_eco1_record2` |
+| RTL and synthesised netlist against the final | proved | synthesised netlist: 11,790 of 11,790 registers and 2,012 of 2,012 macro inputs proved; RTL: every register paired, 12,008 of 12,111 proved, 103 of 37,739 points on 64 random runs of 20,000 cycles with 0 differences | `rel14_eco1_release` |
+| no control output unknown after reset | none | none | `rel14_eco1_release_own` |
+| DRC and LVS | clean | the kit's decks 0 markers (590 rules at the release; with the extra decks, which a release of this size leaves out, 862 rules in the record runs; density not checked, as the block draws no fill); LVS clean | `rel14_eco1_release`, `r14_eco1_record2` |
 
 Every figure names the run that made it; the runs are listed in the
 [run table](runs/runs.csv) with a record for each run that decided
-something, and the record [Release 1.2](runs/release_1_2.rst) gives the runs
-of this release, the spare plan against what was built, both full runs'
-`equiv` and `rtl` lines, the worst paths before and after, and the clock tree
-and power split of 1.1 against 1.2. The `runs/signoff.csv` of 1.2 comes
-from `rel12_record` and stands in its release commit.
-
-| target | limit | 1.2 measured | run |
-|---|---|---|---|
-| tile period at saturation | at most 2,200 cycles | 2,048 | bench `workload`, `rel12_release` |
-| latency, last beat to first output | at most 2,400 cycles | 2,234 | bench `workload`, `rel12_release` |
-| `clk` setup, every corner, both modes, extracted | met | +0.238 ns (`func`, slow; 1.1: +0.086 ns); `shift` +6.478 ns | `rel12_release` |
-| hold, every corner, both modes, extracted | met | +0.050 ns (fast) | `rel12_release` |
-| slew, capacitance, fanout | Liberty's, 8 | met, 0 pins over | `rel12_release` |
-| clock pin slew at typical | 150 ps | 109.15 ps at worst, no clock pin on a branch net | `rel12_release`, `rel12_release_own` |
-| `clk` insertion delay and skew, slow | 2.7 ns, 0.6 ns | 2.545 ns and 0.391 ns | `rel12_release_own` |
-| `clk` network power at full load, typical, sign-off's power check | at most 24.0 mW | 13.51 mW of clock power, both trees (1.1: 11.35 mW); `clk` alone 13.425 mW by the power script | `rel12_release`, `rel12_release_own` |
-| dummy loads on either tree | none | none; 3,682 `clk` tree buffers | `rel12_release_own` |
-| trunk with its double-width, double-spacing rule on the final | kept | all six trunk nets, none open after either ECO pass | `r12d_final`, `rel12_final` |
-| gate copies' enable nets on the routed block before the ECO | no slew or capacitance miss | 0 of 32 pins over a limit lie on them | `rel12_release_own` |
-| core reset recovery and removal | met at slow and fast | recovery +4.568 ns and +6.725 ns, removal +2.145 ns and +0.737 ns | `rel12_release_own` |
-| static IR drop per rail | 3% | 0.30% on `VDD`, 0.06% on `VSS`, fed over every TopMetal1 strap | `rel12_release` |
-| idle and one-group power | 15% and 60% of full load | 6.4% and 55.5% of 58.87 mW (standard cells, typical, the sign-off's extraction) | `rel12_release_own` |
-| flip-flops behind clock gates | at least 90% | 98.6% (11,659 of 11,823, the 96 spare flip-flops counted) | `rel12_release_own` |
-| every flip-flop on scan; scan shift through every chain | all | 11,823 of 11,823, the spares included; 8 chains (11,683 flops on `clk` in 7, 140 on `hclk`) | `rel12_release_own` |
-| spare cells: every register within a run of a whole cluster | 400 um | 332.9 um; `hclk` registers to an `hclk` cluster 258.9 um; the count by kind as planned | `rel12_release_own` |
-| die area | at most 4,070,000 um2 | 4,069,378 um2 (2387.04 x 1704.78 um) | `rel12_release` |
-| utilization at the floorplan, aspect | 53%, 1.4:1 | 52.46%, 1.40 | `rel12_release_own`, `fp_fixed` |
-| cells (planned about 32,000) | estimate | 59,076 after synthesis | `rel12_release` |
-| testbench, RTL and gate level | every run passes | 16 of 16 on RTL; 24 of 24 on the synthesised and final netlists | `rel12_release` |
-| line and branch coverage | 90% | 99.6% and 99.4% by the main bench | `rel12_release` |
-| mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 by the main bench, which binds at a release | `rel12_release`, `rel12_record` |
-| RTL and synthesised netlist against the final | proved | synthesised netlist: every register and 2,012 of 2,012 macro inputs proved, in both full runs; RTL: every register paired, 103 of 37,595 points on 20,000 random cycles | `rel12_record`, `rel12_release` |
-| no control output unknown after reset | none | none | `rel12_release_own` |
-| DRC and LVS | clean | the kit's decks 0 markers (front-end, back-end and wells at the release; the extra decks, which a release of this size leaves out, in the record run; density not checked, as the block draws no fill); LVS clean | `rel12_release`, `rel12_record` |
+something.
 
 ### Spare cells
 
 The block carries 42 clusters of spare cells for a later change in the metal
 layers alone (plan, Spare cells): each holds 4 `inv`, 4 `nand2`, 4 `nor2`,
 2 each of `aoi21`, `oai21`, `aoi22`, `mux2`, `xor2`, `xnor2` and `buf_4`,
-8 `tielo`, 1 `tiehi` and 2 scan flip-flops on `clk`, and the three clusters
-nearest the AHB registers 4 more on `hclk`: 1,566 cells in 20,118.1 um2,
-1.38% of the cell area, 0.0002 mW of leakage and 0.482 mW at full load
-(0.82% of the standard cells, almost all of it the internal power of the 96
-spare flip-flops, whose clocks run at idle too). Their inputs are tied, their outputs open, the gates `dont_touch`,
-and the flip-flops sit on the scan chains and inside their clock's range
-(`clk` 2.205 to 2.383 ns, `hclk` 0.732 to 0.813 ns at slow). The floorplan
-check holds the count by kind and the distances in CI and on the final, and
-fails on a database short of a spare (`spares_check_bad`). The integration
-notes give each cluster's place and name pattern.
+8 `tielo`, 1 `tiehi` and 2 scan flip-flops on `clk`, and the two clusters
+nearest the AHB registers (`c11`, `c12`) 4 more on `hclk`. On the 1.4 base
+final these are 1,562 cells in 19,864.1 um2, 1.34% of the cell area, with
+0.0002 mW of leakage and 0.479 mW at full load (0.81% of the standard cells,
+almost all of it the internal power of the 92 spare flip-flops, whose clocks
+run at idle too; `rel14_release_own`). Their inputs are tied, their outputs
+open, the gates `dont_touch`, and the flip-flops sit on the scan chains and
+on their clock's tree (`clk` 2.153 to 2.580 ns, where they set the earliest
+sink by 0.127 ns; `hclk` 0.892 to 0.896 ns at slow). The header widening
+change uses three of them in `c15`. The floorplan check holds the count by
+kind and the distances in CI and on the final, and fails on a database short
+of a spare (`spares_check_bad`). The integration notes give each cluster's
+place and name pattern.
 
-![Spare clusters on the 1.2 final r12d_final, each cluster's cells in yellow (make pictures-spares)](runs/spares.png)
+![Spare clusters on the 1.4 base final, each cluster's cells in yellow (make pictures-spares on the build of rel14_release)](runs/spares.png)
 
 ## Power and clock figures
 
-Release 1.1 and release 1.2 side by side, each on its final with the
-sign-off's extraction: the power script's figures are the standard cells' at
+Releases 1.1, 1.2 and 1.4 side by side, each on its final (for 1.4 the
+change's) with the sign-off's extraction: the power script's figures are the standard cells' at
 the typical corner in the testbench runs named, and the block's figures are
-the sign-off's power check (records [Release 1.1](runs/release_1_1.rst) and
-[Release 1.2](runs/release_1_2.rst); 1.0's in [Power and clock
+the sign-off's power check (records [Release 1.1](runs/release_1_1.rst),
+[Release 1.2](runs/release_1_2.rst) and [Release 1.4](runs/release_1_4.rst); 1.0's in [Power and clock
 figures](runs/power_clock.rst)).
 
-| figure | 1.1 (`2a302fe`) | 1.2 (`ba361a0`) | runs (1.1; 1.2) |
-|---|---|---|---|
-| whole block at full load, SRAMs included (sign-off's power check) | 73.83 mW | 75.45 mW | `rel11_release`; `rel12_release` |
-| of it SRAMs; clock power (both trees) | 16.43 mW; 11.35 mW | 16.43 mW; 13.51 mW | same |
-| standard cells at full load (`+test=workload`) | 57.252 mW | 58.872 mW | `rel11_release_own`; `rel12_release_own` |
-| idle (`+test=idle`), share of full load | 2.170 mW, 3.8% | 3.780 mW, 6.4% | same |
-| one group (`+test=one_group`), share of full load | 31.088 mW, 54.3% | 32.663 mW, 55.5% | same |
-| clock group at full load (`clk`, `hclk`, port nets) | 11.353 mW | 13.507 mW | same |
-| `clk` network by the power script; of it leaf buffers; pads | 11.306 mW; 1.923 mW; 0.615 mW (373) | 13.425 mW; 2.035 mW; 1.760 mW (1,557) | same |
-| spare cells at full load; at idle | none | 0.482 mW; 0.457 mW | -; `rel12_release_own` |
-| flip-flops behind clock gates | 99.4% (11,620 of 11,694) | 98.6% (11,659 of 11,823) | same |
-| `clk` insertion at slow, earliest to latest; skew | 1.993 to 2.561 ns; 0.568 ns | 2.154 to 2.545 ns; 0.391 ns | same |
-| `hclk` insertion at slow, earliest to latest | 0.567 to 0.990 ns | 0.732 to 0.938 ns | same |
-| `clk` tree cells | 2,434 buffers, 291 clock gates, no dummy load | 3,682 buffers, 318 clock gates, no dummy load | same |
-| worst clock pin slew at typical | 116.99 ps | 109.15 ps | `rel11_release`; `rel12_release` |
-| worst setup (`func`, slow); worst hold (fast) | +0.086 ns; +0.050 ns | +0.238 ns; +0.050 ns | `rel11_release`; `rel12_release` |
-| core reset recovery at slow; removal at fast | +5.172 ns; +0.613 ns | +4.568 ns; +0.737 ns | `rel11_release_own`; `rel12_release_own` |
+| figure | 1.1 (`2a302fe`) | 1.2 (`ba361a0`) | 1.4 (`f59d092`) | runs (1.1; 1.2; 1.4) |
+|---|---|---|---|---|
+| whole block at full load, SRAMs included (sign-off's power check) | 73.83 mW | 75.45 mW | 75.89 mW | `rel11_release`; `rel12_release`; `rel14_eco1_release` |
+| of it SRAMs; clock power (both trees) | 16.43 mW; 11.35 mW | 16.43 mW; 13.51 mW | 16.43 mW; 13.45 mW | same |
+| standard cells at full load (`+test=workload`) | 57.252 mW | 58.872 mW | 59.312 mW | `rel11_release_own`; `rel12_release_own`; `rel14_eco1_release_own` |
+| idle (`+test=idle`), share of full load | 2.170 mW, 3.8% | 3.780 mW, 6.4% | 3.644 mW, 6.1% | same |
+| one group (`+test=one_group`), share of full load | 31.088 mW, 54.3% | 32.663 mW, 55.5% | 32.835 mW, 55.4% | same |
+| clock group at full load (`clk`, `hclk`, port nets) | 11.353 mW | 13.507 mW | 13.451 mW | same |
+| `clk` network by the power script; of it leaf buffers; pads | 11.306 mW; 1.923 mW; 0.615 mW (373) | 13.425 mW; 2.035 mW; 1.760 mW (1,557) | 13.373 mW; 2.033 mW; 1.740 mW (1,450) | same |
+| spare cells at full load; at idle | none | 0.482 mW; 0.457 mW | 0.480 mW; 0.449 mW | -; `rel12_release_own`; `rel14_eco1_release_own` |
+| flip-flops behind clock gates | 99.4% (11,620 of 11,694) | 98.6% (11,659 of 11,823) | 98.7% (11,707 of 11,867) | same |
+| `clk` insertion at slow, earliest to latest; skew | 1.993 to 2.561 ns; 0.568 ns | 2.154 to 2.545 ns; 0.391 ns | 2.153 to 2.626 ns; 0.473 ns | same |
+| `hclk` insertion at slow, earliest to latest | 0.567 to 0.990 ns | 0.732 to 0.938 ns | 0.824 to 1.000 ns | same |
+| `clk` tree cells | 2,434 buffers, 291 clock gates, no dummy load | 3,682 buffers, 318 clock gates, no dummy load | 3,581 buffers and inverters, 323 clock gates, no dummy load | same |
+| worst clock pin slew at typical | 116.99 ps | 109.15 ps | 106.62 ps | `rel11_release`; `rel12_release`; `rel14_eco1_release` |
+| worst setup (`func`, slow); worst hold (fast) | +0.086 ns; +0.050 ns | +0.238 ns; +0.050 ns | +0.220 ns; +0.050 ns | `rel11_release`; `rel12_release`; `rel14_eco1_release` |
+| core reset recovery at slow; removal at fast | +5.172 ns; +0.613 ns | +4.568 ns; +0.737 ns | +4.793 ns; +0.605 ns | `rel11_release_own`; `rel12_release_own`; `rel14_eco1_release_own` |
 
-The clock power rose by 2.16 mW, within the 24.0 mW limit: the tree stage's
+From 1.1 to 1.2 the clock power rose by 2.16 mW, within the 24.0 mW limit: the tree stage's
 1,557 pads, which bring every branch into one 0.2 ns window and give setup
 slack to leaves that lack it, take 1.15 mW more than 1.1's 373, and the 96
 spare flip-flops with their leaves about 0.5 mW, drawn at idle too, which
@@ -206,6 +193,12 @@ to 0.391 ns and the worst setup at slow rose from +0.086 to +0.238 ns: 1.1's
 worst path, inside the first twiddle rotator, had its capture clock 0.32 ns
 before its launch clock, and its crossing of the delay-line SRAM now takes a
 `buf_8` beside its driver (record [Rotator skew](runs/rotator_skew.rst)).
+Release 1.4 is a new layout of the mended RTL by the same flow: its clock
+power is 0.06 mW below 1.2's, its standard cells draw 0.44 mW more at full
+load, its `clk` tree ends 0.081 ns later with 0.473 ns of skew, within the
+0.6 ns limit, and its worst setup at slow is +0.220 ns, inside the first
+twiddle rotator again. It has 92 spare flip-flops against 1.2's 96, since two
+clusters, not three, carry the four on `hclk`.
 
 ## Closed and open
 
@@ -237,7 +230,10 @@ miss on them before the ECO; the hand-off views and their check, and the
 integration figures of the 1.2 final (`rel12_release_own`, `r12d_own`).
 
 Closed for release 1.4 (the record [Release 1.4](runs/release_1_4.rst)):
-the mended register block, whose unit bench strikes each reset across its
+release 1.4, SIGNOFF PASS with the release bars at the base level and at
+the change level from a fresh clone of `f59d092` with an empty build folder
+(`rel14_release`, `rel14_eco1_release`), with the own checks passing on both
+finals (`rel14_release_own`, `rel14_eco1_release_own`); the mended register block, whose unit bench strikes each reset across its
 crossing and fails on 1.3's block (`unit_ahb_pre_mend`, `unit_ahb`); the new
 base layout and its record run, SIGNOFF PASS with the extra DRC decks and
 `equiv` and `rtl` pairing every register (`r14_record`); the base final's own
@@ -249,7 +245,7 @@ integration figures, views 329 of 329); the change's stages on the new base,
 its frozen, antenna, routing and parasitics checks (`r14_eco1_quick2`), its
 own checks (`r14_eco1_own`) and its record run, SIGNOFF PASS with the extra
 DRC decks (`r14_eco1_record2`); the documents' bounds and reset rules from
-the mended RTL; CI on `aaea5df` and `40b4522` (`ci_aaea5df`, `ci_40b4522`: 6 passed, 0 failed).
+the mended RTL; CI on `aaea5df`, `40b4522` and the release commit `f59d092` (`ci_aaea5df`, `ci_40b4522`, `ci_f59d092`: 6 passed, 0 failed).
 
 Release 1.3 (`82d8a38`) was recorded (`eco1_record`) but never released. Its
 stages ran on the 1.2 final, and its figures stand in the record
@@ -257,12 +253,13 @@ stages ran on the 1.2 final, and its figures stand in the record
 
 Open (nothing that the sign-off judges; `signoff/pending` is empty):
 
-- release 1.4's release run, `make signoff` from a clean checkout, is still to
-  come, so 1.2 stays the signed-off release;
 - mutants 100 and 110 (idle clock gating and SRAM enables) survive the main
   bench when drawn; the idle checks, an extra bench, catch both, but a release
-  does not count an extra bench. In `r14_record` the control survivors are
-  95, 101, 106 and 107. Mutant 101 (`access_start` stuck at 1 as the load
+  does not count an extra bench. In the record runs of 1.4 the control
+  survivors are 95, 101, 106 and 107; in its release run, by the main bench
+  alone, 95, 101, 102, 106 and 107 (15 of 20 against a bar of 14), so mutant
+  102 (`tile_open_q` inverted in the inverse wire transform's clock enable)
+  is caught only by an extra bench. Mutant 101 (`access_start` stuck at 1 as the load
   enable of the window access's words) survives the unit bench too: the words
   then load on every cycle, but the bus holds them through the access, and
   under the specified reset widths no address phase reaches them before `clk`
@@ -288,11 +285,13 @@ with the platform's values (the fitted ones serve from the tree stage on);
 the worst `s_axis` input and AHB output paths fell by 0.96 ns and 1.66 ns
 against 1.1, each through one slow stage that the flow repairs only on paths
 within 0.3 ns of their limit (0.823 ns and 1.778 ns left, integration notes,
-Port timing); the clock pads cost 1.15 mW and lift the idle share to 6.4%;
+Port timing); the clock pads draw 1.740 mW at full load in 1.4 (1.1: 0.615
+mW) and lift the idle share to 6.1%;
 on 1.1's record runs `equiv` and `rtl` failed inside the full run and passed
 alone on the same files, a dependence on the run whose cause was not found
 (record [Register names for equivalence](runs/equivalence_names.rst)); with
-every register named, neither failed in 1.2's two full runs.
+every register named, neither failed in 1.2's two full runs nor in any
+full run of 1.4.
 
 The RTL of releases 1.0 to 1.2 is that of `3adca58`. Release 1.4's RTL,
 `aaea5df`, changes only the register block's crossings, and the header's
@@ -335,8 +334,7 @@ main figures for the sign-off's record check, a block of rows for each level;
 `make signoff-record` writes the base level's and `make eco1-signoff-record`
 the change's. The committed rows of `azov_decon` come from the full run
 `r14_record` on the 1.4 base final, and those of `azov_decon_eco1` from
-`eco1_record` on the 1.3 final until the change's record run on the 1.4 final
-ends (1.2's, from `rel12_record`, are in `ba361a0`, and 1.1's, from
+`r14_eco1_record2` on the 1.4 change's final (1.2's, from `rel12_record`, are in `ba361a0`, and 1.1's, from
 `rc2_record`, in `2a302fe`).
 
 ## Layout of the repository
