@@ -146,8 +146,8 @@ Each accepted beat is checked in this order.
 Each dropped tile sets ``STATUS.FRAME_ERR``. A dropped tile produces no output
 and advances neither the tile count nor the tick numbering of its group.
 Discarding goes on whatever the enable. While it discards, the block counts as
-having a tile part received: ``s_axis_tready`` stays high and the datapath is
-not drained.
+having a tile part received: ``s_axis_tready`` is low in the one cycle after
+beat 1,023 and then high, and the datapath is not drained.
 
 Tile numbering and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,9 +284,10 @@ Status bits
 * ``TILE_DONE`` is set when a trailer is accepted at ``m_axis``.
 * ``FRAME_ERR`` is set when a tile is dropped by the framing rules.
 * ``SPEC_STALE`` is set by ``hresetn`` and when ``rst_n`` is seen asserted. It
-  stays 1 while ``CORE_RESET`` is 1. It tells the host that the response
-  spectrum must be loaded before the datapath is enabled. While it is set, a
-  write to ``CTRL`` leaves ``ENABLE`` at 0.
+  is 1 from the ``hclk`` cycle after ``CORE_RESET`` rises for as long as
+  ``CORE_RESET`` is 1. It tells the host that the response spectrum must be
+  loaded before the datapath is enabled. While it is set, a write to ``CTRL``
+  leaves ``ENABLE`` at 0.
 * ``ENABLED`` and ``DRAINED`` are the ``clk`` side's enable and drained state,
   through synchronizers. The datapath is drained when no tile is part received
   or in flight, the engine has stopped, and the output side is idle. After
@@ -296,15 +297,17 @@ Status bits
   ``hclk`` cycles of ``rst_n`` falling and falls within three cycles of its
   rising.
 * ``CONFIG_BUSY`` is high from a write of ``CTRL`` or ``GROUPn`` until its
-  transfer has ended. It is also high while ``CORE_RESET`` is 1 and after
+  transfer has ended. It is also high from the ``hclk`` cycle after
+  ``CORE_RESET`` rises for as long as ``CORE_RESET`` is 1, and after
   ``hresetn``, until the transfer of the snapshot sent again or of the reset
   snapshot has ended.
 
-Each ``STATUS`` bit follows its event, and ``ENABLED`` and ``DRAINED`` the
-``clk`` side's state, within five ``hclk`` cycles. An event in the same cycle
-as a write of 1 to its bit leaves the bit set. ``irq`` is the OR of
-``STATUS[2:0] & IRQ_EN[2:0]``, from a flip-flop, so it follows a change one
-``hclk`` cycle later.
+Each ``STATUS`` bit follows its event within five ``hclk`` cycles, or within 16
+if the event comes less than 23 ``hclk`` cycles after the one before it of the
+same bit. ``ENABLED`` and ``DRAINED`` follow the ``clk`` side's state within
+five ``hclk`` cycles. An event in the same cycle as a write of 1 to its bit
+leaves the bit set. ``irq`` is the OR of ``STATUS[2:0] & IRQ_EN[2:0]``, from a
+flip-flop, so it follows a change one ``hclk`` cycle later.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

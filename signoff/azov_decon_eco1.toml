@@ -19,7 +19,7 @@ gds = "$gds"
 start = "$start"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the header's widening is a metal-only change on the base layers of release 1.2, wired through spare cells on Metal1 to Metal4"
+reason = "the header's widening is a metal-only change on the base layers of the release 1.4 base final, wired through spare cells on Metal1 to Metal4"
 
 [[goal]]
 figure = "cells_added"
@@ -37,10 +37,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets whose pins the change touches: eight routed again and four extended by a branch
+# The nets whose pins the change touches: eight routed again and three extended by a branch
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 11
 
 # MODES
 [[mode]]
