@@ -1052,7 +1052,7 @@ Tests
   and ``rtl`` against the patched RTL.
 * The frozen check holds the base layers, pins, pin order, outline and the held
   layers against the base final, with no cell added, removed, resized or moved,
-  and at most 12 nets rerouted. The change's record names the 11 nets,
+  and at most 11 nets rerouted. The change's record names the 11 nets,
   and the database differs from the base final in those nets' wires alone.
 * The routing check finds every net routed with no open, and the antenna check,
   DRC and LVS run on the change's final GDS, the extended nets included.

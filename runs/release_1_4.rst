@@ -384,3 +384,56 @@ the candidate databases, their GDS files differing only in the dates of
 their library and structure headers. A release run started on that folder
 passed the base level's sign-off and was cut off during the change level by
 the end of its session; this run replaces it.
+
+Documents amended
+-----------------
+
+Commit ``1553068`` changes the interface and the change level's sign-off
+configuration, and nothing that a stage builds. Three statements of the
+interface did not hold for 1.4 and now say what the design does:
+
+* ``SPEC_STALE`` and ``CONFIG_BUSY`` are set at the ``hclk`` edge after
+  ``core_reset_seen`` rises, while ``STATUS.CORE_RESET`` shows
+  ``core_reset_seen`` itself, so the first read with ``CORE_RESET`` at 1 can
+  show both at 0. The interface says that both are 1 from the ``hclk`` cycle
+  after ``CORE_RESET`` rises.
+* ``decon_axis_in`` drops ``s_axis_tready`` for one cycle after any beat that
+  may be beat 1,023. When that beat starts a discard, ``s_axis_tready`` is low
+  in the one cycle after it and then high; the interface says so.
+* An event waits in ``event_pending`` while the four-phase handshake of the
+  one before it of the same bit runs. The bounds in the interface come from
+  the cycle counts of ``decon_ahb_core`` and ``decon_ahb_slave``, with
+  ``Th`` = 20 ns and ``Tc`` = 8.333 ns and each two-stage synchronizer taking
+  at most three periods of its clock (one to the sampling edge, one to its
+  output, and one for a metastable first stage). The handshake, from a
+  request's rise to the next request's earliest rise, takes at most
+  4 ``Th`` + 4 ``Tc`` for each edge of the request, 226.7 ns. An event reaches
+  ``STATUS`` at most 2 ``Tc`` + 4 ``Th`` (96.7 ns, within five ``hclk``
+  cycles) after it is raised when nothing is in flight. When it waits, the
+  request in flight began at least one ``clk`` cycle before it, so it reaches
+  ``STATUS`` at most 226.7 + 8.3 + 80 = 315 ns after it is raised, within 16
+  ``hclk`` cycles. Any event is sent at most 226.7 - 8.3 ns after the
+  ``clk`` edge at which it could first have been sent, even behind one that
+  waited itself, and its handshake ends at most 226.7 ns later, so an event
+  445 ns (22.25 ``hclk`` cycles) or more after the one before it of the same
+  bit never waits: the interface says within 16 if the
+  event comes less than 23 ``hclk`` cycles after the one before it. A host can
+  therefore see a bit set again after it was cleared, by an event raised
+  before the clear. These bounds are derived, not measured by a committed
+  test.
+
+The ``[frozen]`` reason of ``signoff/azov_decon_eco1.toml`` names the 1.4 base
+final as the change's start, and its comment on ``nets_rerouted`` says eight
+nets routed again and three branched, the 11 of ``r14_eco1_quick2``. The bar
+is 11, down from the 12 of 1.3's change.
+
+A clean clone of ``1553068`` under /work, with ``build/`` a link to a copy of
+``rel14_release``'s build folder, ran ``make signoff THREADS=8
+SIGNOFF_JOBS=12`` from 15:22 to 16:39 (runs ``rel14_docs`` and
+``rel14_docs_eco1``; the log ends ``make signoff: 0 of 2 levels failed``).
+Every stage's content stamp was current, so no stage ran again and both
+finals kept the SHA-256 listed above. With the release bars, the base level
+gave SIGNOFF PASS with 30 checks and the change level with 31, ``frozen``
+(11 nets rerouted) and ``goals`` (8 of 8) among them, and the own checks
+failed 0 of 12 steps at each level. The figures are those of
+``rel14_release``.

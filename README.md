@@ -12,6 +12,12 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
 ## Status: release 1.4 signed off at both levels (`rel14_release`), figures from `f59d092`
 
+The documents and the change level's sign-off configuration were amended at
+`1553068` (record [Release 1.4](runs/release_1_4.rst), Documents amended),
+and `make signoff` on that commit, with the stages of `rel14_release`
+current, gives SIGNOFF PASS with the release bars at both levels
+(`rel14_docs`, `rel14_docs_eco1`).
+
 | release | commit | judging run | what changed |
 |---|---|---|---|
 | 1.0 | `118b3fb` | `rel2_release` (SIGNOFF PASS, release bars) | first release: the final of the clock trunk |
@@ -245,7 +251,10 @@ integration figures, views 329 of 329); the change's stages on the new base,
 its frozen, antenna, routing and parasitics checks (`r14_eco1_quick2`), its
 own checks (`r14_eco1_own`) and its record run, SIGNOFF PASS with the extra
 DRC decks (`r14_eco1_record2`); the documents' bounds and reset rules from
-the mended RTL; CI on `aaea5df`, `40b4522` and the release commit `f59d092` (`ci_aaea5df`, `ci_40b4522`, `ci_f59d092`: 6 passed, 0 failed).
+the mended RTL, with `SPEC_STALE` and `CONFIG_BUSY` under `CORE_RESET`, `s_axis_tready`
+when a discard starts and the `STATUS` bound for an event close behind another
+stated as the design does them, and SIGNOFF PASS at both levels on the amended
+commit `1553068` (`rel14_docs`, `rel14_docs_eco1`); CI on `aaea5df`, `40b4522` and the release commit `f59d092` (`ci_aaea5df`, `ci_40b4522`, `ci_f59d092`: 6 passed, 0 failed).
 
 Release 1.3 (`82d8a38`) was recorded (`eco1_record`) but never released. Its
 stages ran on the 1.2 final, and its figures stand in the record
