@@ -254,7 +254,7 @@ DRC decks (`r14_eco1_record2`); the documents' bounds and reset rules from
 the mended RTL, with `SPEC_STALE` and `CONFIG_BUSY` under `CORE_RESET`, `s_axis_tready`
 when a discard starts and the `STATUS` bound for an event close behind another
 stated as the design does them, and SIGNOFF PASS at both levels on the amended
-commit `1553068` (`rel14_docs`, `rel14_docs_eco1`); CI on `aaea5df`, `40b4522` and the release commit `f59d092` (`ci_aaea5df`, `ci_40b4522`, `ci_f59d092`: 6 passed, 0 failed).
+commit `1553068` (`rel14_docs`, `rel14_docs_eco1`); CI on `aaea5df`, `40b4522`, the release commit `f59d092` and the amended `d940bdb` (`ci_aaea5df`, `ci_40b4522`, `ci_f59d092`, `ci_d940bdb`: 6 passed, 0 failed).
 
 Release 1.3 (`82d8a38`) was recorded (`eco1_record`) but never released. Its
 stages ran on the 1.2 final, and its figures stand in the record
