@@ -134,6 +134,8 @@ ci:
 	grep -E '^(PASS|FAIL|hresetn strikes|rst_n strikes)' $(CI_DIR)/unit_ahb.log | tail -4; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD_DIR)/signoff/ci-function > $(CI_DIR)/function.log 2>&1 & function_pid=$$!; \
 	if $(MAKE) --no-print-directory flow-ci THREADS=8 > $(CI_DIR)/flow.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL flow through the spare cells"; tail -20 $(CI_DIR)/flow.log; fi; \
+	if tests/antenna/run_test.sh $(BUILD_DIR)/antenna_test > $(CI_DIR)/antenna.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL GDS antenna check on its two layouts"; fi; \
+	tail -1 $(CI_DIR)/antenna.log; \
 	if signoff validate $(ECO1_CONFIG) > $(CI_DIR)/eco1.log 2>&1 && $(MAKE) --no-print-directory eco1-copy eco1-bench >> $(CI_DIR)/eco1.log 2>&1; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL change eco1 bench"; fi; \
 	tail -4 $(CI_DIR)/eco1.log; \
 	if wait $$function_pid; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI FAIL function sign-off"; fi; \
@@ -194,7 +196,7 @@ clock-tree-grt: $(GRT_ODB)
 power-grt: $(GRT_ODB)
 	scripts/power_report --stage grt --odb $(GRT_ODB) --out $(BUILD_DIR)/grt/power 2>&1 | tee $(BUILD_DIR)/grt/power.txt
 
-$(BUILD_DIR)/grt/inputs.sha: flow/grt.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(CTS_ODB) FORCE
+$(BUILD_DIR)/grt/inputs.sha: flow/grt.tcl flow/macro_diodes.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(CTS_ODB) FORCE
 	$(stamp)
 
 $(GRT_ODB): $(BUILD_DIR)/grt/inputs.sha
@@ -261,7 +263,7 @@ enable-nets-routed: $(ROUTED_ODB) $(ROUTED_GDS)
 # ECO
 # Two repair passes on the routed block. The first times it with the sign-off's extraction of
 # it, the second the first pass with its own.
-$(BUILD_DIR)/eco/inputs.sha: flow/eco.tcl flow/settings_spares.tcl flow/route_common.tcl flow/trunk_wires.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(ROUTED_ODB) $(ROUTED_SPEF_FILES) FORCE
+$(BUILD_DIR)/eco/inputs.sha: flow/eco.tcl flow/macro_diodes.tcl flow/settings_spares.tcl flow/route_common.tcl flow/trunk_wires.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(ROUTED_ODB) $(ROUTED_SPEF_FILES) FORCE
 	$(stamp)
 
 $(ECO_ODB): $(BUILD_DIR)/eco/inputs.sha
@@ -339,6 +341,26 @@ check-views: $(VIEW_FILES) scripts/check_views.tcl
 integration-figures: $(FINAL_ODB) $(FINAL_GDS)
 	scripts/integration_figures --odb $(FINAL_ODB) --def $(FINAL_DIR)/$(DESIGN).def --gds $(FINAL_GDS) \
 	  --parasitics $(SIGNOFF_DIR)/parasitics --out $(FINAL_DIR)/integration_figures.txt
+
+# GDS ANTENNAS
+# The kit's antenna rules on the GDS, with the metal and gates inside the SRAMs that the
+# sign-off's antenna check does not read, by a stricter copy of the kit's deck written at run
+# time (scripts/antenna_gds.py). A run takes over half an hour, so its summary is kept by the
+# content of the GDS and the script; a failing run leaves none.
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-gds antenna-test
+
+antenna-gds: $(FINAL_DIR)/antenna/summary.txt
+
+$(FINAL_DIR)/antenna/inputs.sha: $(FINAL_GDS) scripts/antenna_gds.py FORCE
+	$(stamp)
+
+$(FINAL_DIR)/antenna/summary.txt: $(FINAL_DIR)/antenna/inputs.sha
+	python3 scripts/antenna_gds.py --gds $(FINAL_GDS) --top $(DESIGN) --out $(@D) --threads $(ANTENNA_THREADS)
+
+# The check seen to pass a clean layout and fail one with a plate on a gate.
+antenna-test:
+	tests/antenna/run_test.sh $(BUILD_DIR)/antenna_test
 
 # PICTURES OF THE LAYOUT
 pictures-layout: $(FINAL_ODB)
@@ -430,7 +452,7 @@ eco1-connect: $(ECO1_CONNECT_ODB)
 eco1-route: $(ECO1_WIRES)
 eco1-final: $(ECO1_ODB) $(ECO1_GDS)
 
-$(ECO1_CONNECT_DIR)/inputs.sha: eco/eco1/connect.tcl eco/eco1/def_wires.py $(ECO1_SETTINGS) $(FINAL_ODB) FORCE
+$(ECO1_CONNECT_DIR)/inputs.sha: eco/eco1/connect.tcl flow/macro_diodes.tcl eco/eco1/def_wires.py $(ECO1_SETTINGS) $(FINAL_ODB) FORCE
 	$(stamp)
 
 $(ECO1_CONNECT_ODB): $(ECO1_CONNECT_DIR)/inputs.sha
@@ -551,6 +573,15 @@ eco1-integration-figures: $(ECO1_ODB) $(ECO1_GDS)
 	scripts/integration_figures --odb $(ECO1_ODB) --def $(ECO1_FINAL_DIR)/$(DESIGN).def --gds $(ECO1_GDS) \
 	  --parasitics $(ECO1_SPEF_DIR) --out $(ECO1_FINAL_DIR)/integration_figures.txt
 
+.PHONY: eco1-antenna-gds
+eco1-antenna-gds: $(ECO1_FINAL_DIR)/antenna/summary.txt
+
+$(ECO1_FINAL_DIR)/antenna/inputs.sha: $(ECO1_GDS) scripts/antenna_gds.py FORCE
+	$(stamp)
+
+$(ECO1_FINAL_DIR)/antenna/summary.txt: $(ECO1_FINAL_DIR)/antenna/inputs.sha
+	python3 scripts/antenna_gds.py --gds $(ECO1_GDS) --top $(DESIGN) --out $(@D) --threads $(ANTENNA_THREADS)
+
 # runs/layout.png from the change's final, and runs/eco1_spares.png marking its spares and nets.
 eco1-pictures: $(ECO1_ODB)
 	IMAGE_DB=$(ECO1_ODB) IMAGE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) scripts/layout_image.tcl
@@ -603,9 +634,10 @@ power-final: $(FINAL_ODB)
 # Release 1.3: the base level and the change, each with its own checks. A level whose final
 # fails runs no further step of its own.
 BASE_STEPS := final views check-views signoff-run scan-shift reset-xcheck clock-tree-final paths-final \
-  power-final floorplan-final integration-figures enable-nets-routed
+  power-final floorplan-final integration-figures enable-nets-routed antenna-gds
 ECO1_STEPS := eco1-final eco1-views eco1-check-views eco1-signoff-run eco1-scan-shift eco1-reset-xcheck \
-  eco1-clock-tree eco1-paths eco1-changed-paths eco1-power eco1-floorplan eco1-integration-figures
+  eco1-clock-tree eco1-paths eco1-changed-paths eco1-power eco1-floorplan eco1-integration-figures \
+  eco1-antenna-gds
 
 .PHONY: signoff-base signoff-eco1
 

@@ -304,6 +304,12 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: spare flip-flop clock pins moved: $moved_clock_pins"
 
+# SRAM INPUT DIODES
+# A buffer or delay cell put before an SRAM input leaves the pin on a new net, and its diode
+# follows it there.
+source $flow_root/flow/macro_diodes.tcl
+sram_input_diodes $block
+
 # LEGALIZE
 # Cells with their old master are locked, so that only new and resized cells move.
 set locked {}
@@ -394,6 +400,8 @@ if {[llength $opens]} {
   if {[llength $opens]} { error "trunk nets open after the ECO's routing: [join $opens {; }]" }
 }
 puts "ECO: trunk nets open after routing: 0"
+set misses [sram_diode_misses $block]
+if {[llength $misses]} { error "SRAM inputs without their diode: [join $misses {, }]" }
 global_connect
 write_db $target_odb
 

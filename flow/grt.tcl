@@ -13,6 +13,14 @@ foreach lib $fast_libs {
 }
 read_db $checkpoint(cts)
 
+# SRAM INPUT DIODES
+# Before any route, so that each pin's wire is routed to its diode from the start.
+source $flow_root/flow/macro_diodes.tcl
+set block [ord::get_db_block]
+sram_input_diodes $block
+detailed_placement
+global_connect
+
 source $platform_dir/setRC.tcl
 source $flow_root/flow/layer_rc.tcl
 set_wire_rc -signal -layers $signal_estimate_layers
@@ -119,6 +127,8 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $grt_setup_margin_ns -repair_tns 50
 repair_timing -hold -hold_margin $hold_margin_ns
 global_route -start_incremental
+# A buffer that the repair put before an SRAM input leaves the pin on a new net.
+sram_input_diodes $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
@@ -126,6 +136,8 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $out_dir/antennas.rpt
+set misses [sram_diode_misses $block]
+if {[llength $misses]} { error "SRAM inputs without their diode: [join $misses {, }]" }
 
 global_connect
 estimate_parasitics -global_routing

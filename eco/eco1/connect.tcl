@@ -253,6 +253,12 @@ foreach net $rerouted {
   $net setWireType NONE
 }
 
+# SRAM INPUT DIODES
+# The change moves no SRAM input to another net, so every SRAM input keeps its own diode.
+source $flow_root/flow/macro_diodes.tcl
+set misses [sram_diode_misses $block]
+if {[llength $misses]} { error "SRAM inputs without their diode: [join $misses {, }]" }
+
 # OUTPUTS
 set out_dir $build_dir/eco1/connect
 file mkdir $out_dir
