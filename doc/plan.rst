@@ -744,6 +744,20 @@ the macros' Metal4 supply pins and block supply pins on TopMetal1. TopMetal2 is
 left to the chip. Signals route on Metal1 to Metal5. Static drop stays within 3%
 per rail.
 
+Each SRAM input on a net has an antenna diode of its own, an
+``sg13g2_antennanp`` in the first row past the halo in front of its pin: 2,012
+diodes on the seven SRAMs, clock inputs and tied inputs among them. The SRAM
+abstracts give each input's gate area but not the macro's own wire, which
+takes up to 41% of the technology's antenna ratio of 200 before any wire of
+the block joins it, so the router's antenna check and repair read these nets
+as if that wire were not there. The short wire from the pin reaches the diode
+below the layers that a route climbs to, which protects the net whatever way
+it is routed. The global route stage places the diodes before its first route
+and moves each with its pin when a repair puts a buffer before the pin, as
+the ECO passes do, and the change's stages stop if an SRAM input has lost its
+diode. The GDS antenna check (Verification) reads the metal inside the SRAMs
+on both finals.
+
 Spare cells
 -----------
 

@@ -606,6 +606,20 @@ column. Only the failures that name a run are recorded in the run table.
      - every changed net has a route in the scratch design
      - a change list with a net that the DEF lacks (``def_wires: no routing
        for no_such_net``)
+   * - ``make antenna-gds``, ``make eco1-antenna-gds``
+       (``scripts/antenna_gds.py``)
+     - the kit's antenna rules on each final's GDS with the metal and gates
+       inside the SRAMs, which the sign-off's antenna check does not read, by
+       a copy of the kit's deck written at run time in which a diffusion
+       protects a layer only where that layer and those below it join it: no
+       gate's cumulative metal ratio above 220 (ratios above the limit of 200
+       and up to 220 are listed and stand, since the copy sums every layer up
+       to the marked one), and no marker of another antenna rule; a missing
+       deck, a substitution that does not apply, a crash, a time-out or a
+       marker whose ratio is not read fails
+     - an inverter with a 100 um2 Metal1 plate on its input and nothing else
+       on that net (ratio 417.1 on Metal1), beside the inverter alone, which
+       passes (``tests/antenna/run_test.sh``, in CI)
 
 The ratio limits of the power check have not been seen to trip. On the
 release final, idle is 4.8% and one group 54.1% of full load (runs

@@ -1,0 +1,155 @@
+Release 1.5
+===========
+
+Release 1.5 is release 1.4's function on a base layout in which every SRAM
+input has an antenna diode of its own. The RTL, the synthesis and the
+floorplan are 1.4's. The header's widening is still the patch in
+``eco/eco1/``, applied by the change's stages as a metal-only change on the
+new base final.
+
+The fault
+---------
+
+On release 1.4's base final and on its change's final, a reading of the
+kit's antenna rule on the GDS that includes the metal and the gates inside
+the SRAMs, and counts a driver's diffusion only from the layers that join
+it, gives one net over the limit: ``u_engine/u_dl_ram/u_macro`` pin
+``B_ADDR[4]`` (``net27064``), a cumulative ratio of 247 on Metal4 against
+200. That figure was read outside the project's runs; release 1.4's GDS was
+not rebuilt here to measure it.
+
+The sign-off's antenna check passed on both finals. It reads
+``check_antennas`` on the database, where an SRAM's abstract gives each
+input its gate area (``ANTENNAGATEAREA`` 0.20085 um2 on ``B_ADDR[4]``) but
+not the macro's own wire on that pin (``ANTENNAPARTIALMETALAREA`` 14.73 um2
+on Metal2, a ratio of 74 on its own; up to 82, 41% of the limit, on other
+inputs). The flow's antenna repair reads the same, so it left the net as it
+was. The kit's own antenna deck passes it too, since it counts a driver that
+only a higher metal joins as protecting every layer.
+
+The mend
+--------
+
+* Each SRAM input on a net gets an ``sg13g2_antennanp`` of its own, named
+  after its macro and pin, in the first row past the halo in front of its
+  pin: 2,012 diodes on the seven SRAMs, clock and tied inputs among them
+  (``flow/macro_diodes.tcl``). The short wire from the pin reaches the diode
+  below the layers that a route climbs to.
+* The global route stage places them before its first route, legalizes and
+  connects their supplies, and moves each diode to its pin's new net when a
+  repair puts a buffer before the pin. The ECO passes do the same after
+  their buffers, and both stop if an SRAM input is left without its own
+  diode. The change's connect stage stops on the same condition.
+* The GDS antenna check (``scripts/antenna_gds.py``; ``make antenna-gds``
+  and ``make eco1-antenna-gds``, steps of ``make signoff``) writes a copy of
+  the kit's antenna deck at run time in which a diffusion of over 0.16 um2
+  protects a layer only where that layer and those below it join it, and no
+  net counts as protected on every layer by a diode. It fails on any gate
+  whose cumulative metal ratio lies above 220, and lists those above the
+  limit of 200 and up to 220, which stand, since the copy sums the whole
+  area of every layer up to the marked one. It is seen to pass an inverter
+  alone and to fail the same inverter with a 100 um2 Metal1 plate on its
+  input (417.1 on Metal1, ``tests/antenna/run_test.sh``, in CI).
+
+The sign-off command's antenna check is unchanged and still reads only the
+database. It takes no pending row for a check that passes: with a row
+``azov_decon:antenna`` it passed and noted "nothing fails under the pending
+row azov_decon:antenna ... remove the row if its fault is mended" (run
+``pending_tool_try``). The limitation is therefore stated in the README and
+here, and the GDS antenna check stands in for it.
+
+The new base layout
+-------------------
+
+``make final THREADS=8`` from an empty build folder (run ``r15_final``,
+22:03 to 23:40): every stage from synthesis is 1.4's up to the tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.4 (``r14_final``)
+     - release 1.5 (``r15_final``)
+   * - global route: diodes
+     - none
+     - 2,012 placed, cells moved by at most 36.8 um, HPWL unchanged; 26
+       moved to a new net after repair
+   * - global route: setup at slow after repair
+     - -0.489 ns
+     - -0.48 ns (TNS -1.13 ns); hold +0.04 ns
+   * - detailed route
+     - 0 markers, 0 antenna violations
+     - antenna rounds of 14 and 3 nets, then 0 markers and 0 antenna
+       violations
+   * - routed block on the sign-off's extraction, setup at slow
+     - -0.862 ns, TNS -3.933 ns
+     - -1.280 ns, TNS -6.835 ns (``g_twiddle[0]`` ``common_operand[15]``)
+   * - ECO pass 1
+     - 20 cells sized, 7 pin swaps, 29 hold buffers
+     - 19 sized, 8 pin swaps, 23 hold buffers, 13 long-net and 56 SRAM pin
+       buffers, 56 diodes moved to their pin's new net;
+       ``spare_c30_sdff_1``'s clock pin 241.4 to 31.0 um from its driver
+   * - ECO pass 2, its own extraction
+     - setup 0.000, hold +0.132 slow, +0.050 fast
+     - 1 sized, 1 hold buffer, 1 long-net and 4 SRAM pin buffers, 4 diodes
+       moved; setup 0.000, hold +0.172 slow, +0.091 typical, +0.052 fast
+
+The record of the figures
+-------------------------
+
+``signoff run signoff/azov_decon.toml --record --only
+placement,routing,parasitics,slack,power,constrained,exceptions -j 4`` on
+the base final (``r15_record_quick``, 23:41 to 23:52) passed its seven
+checks and wrote the 12 figures of those checks into ``runs/signoff.csv``;
+the bench and synthesis figures are those of 1.4's record run, on the same
+RTL and synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 base (``r14_record``)
+     - release 1.5 base (``r15_record_quick``)
+   * - cell area
+     - 1,477,141 um2
+     - 1,489,400 um2 (+0.83%; the diodes take 10,952 um2)
+   * - wire length
+     - 4,244,440 um
+     - 4,267,100 um (+0.53%)
+   * - setup at slow (``func``); hold at fast
+     - +0.220 ns; +0.050 ns
+     - +0.224 ns; +0.052 ns
+   * - power at full load
+     - 75.89 mW
+     - 76.03 mW
+
+The change's figures (``r15_eco1_record_quick``, the same checks with
+``frozen``, on the change's final, in a clone of the same commit sharing the
+build folder) were copied into ``runs/signoff.csv``: frozen 10 of 10 with 0
+cells added, removed, resized or moved and 11 nets rerouted, wire length
+4,269,158 um, 76.03 mW, setup +0.224 ns and hold +0.052 ns.
+
+The change on the new base
+--------------------------
+
+``make eco1-final`` on the new base final (``r15_eco1_final``) took the same
+three spares of cluster ``c15``, 144.8 um from the four header registers:
+``spare_c15_mux2_0`` for bit 12, ``spare_c15_aoi21_0`` and
+``spare_c15_inv_0`` for bit 13. It routed 8 nets again and branched 3
+(``net13181`` with two new pins), and every SRAM input kept its own diode.
+
+GDS antenna check
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - final
+     - markers
+     - run
+   * - base
+     - none, of any rule
+     - ``r15_antenna``
+   * - change
+     - none, of any rule
+     - ``r15_eco1_antenna``

@@ -8,15 +8,19 @@ inverse transforms, and sends the samples above a per-group threshold out on a
 second stream. Registers and the spectrum load use AHB-Lite. The block is hardened
 flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
-![Routed layout of azov_decon, the release 1.4 final: the 1.4 base final with the header widening change in its metal layers (picture by make eco1-pictures, run r14_eco1_own)](runs/layout.png)
+![Routed layout of azov_decon, the release 1.5 final: the 1.5 base final with the header widening change in its metal layers (picture by make eco1-pictures on the build of r15_final)](runs/layout.png)
 
-## Status: release 1.4 signed off at both levels (`rel14_release`), figures from `f59d092`
+## Status: release 1.5 built and recorded at both levels (`r15_final`, `r15_record_quick`, `r15_eco1_record_quick`), its release run to come; figures from `a3118d0`
 
-The documents and the change level's sign-off configuration were amended at
-`1553068` (record [Release 1.4](runs/release_1_4.rst), Documents amended),
-and `make signoff` on that commit, with the stages of `rel14_release`
-current, gives SIGNOFF PASS with the release bars at both levels
-(`rel14_docs`, `rel14_docs_eco1`).
+Release 1.5 gives each of the 2,012 SRAM inputs an antenna diode of its own,
+on 1.4's RTL, synthesis and floorplan (record [Release 1.5](runs/release_1_5.rst)).
+On 1.4's finals a reading of the antenna rule that includes the metal inside
+the SRAMs put `u_dl_ram`'s `B_ADDR[4]` at 247 on Metal4 against 200, while the
+sign-off's antenna check, which reads the database and sees neither the
+metal nor the gates inside a macro, passed. The project's GDS antenna check
+(`make antenna-gds`, `eco1-antenna-gds`) reads the GDS with the SRAMs'
+insides and stands in for that part of the sign-off's check; on both 1.5
+finals it finds no marker (`r15_antenna`, `r15_eco1_antenna`).
 
 | release | commit | judging run | what changed |
 |---|---|---|---|
@@ -25,6 +29,7 @@ current, gives SIGNOFF PASS with the release bars at both levels
 | 1.2 | `ba361a0` | `rel12_release` (SIGNOFF PASS, release bars) | spare cells in the base layers on the same RTL: 42 clusters of 1,566 spare gates, ties and scan flip-flops within 333 um of every register; register names kept through synthesis and the tree stage, so that `equiv` and `rtl` pair every register in both full runs; a tree stage that balances to a window set once and pads register leaves for setup, and global route that buffers long stages: worst setup at slow +0.086 to +0.238 ns, `clk` skew 0.568 to 0.391 ns |
 | 1.3 | `82d8a38` | record run `eco1_record` only; never released | the header beat carries the tile's widening in `tdata[13:12]`, a metal-only change on the 1.2 final. Its register block lets a reset of one domain change a crossing's data while the other domain may still take it (`unit_ahb_pre_mend`), so it is replaced by 1.4 |
 | 1.4 | `f59d092` | `rel14_release` (SIGNOFF PASS, release bars, at the base level and at the change level) | the register block's crossings mended on a new base layout, with 1.3's header widening as the same metal-only change on that base |
+| 1.5 | to come | release run to come | an antenna diode at each SRAM input on a new base layout of the same RTL, with the header widening as the same metal-only change on that base; the GDS antenna check with the SRAMs' insides |
 
 ### Release 1.4: crossings mended
 
@@ -262,6 +267,16 @@ stages ran on the 1.2 final, and its figures stand in the record
 
 Open (nothing that the sign-off judges; `signoff/pending` is empty):
 
+- the sign-off's antenna check reads `check_antennas` on the database, which
+  sees neither the metal nor the gates inside the SRAMs, so it passed 1.4's
+  finals with `u_dl_ram`'s `B_ADDR[4]` at 247 on Metal4 against 200. The
+  command takes no pending row for a check that passes (with one it noted
+  "nothing fails under the pending row ... remove the row", run
+  `pending_tool_try`), so the item stands here, and the project's GDS antenna
+  check (`scripts/antenna_gds.py`) stands in for it on both finals. That
+  check's copy of the kit's deck sums every layer's area up to the marked
+  one, so a ratio above 200 and up to 220 is listed and stands;
+
 - mutants 100 and 110 (idle clock gating and SRAM enables) survive the main
   bench when drawn; the idle checks, an extra bench, catch both, but a release
   does not count an extra bench. In the record runs of 1.4 the control
@@ -318,7 +333,7 @@ GNU patch and the IHP SG13G2 PDK in `$PDK_ROOT`. Only `SIGNOFF PASS` from
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, the register block's unit bench, function sign-off, flow through global placement and the spare cells with its checks, the change's bench, early sign-off |
+| `make ci` | the test command: model self-test, the register block's unit bench, the GDS antenna check on its two small layouts, function sign-off, flow through global placement and the spare cells with its checks, the change's bench, early sign-off |
 | `make unit-ahb` | the register block's unit bench, with resets struck across its crossings |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `report` | one flow stage each, rerun when its inputs' content changes |
 | `make flow-ci` | the flow through global placement and the spare cells, with the floorplan, spare, scan and constraint checks |
@@ -336,6 +351,8 @@ GNU patch and the IHP SG13G2 PDK in `$PDK_ROOT`. Only `SIGNOFF PASS` from
 | `make eco1-views`, `eco1-check-views`, `eco1-signoff-run`, `eco1-signoff-record` | the change's views and their check, and its sign-off with the release bars or with `--record` |
 | `make eco1-scan-shift`, `eco1-reset-xcheck`, `eco1-clock-tree`, `eco1-paths`, `eco1-changed-paths`, `eco1-power`, `eco1-floorplan`, `eco1-integration-figures`, `eco1-pictures` | the own checks on the change's final, the changed nets' paths before and after, and its pictures |
 | `make signoff-base`, `signoff-eco1` | each level's part of `make signoff` |
+| `make antenna-gds`, `eco1-antenna-gds` | the GDS antenna check on each final, with the metal and gates inside the SRAMs (over half an hour each; steps of `make signoff`) |
+| `make antenna-test` | the GDS antenna check on an inverter alone and on one with a plate on its input, which it must pass and fail |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
 `build/` holds every result and is not committed. `runs/signoff.csv` holds the
