@@ -263,7 +263,7 @@ enable-nets-routed: $(ROUTED_ODB) $(ROUTED_GDS)
 # ECO
 # Two repair passes on the routed block. The first times it with the sign-off's extraction of
 # it, the second the first pass with its own.
-$(BUILD_DIR)/eco/inputs.sha: flow/eco.tcl flow/macro_diodes.tcl flow/settings_spares.tcl flow/route_common.tcl flow/trunk_wires.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(ROUTED_ODB) $(ROUTED_SPEF_FILES) FORCE
+$(BUILD_DIR)/eco/inputs.sha: flow/eco.tcl flow/macro_diodes.tcl flow/clock_leaves.tcl flow/settings_spares.tcl flow/route_common.tcl flow/trunk_wires.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(ROUTED_ODB) $(ROUTED_SPEF_FILES) FORCE
 	$(stamp)
 
 $(ECO_ODB): $(BUILD_DIR)/eco/inputs.sha

@@ -260,7 +260,7 @@ Keep-outs
 * Inside the block each SRAM input has an antenna diode of its own (2,012
   ``sg13g2_antennanp``), because the SRAMs' abstracts leave out the macros'
   own wire. The GDS antenna check, which reads the metal and gates inside
-  the SRAMs, finds no marker on the base final (``r15_antenna``).
+  the SRAMs, finds no marker on the base final (``r15_antenna2``).
 * The block draws no metal fill, and the sign-off's DRC run leaves out the
   density rules. On the base final it runs 862 KLayout rules, the extra decks
   included, and finds no marker (``r14_record``). Fill over the block is the

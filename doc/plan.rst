@@ -536,7 +536,11 @@ held to 60 ps about 0.19 ns, as fast as the ``sg13g2_buf_16`` stages of 1.0.
 Where a load exceeds what ``sg13g2_buf_16`` drives within the bound, the
 largest size is taken and the edge is slower. ``scripts/clock_tree_sizing.py``
 derives the bounds from the kit's Liberty and the fitted wire values, and
-fails if the tree stage's table differs from it.
+fails if the tree stage's table differs from it. A leaf whose routed wire
+comes out longer than that room allows is caught by the ECO passes: a leaf
+buffer loaded, on the extraction, beyond 90% of the load at which its edge
+reaches 150 ps at the typical corner takes the smallest size whose 100 ps load
+covers the net.
 
 .. list-table:: Largest load for each bound, typical corner, 100 ps input edge
    :header-rows: 1

@@ -106,11 +106,31 @@ set before [snapshot]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violations [sta::redirect_string_end]
+set names {}
+foreach line [split $violations "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+    dict set names $name 1
+  }
+}
+# A pin beyond eco_cap_share of its capacitance limit at the slow corner counts as over it,
+# since the passes' extraction and the sign-off's can differ by a fraction of a percent.
+set eco_cap_share 0.97
+sta::redirect_string_begin
+report_check_types -max_capacitance -scenes slow -max_count 100 -digits 5
+set near_caps [sta::redirect_string_end]
+set near_cap 0
+foreach line [split $near_caps "\n"] {
+  if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+\((MET|VIOLATED)\)$} [string trim $line] -> name limit cap]} continue
+  if {$cap > $eco_cap_share * $limit && ![dict exists $names $name]} {
+    dict set names $name 1
+    incr near_cap
+  }
+}
+puts "Pins within [expr {round((1 - $eco_cap_share) * 100)}]% of their capacitance limit at slow: $near_cap"
 set long_nets {}
 set macro_pins {}
 set unmatched 0
-foreach line [split $violations "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)$} [string trim $line] -> name]} continue
+foreach name [dict keys $names] {
   set pin [get_pins -quiet $name]
   if {![llength $pin]} {
     if {![llength [get_ports -quiet $name]]} { incr unmatched }
@@ -274,6 +294,7 @@ foreach inst [$block getInsts] {
   }
 }
 set moved_clock_pins 0
+set spare_clock_nets {}
 foreach inst [$block getInsts] {
   if {![string match ${spare_prefix}_c*_sdff_* [$inst getName]]} continue
   set clock_pin [$inst findITerm CLK]
@@ -297,12 +318,27 @@ foreach inst [$block getInsts] {
   if {$best eq ""} { error "no leaf clock net within reach of [$inst getName]" }
   $clock_pin disconnect
   $clock_pin connect $best
+  dict set spare_clock_nets [$old_net getName] 1
   incr moved_clock_pins
   puts [format "ECO: %s clock pin on %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] $root [$old_net getName] \
     [expr {[iterm_distance $clock_pin $old_driver] / double([$block getDbUnitsPerMicron])}] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 puts "ECO: spare flip-flop clock pins moved: $moved_clock_pins"
+
+# CLOCK LEAF DRIVERS
+# A leaf driver loaded beyond this share of its 150 ps load at the typical corner takes the
+# smallest buffer whose 100 ps load covers the net (flow/clock_leaves.tcl). A net that a spare
+# flip-flop's clock pin has just left still reads that pin's wire, so it waits for the next pass.
+source $flow_root/flow/clock_leaves.tcl
+set clock_leaf_share 0.9
+set leaf_resizes [clock_leaf_resizes $block $clock_leaf_share [dict keys $spare_clock_nets]]
+foreach entry $leaf_resizes {
+  lassign $entry inst new load
+  puts [format "ECO: clock leaf driver %s %s to %s for %.1f fF" [$inst getName] [[$inst getMaster] getName] $new $load]
+  $inst swapMaster [[ord::get_db] findMaster $new]
+}
+puts "ECO: clock leaf drivers resized: [llength $leaf_resizes]"
 
 # SRAM INPUT DIODES
 # A buffer or delay cell put before an SRAM input leaves the pin on a new net, and its diode

@@ -62,7 +62,8 @@ The new base layout
 -------------------
 
 ``make final THREADS=8`` from an empty build folder (run ``r15_final``,
-22:03 to 23:40): every stage from synthesis is 1.4's up to the tree stage.
+22:03 to 23:40): the stages from synthesis to the tree stage run 1.4's
+scripts on 1.4's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -86,53 +87,100 @@ The new base layout
      - -1.280 ns, TNS -6.835 ns (``g_twiddle[0]`` ``common_operand[15]``)
    * - ECO pass 1
      - 20 cells sized, 7 pin swaps, 29 hold buffers
-     - 19 sized, 8 pin swaps, 23 hold buffers, 13 long-net and 56 SRAM pin
-       buffers, 56 diodes moved to their pin's new net;
-       ``spare_c30_sdff_1``'s clock pin 241.4 to 31.0 um from its driver
+     - 20 sized, 8 pin swaps, 23 hold buffers, 16 long-net buffers (3 for
+       nets within 3% of their capacitance limit), 56 SRAM pin buffers, 56
+       diodes moved to their pin's new net, ``clock_gate88_s_1_2`` from
+       ``buf_2`` to ``buf_4`` (71.6 fF); ``spare_c30_sdff_1``'s clock pin
+       241.4 to 31.0 um from its driver; setup 0.000 and hold +0.151 slow,
+       +0.028 fast on its own extraction
    * - ECO pass 2, its own extraction
      - setup 0.000, hold +0.132 slow, +0.050 fast
-     - 1 sized, 1 hold buffer, 1 long-net and 4 SRAM pin buffers, 4 diodes
-       moved; setup 0.000, hold +0.172 slow, +0.091 typical, +0.052 fast
+     - 5 SRAM pin buffers, 1 hold buffer, 5 diodes moved, no leaf or net near
+       a limit; setup 0.000, hold +0.171 slow, +0.090 typical, +0.052 fast
+
+The ECO passes in this table are those of the mended passes (next section),
+run again on the same routed block (``r15_final2``, 00:50 to 01:19); the
+first passes (``r15_final``) differed only in having no near-limit nets and
+no leaf sizing, and left setup 0.000 and hold +0.052 ns at fast.
+
+The first release run
+---------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=12`` on ``f0e734c`` with the stages of
+``r15_final`` current (``rel15_release_first``, from 00:17) built the views
+and ran the sign-off with the release bars on the base final, which failed
+two checks of 30:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_engine/g_twiddle[0].u_rotator/u_multiplier/bypass_1_q[23]_reg/Q 300.4 fF (at most 300)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 153.87 ps (at most 150), u_engine/g_twiddle[1].u_rotator/u_multiplier/bypass_3_q[4]_reg/CLK; 5 of 11867 pins over
+   SIGNOFF FAIL azov_decon (not signed off): 28 passed; failed: clocks, electrical
+
+The run was stopped there, with the base level's own checks and the change
+level not run.
+
+* ``bypass_1_q[23]`` drives the next register's data input beside it and,
+  on the scan chain, a scan input 627 um away. Both ECO passes had read the
+  net under its limit. Two more nets of flip-flop outputs lay within 3% of
+  300 fF (``u_ict/read_buffer_q`` at 296.4 fF, ``in_data[17]`` of the fifth
+  stage at 291.6 fF).
+* The five clock pins are the sinks of ``clock_gate88_s_1_2_net``, an
+  ``sg13g2_buf_2`` leaf with 57 fF of routed wire and 72 fF in all, beyond the
+  69 fF at which a ``buf_2``'s edge reaches 150 ps at the typical corner. Its
+  sinks stand where the tree stage put them (the global route stage's
+  legalization moved one by 3.78 um), and the tree stage was 1.4's, whose
+  worst clock pin slew was 106.62 ps; what lengthened the leaf's route in 1.5
+  was not found.
+
+Both ECO passes now count a pin beyond 97% of its capacitance limit at the
+slow corner as over it, and give its net a strong buffer beside the driver as
+they do a net over the limit; and they size up a leaf buffer loaded on the
+extraction beyond 90% of its 150 ps load at the typical corner
+(``flow/clock_leaves.tcl``). A net that a spare flip-flop's clock pin has just
+left is judged in the next pass, since its extraction still holds that pin's
+wire: in a first trial the tap net ``clock_tap_ne_s_1_10_net`` read 246.6 fF
+before ``spare_c30_sdff_1`` left it, and was sized to ``buf_16`` (stopped).
 
 The record of the figures
 -------------------------
 
 ``signoff run signoff/azov_decon.toml --record --only
-placement,routing,parasitics,slack,power,constrained,exceptions -j 4`` on
-the base final (``r15_record_quick``, 23:41 to 23:52) passed its seven
-checks and wrote the 12 figures of those checks into ``runs/signoff.csv``;
-the bench and synthesis figures are those of 1.4's record run, on the same
-RTL and synthesis.
+placement,routing,parasitics,slack,power,constrained,exceptions,clocks,electrical
+-j 4`` on the base final of the mended passes (``r15_record_quick2``, 01:19
+to 01:28) passed its nine checks, ``clocks`` and ``electrical`` among them, and
+wrote the 12 figures of those checks into ``runs/signoff.csv``. The bench and
+synthesis figures are those of 1.4's record run, on the same RTL and
+synthesis.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.4 base (``r14_record``)
-     - release 1.5 base (``r15_record_quick``)
+     - release 1.5 base (``r15_record_quick2``)
    * - cell area
      - 1,477,141 um2
-     - 1,489,400 um2 (+0.83%; the diodes take 10,952 um2)
+     - 1,489,463 um2 (+0.83%; the diodes take 10,952 um2)
    * - wire length
      - 4,244,440 um
-     - 4,267,100 um (+0.53%)
+     - 4,267,447 um (+0.54%)
    * - setup at slow (``func``); hold at fast
      - +0.220 ns; +0.050 ns
-     - +0.224 ns; +0.052 ns
-   * - power at full load
-     - 75.89 mW
-     - 76.03 mW
-
-The change's figures (``r15_eco1_record_quick``, the same checks with
-``frozen``, on the change's final, in a clone of the same commit sharing the
-build folder) were copied into ``runs/signoff.csv``: frozen 10 of 10 with 0
-cells added, removed, resized or moved and 11 nets rerouted, wire length
-4,269,158 um, 76.03 mW, setup +0.224 ns and hold +0.052 ns.
+     - +0.226 ns; +0.052 ns
+   * - worst clock pin slew at typical
+     - 106.62 ps
+     - 123.41 ps
+   * - power at full load; of it clock
+     - 75.89 mW; 13.45 mW
+     - 76.03 mW; 13.50 mW
 
 The change on the new base
 --------------------------
 
-``make eco1-final`` on the new base final (``r15_eco1_final``) took the same
+``make eco1-final`` on the new base final (``r15_eco1_final2``) took the same
 three spares of cluster ``c15``, 144.8 um from the four header registers:
 ``spare_c15_mux2_0`` for bit 12, ``spare_c15_aoi21_0`` and
 ``spare_c15_inv_0`` for bit 13. It routed 8 nets again and branched 3
@@ -148,8 +196,9 @@ GDS antenna check
      - markers
      - run
    * - base
-     - none, of any rule
-     - ``r15_antenna``
+     - none, of any rule (01:19 to 01:44)
+     - ``r15_antenna2``
    * - change
-     - none, of any rule
-     - ``r15_eco1_antenna``
+     - started at 01:32; its result is read by the release run's step
+       ``eco1-antenna-gds``
+     - ``r15_eco1_antenna2``

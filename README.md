@@ -10,7 +10,7 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
 ![Routed layout of azov_decon, the release 1.5 final: the 1.5 base final with the header widening change in its metal layers (picture by make eco1-pictures on the build of r15_final)](runs/layout.png)
 
-## Status: release 1.5 built and recorded at both levels (`r15_final`, `r15_record_quick`, `r15_eco1_record_quick`), its release run to come; figures from `a3118d0`
+## Status: release 1.5 built and recorded at both levels (`r15_final2`, `r15_record_quick2`, `r15_eco1_record_quick2`), its release run to come; figures from the commit that adds `flow/clock_leaves.tcl`
 
 Release 1.5 gives each of the 2,012 SRAM inputs an antenna diode of its own,
 on 1.4's RTL, synthesis and floorplan (record [Release 1.5](runs/release_1_5.rst)).
@@ -19,8 +19,12 @@ the SRAMs put `u_dl_ram`'s `B_ADDR[4]` at 247 on Metal4 against 200, while the
 sign-off's antenna check, which reads the database and sees neither the
 metal nor the gates inside a macro, passed. The project's GDS antenna check
 (`make antenna-gds`, `eco1-antenna-gds`) reads the GDS with the SRAMs'
-insides and stands in for that part of the sign-off's check; on both 1.5
-finals it finds no marker (`r15_antenna`, `r15_eco1_antenna`).
+insides and stands in for that part of the sign-off's check; on the 1.5 base
+final it finds no marker (`r15_antenna2`). The first release run failed the
+sign-off's `clocks` and `electrical` checks on one clock leaf and one net
+(`rel15_release_first`); the ECO passes now size up such a leaf's driver and
+buffer a net within 3% of its capacitance limit, and both checks pass on the
+new finals.
 
 | release | commit | judging run | what changed |
 |---|---|---|---|
