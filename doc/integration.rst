@@ -6,6 +6,16 @@ with seven SRAM macros inside, its supply pins on TopMetal1 and its signal
 pins on three edges. These notes give the chip what it needs to place, supply,
 clock, time and test the block.
 
+Release 1.5 (``0510f13``, judged by ``rel15_release`` with SIGNOFF PASS at
+both levels) keeps 1.4's function, pins, outline, straps and SRAM places, and
+adds an antenna diode at each SRAM input, with a new base layout and the same
+metal-only change on it. Its sign-off figures are in the record Release 1.5:
+setup +0.226 ns at slow, hold +0.052 ns at fast, clock pin slew 123.41 ps,
+76.03 mW. The integration figures of the 1.5 finals were written by their
+own checks (``rel15_release_own``, ``rel15_eco1_release_own``) but are not
+transcribed here: the tables below give the 1.4 finals' figures, as each
+names its run.
+
 The notes describe the release 1.4 final, a metal-only change on the release
 1.4 base final that puts each tile's widening in the header beat (section
 Release 1.4). The base final is built by the flow of ``9d70e97`` on the RTL of

@@ -35,6 +35,11 @@ The mend
   pin: 2,012 diodes on the seven SRAMs, clock and tied inputs among them
   (``flow/macro_diodes.tcl``). The short wire from the pin reaches the diode
   below the layers that a route climbs to.
+* The gates that an SRAM's outputs drive get no diode of their own: each
+  SRAM output is a driver with its diffusion in the abstract
+  (``ANTENNADIFFAREA`` 0.988 um2 on ``A_DOUT[4]``), joined on Metal2, the
+  pin's layer, so ``check_antennas`` and the router's repair treat those nets
+  as they treat any cell's, and the GDS antenna check finds no marker on them.
 * The global route stage places them before its first route, legalizes and
   connects their supplies, and moves each diode to its pin's new net when a
   repair puts a buffer before the pin. The ECO passes do the same after
@@ -199,6 +204,66 @@ GDS antenna check
      - none, of any rule (01:19 to 01:44)
      - ``r15_antenna2``
    * - change
-     - started at 01:32; its result is read by the release run's step
-       ``eco1-antenna-gds``
+     - none, of any rule (01:32 to 01:57)
      - ``r15_eco1_antenna2``
+
+Release run
+-----------
+
+Release 1.5 is commit ``0510f13``. ``make signoff THREADS=8 SIGNOFF_JOBS=12``
+in the main checkout of that commit (``rel15_release``), with the stages of
+``r15_final2`` and ``r15_eco1_final2`` current by their content stamps, ran
+from 01:48 to 03:14 and ended ``make signoff: 0 of 2 levels failed``.
+
+.. code-block:: text
+
+   SIGNOFF PASS azov_decon: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff-base: 0 of 13 steps failed
+   SIGNOFF PASS azov_decon_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   make signoff-eco1: 0 of 13 steps failed
+   make signoff: 0 of 2 levels failed
+
+At the base level (01:59 to 02:15): record 23 of 23 within their bars;
+bench 16 of 16; gatesim 24 of 24; coverage 99.6% of lines and 99.4% of
+branches; ``equiv`` 11,790 of 11,790 registers, 2,012 of 2,012 macro inputs
+and 72 of 72 outputs; ``rtl`` 12,008 of 12,111 registers proved, 103 of
+37,739 points on 64 random runs of 20,000 cycles with 0 differences; setup
++0.226 ns (``func``, slow), +6.935 ns (``shift``), hold +0.052 ns (fast);
+clock pin slew 123.41 ps at typical; power 76.03 mW (clock 13.50, SRAMs
+16.43); IR 0.28%; DRC 590 rules, 0 markers (the extra decks left out at a
+release of over 10,000 cells); LVS clean (440,191 instances, 86,743 nets,
+185 ports); mutants 26 of 30 and 15 of 20 by the main bench (control
+survivors 95, 101, 102, 106 and 107, as in 1.4).
+
+The base level's own checks on the same extraction (``rel15_release_own``):
+views 329 of 329; scan shift through 8 chains (11,683 flip-flops on ``clk``
+in 7, 184 on ``hclk``); reset check; clock tree ``clk`` 2.243 to 2.668 ns
+(skew 0.425 ns, within 2.7 and 0.6 ns), ``hclk`` 0.823 to 1.006 ns, 3,581
+buffers and inverters and 323 clock gates, no dummy load, no clock pin on a
+branch net; worst paths: ``core_rst_n`` recovery +4.716 and +6.870 ns,
+removal +1.919 and +0.606 ns (slow, fast), every asynchronous reset pin's
+removal +0.626 and +0.202 ns; power 59.45 mW of standard cells, idle 3.67 mW
+(6.2%), one group 32.92 mW (55.4%), ``clk`` 13.43 mW, 98.7% of flip-flops
+behind gates; floorplan utilization 52.98%, 42 clusters, farthest register
+323.8 um from a cluster, ``hclk`` 345.4 um; integration figures; enable nets
+on the routed block: 40 pins over a limit, 0 on enable nets; GDS antenna
+check current from ``r15_antenna2``.
+
+At the change level (02:36 to 02:56): SIGNOFF PASS with 31 checks passed;
+frozen 10 of 10 with 0 cells added, removed, resized or moved and 11 nets
+rerouted against the bar of 11; goals 8 of 8; record 23 of 23 within their
+bars; the same bench, gatesim, coverage, ``equiv``, ``rtl``, slack, power,
+DRC, LVS and mutant figures as the base level, with 61,110 cells after
+synthesis and 4,269,548 um of wire. Its own checks (``rel15_eco1_release_own``,
+0 of 13 steps failed) gave the base level's clock tree, worst paths, scan
+shift, reset check and views figures; power 59.45 mW of standard cells with
+idle at 6.2% and one group at 55.4%; every register within 323.8 um of a
+cluster with a free ``mux2``, ``aoi21`` or ``inv``; the changed paths' worst
+setup at slow through ``push_data[12]`` and ``[13]`` 1.662 and 2.833 ns (base
+final 2.268 and 3.299 ns), hold at fast 0.814 and 0.681 ns (base 0.682 and
+0.568 ns); GDS antenna check current from ``r15_eco1_antenna2``.
+
+Not run on the 1.5 finals: the kit's extra DRC decks, which a release of this
+size leaves out (862 rules with 0 markers on the 1.4 finals, ``r14_record``,
+``r14_eco1_record2``), and a full record run; the figures were recorded by
+the runs of the moved checks above.

@@ -10,7 +10,7 @@ flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
 ![Routed layout of azov_decon, the release 1.5 final: the 1.5 base final with the header widening change in its metal layers (picture by make eco1-pictures on the build of r15_final)](runs/layout.png)
 
-## Status: release 1.5 built and recorded at both levels (`r15_final2`, `r15_record_quick2`, `r15_eco1_record_quick2`), its release run to come; figures from the commit that adds `flow/clock_leaves.tcl`
+## Status: release 1.5 signed off at both levels (`rel15_release`), figures from `0510f13`
 
 Release 1.5 gives each of the 2,012 SRAM inputs an antenna diode of its own,
 on 1.4's RTL, synthesis and floorplan (record [Release 1.5](runs/release_1_5.rst)).
@@ -19,12 +19,14 @@ the SRAMs put `u_dl_ram`'s `B_ADDR[4]` at 247 on Metal4 against 200, while the
 sign-off's antenna check, which reads the database and sees neither the
 metal nor the gates inside a macro, passed. The project's GDS antenna check
 (`make antenna-gds`, `eco1-antenna-gds`) reads the GDS with the SRAMs'
-insides and stands in for that part of the sign-off's check; on the 1.5 base
-final it finds no marker (`r15_antenna2`). The first release run failed the
-sign-off's `clocks` and `electrical` checks on one clock leaf and one net
-(`rel15_release_first`); the ECO passes now size up such a leaf's driver and
-buffer a net within 3% of its capacitance limit, and both checks pass on the
-new finals.
+insides and stands in for that part of the sign-off's check; on both 1.5
+finals it finds no marker (`r15_antenna2`, `r15_eco1_antenna2`). The first
+release run failed the sign-off's `clocks` and `electrical` checks on one
+clock leaf and one net (`rel15_release_first`); the ECO passes now size up
+such a leaf's driver and buffer a net within 3% of its capacitance limit. The
+release run on `0510f13` gives SIGNOFF PASS with the release bars at both
+levels (`rel15_release`, `rel15_eco1_release`), and the own checks, the GDS
+antenna check among them, pass on both finals.
 
 | release | commit | judging run | what changed |
 |---|---|---|---|
@@ -33,7 +35,7 @@ new finals.
 | 1.2 | `ba361a0` | `rel12_release` (SIGNOFF PASS, release bars) | spare cells in the base layers on the same RTL: 42 clusters of 1,566 spare gates, ties and scan flip-flops within 333 um of every register; register names kept through synthesis and the tree stage, so that `equiv` and `rtl` pair every register in both full runs; a tree stage that balances to a window set once and pads register leaves for setup, and global route that buffers long stages: worst setup at slow +0.086 to +0.238 ns, `clk` skew 0.568 to 0.391 ns |
 | 1.3 | `82d8a38` | record run `eco1_record` only; never released | the header beat carries the tile's widening in `tdata[13:12]`, a metal-only change on the 1.2 final. Its register block lets a reset of one domain change a crossing's data while the other domain may still take it (`unit_ahb_pre_mend`), so it is replaced by 1.4 |
 | 1.4 | `f59d092` | `rel14_release` (SIGNOFF PASS, release bars, at the base level and at the change level) | the register block's crossings mended on a new base layout, with 1.3's header widening as the same metal-only change on that base |
-| 1.5 | to come | release run to come | an antenna diode at each SRAM input on a new base layout of the same RTL, with the header widening as the same metal-only change on that base; the GDS antenna check with the SRAMs' insides |
+| 1.5 | `0510f13` | `rel15_release` (SIGNOFF PASS, release bars, at the base level and at the change level) | an antenna diode at each SRAM input on a new base layout of the same RTL, with the header widening as the same metal-only change on that base; the GDS antenna check with the SRAMs' insides |
 
 ### Release 1.4: crossings mended
 
@@ -76,76 +78,80 @@ stages connect three spare cells and route only the changed nets on Metal1 to
 Metal4 with every other wire held. The plan's section Header widening change
 gives the gates, the spares, the layers held and the tests.
 
-| figure of the change on the 1.4 base | value | run |
+| figure of the change on the 1.5 base | value | run |
 |---|---|---|
-| spares used | `spare_c15_mux2_0` (bit 12), `spare_c15_aoi21_0` and `spare_c15_inv_0` (bit 13), cluster `c15`, 144.8 um from the four header registers; `spare_c15_mux2_1` stays free | `r14_eco1_own` |
-| nets changed | 11: 8 routed again, 3 branched from a via of their wire nearest the driver (`net13181` with two new pins) | `r14_eco1_quick2` |
-| cells added, removed, resized, moved | 0, 0, 0, 0 (`frozen`) | `r14_eco1_quick2` |
-| spare reach after the change | every register within 323.8 um of a cluster with a free `mux2`, `aoi21` or `inv` | `r14_eco1_own` |
-| changed paths, worst setup at slow through `push_data[12]` and `[13]` | 1.709 and 2.949 ns (base final: 2.337 and 3.364 ns) | `r14_eco1_own` |
+| spares used | `spare_c15_mux2_0` (bit 12), `spare_c15_aoi21_0` and `spare_c15_inv_0` (bit 13), cluster `c15`, 144.8 um from the four header registers; `spare_c15_mux2_1` stays free | `r15_eco1_final2` |
+| nets changed | 11: 8 routed again, 3 branched from a via of their wire nearest the driver (`net13181` with two new pins) | `r15_eco1_final2`, `r15_eco1_record_quick2` |
+| cells added, removed, resized, moved | 0, 0, 0, 0 (`frozen`) | `r15_eco1_record_quick2`, `rel15_eco1_release` |
+| spare reach after the change | every register within 323.8 um of a cluster with a free `mux2`, `aoi21` or `inv` | `rel15_eco1_release_own` |
+| changed paths, worst setup at slow through `push_data[12]` and `[13]` | 1.662 and 2.833 ns (base final: 2.268 and 3.299 ns) | `rel15_eco1_release_own` |
 
 The change's own sign-off configuration, `signoff/azov_decon_eco1.toml`,
 includes the locked limits unchanged and adds the `[frozen]` table against
-the base final with its goals. Its run with the release bars on the 1.4
-change's final (`r14_eco1_release`) passed 30 checks and failed only
-`record`, because the committed rows of `azov_decon_eco1` were still 1.3's
-(wire length 4.2465e6 um against 4.15e6 um). The change's record run on the
-same final (`r14_eco1_record2`, 03:02 to 05:21) gave **SIGNOFF PASS** with 30
-checks passed, frozen (0 cells added, removed, resized or moved; 11 nets
-rerouted), goals, DRC with the kit's extra decks (862 rules, 0 markers), LVS,
-`equiv` (11,790 of 11,790 registers), `rtl` (12,008 of 12,111 registers
-proved, 103 points on random cycles) and mutants (26 of 30, control 16 of
-20) among them, and wrote the change level's rows into `runs/signoff.csv`:
-setup +0.220 ns at slow, hold +0.050 ns at fast, 75.89 mW, 61,110 cells
-after synthesis, 4.2465e6 um of wire.
+the base final with its goals. On the 1.5 change's final, its checks that
+the change moves wrote the level's figures (`r15_eco1_record_quick2`: setup
++0.226 ns at slow, hold +0.052 ns at fast, 76.03 mW, 4.2695e6 um of wire),
+and its run with the release bars (`rel15_eco1_release`) gave SIGNOFF PASS
+with 31 checks passed, frozen (0 cells added, removed, resized or moved; 11
+nets rerouted against the bar of 11), goals, DRC (590 rules), LVS, `equiv`,
+`rtl`, slack and mutants among them. The
+change level's record run with the kit's extra DRC decks ran on the 1.4
+change's final (`r14_eco1_record2`, SIGNOFF PASS, 862 rules, 0 markers), not
+on 1.5's.
 
-Release 1.4 is commit `f59d092`, judged by the release run `rel14_release`:
-a fresh clone of that commit, with `build/` a link to an empty folder under
-/var/cache, ran `make signoff THREADS=8 SIGNOFF_JOBS=12` from 06:09 to 08:46
-and ended `make signoff: 0 of 2 levels failed`. It built every stage from
-synthesis to the base final and then the change's final, and gave
+Release 1.5 is commit `0510f13`, judged by the release run `rel15_release`:
+`make signoff THREADS=8 SIGNOFF_JOBS=12` in the main checkout of that commit,
+with the stages of `r15_final2` and `r15_eco1_final2` current by their content
+stamps (built from an empty build folder by the stages of `a3118d0`, with the
+ECO passes and the finals run again by those of `0510f13`), from 01:48 to
+03:14. It ended `make signoff: 0 of 2 levels failed`, and gave
 **SIGNOFF PASS** with the release bars at both levels, with an empty
-`signoff/pending`: `azov_decon` with 30 checks passed (07:32 to 07:46) and
-`azov_decon_eco1` with 31, `frozen` among them (08:15 to 08:31), each
-level's record figures within their bars. The project's own checks passed on
-both finals with the release run's extraction (`rel14_release_own`,
-`rel14_eco1_release_own`: 0 of 12 steps failed at each level).
+`signoff/pending`: `azov_decon` with 30 checks passed (01:59 to 02:15) and
+`azov_decon_eco1` with 31, `frozen` among them (02:36 to 02:56), each level's
+record figures within their bars. The project's own checks, the GDS antenna
+check among them, passed on both finals with the release run's extraction
+(`rel15_release_own`, `rel15_eco1_release_own`: 0 of 13 steps failed at each
+level). Release 1.4 (`f59d092`, `rel14_release`) was judged the same way
+from a fresh clone with an empty build folder, and its figures stand in the
+record [Release 1.4](runs/release_1_4.rst).
 
 The targets below are read on the change's final, which is the block that
-release 1.4 delivers, where its level measures them, and otherwise on the
-base final beneath it (marked base). The record [Release 1.4](runs/release_1_4.rst)
+release 1.5 delivers, where its level measures them, and otherwise on the
+base final beneath it (marked base). The record [Release 1.5](runs/release_1_5.rst)
 gives both levels' runs, and 1.2's figures stand in the record
 [Release 1.2](runs/release_1_2.rst). Releases 1.0 (`118b3fb`), 1.1
-(`2a302fe`) and 1.2 (`ba361a0`) stay buildable from their commits.
+(`2a302fe`), 1.2 (`ba361a0`) and 1.4 (`f59d092`) stay buildable from their
+commits.
 
-| target | limit | 1.4 measured | run |
+| target | limit | 1.5 measured | run |
 |---|---|---|---|
-| tile period at saturation | at most 2,200 cycles | 2,048 | bench `workload`, `rel14_eco1_release` |
-| latency, last beat to first output | at most 2,400 cycles | 2,234 | bench `workload`, `rel14_eco1_release` |
-| `clk` setup, every corner, both modes, extracted | met | +0.220 ns (`func`, slow); `shift` +7.009 ns | `rel14_eco1_release` |
-| hold, every corner, both modes, extracted | met | +0.050 ns (fast) | `rel14_eco1_release` |
-| slew, capacitance, fanout | Liberty's, 8 | met, 0 pins over | `rel14_eco1_release` |
-| clock pin slew at typical | 150 ps | 106.62 ps at worst, no clock pin on a branch net | `rel14_eco1_release`, `rel14_eco1_release_own` |
-| `clk` insertion delay and skew, slow | 2.7 ns, 0.6 ns | 2.626 ns and 0.473 ns (earliest sink 2.153 ns) | `rel14_eco1_release_own` |
-| `clk` network power at full load, typical, sign-off's power check | at most 24.0 mW | 13.45 mW of clock power, both trees; `clk` alone 13.373 mW by the power script | `rel14_eco1_release`, `rel14_eco1_release_own` |
-| dummy loads on either tree | none | none; 3,581 `clk` tree buffers and inverters, 323 clock gates | `rel14_eco1_release_own` |
-| trunk with its double-width, double-spacing rule on the final | kept | all trunk nets, none open after either ECO pass (base) | `rel14_release` |
-| gate copies' enable nets on the routed block before the ECO | no slew or capacitance miss | 0 of 33 pins over a limit lie on them (base) | `rel14_release_own` |
-| core reset recovery and removal | met at slow and fast | `core_rst_n` (441 flip-flops): recovery +4.793 ns and +6.909 ns, removal +1.861 ns and +0.605 ns; every asynchronous reset pin: removal +0.622 ns and +0.201 ns (`u_ahb/u_core/bus_running_reg` to `enable_reg`) | `rel14_eco1_release_own`, `rel14_eco1_release` |
-| static IR drop per rail | 3% | 0.29% on `VDD`, 0.07% on `VSS`, fed over every TopMetal1 strap | `rel14_eco1_release` |
-| idle and one-group power | 15% and 60% of full load | 6.1% and 55.4% of 59.31 mW (standard cells, typical, the sign-off's extraction) | `rel14_eco1_release_own` |
-| flip-flops behind clock gates | at least 90% | 98.7% (11,707 of 11,867, the 92 spare flip-flops counted) | `rel14_eco1_release_own` |
-| every flip-flop on scan; scan shift through every chain | all | 11,867 of 11,867, the spares included; 8 chains (11,683 flops on `clk` in 7, 184 on `hclk`) | `rel14_eco1_release_own` |
-| spare cells: every register within a run of a whole cluster | 400 um | 323.8 um, also to a cluster with a free `mux2`, `aoi21` or `inv` after the change; `hclk` registers to an `hclk` cluster 345.4 um | `rel14_eco1_release_own` |
-| die area | at most 4,070,000 um2 | 4,069,378 um2 (2387.04 x 1704.78 um) | `rel14_eco1_release` |
-| utilization at the floorplan, aspect | 53%, 1.4:1 | 52.98%, 1.40 | `rel14_eco1_release_own`, `fp_fixed` |
-| cells (planned about 32,000) | estimate | 61,110 after synthesis (base 61,095) | `rel14_eco1_release`, `rel14_release` |
-| testbench, RTL and gate level | every run passes | 16 of 16 on RTL; 24 of 24 on the synthesised and final netlists | `rel14_eco1_release` |
-| line and branch coverage | 90% | 99.6% and 99.4% by the main bench | `rel14_eco1_release` |
-| mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 by the main bench, which binds at a release; 16 of 20 with the extra benches | `rel14_eco1_release`, `r14_eco1_record2` |
-| RTL and synthesised netlist against the final | proved | synthesised netlist: 11,790 of 11,790 registers and 2,012 of 2,012 macro inputs proved; RTL: every register paired, 12,008 of 12,111 proved, 103 of 37,739 points on 64 random runs of 20,000 cycles with 0 differences | `rel14_eco1_release` |
-| no control output unknown after reset | none | none | `rel14_eco1_release_own` |
-| DRC and LVS | clean | the kit's decks 0 markers (590 rules at the release; with the extra decks, which a release of this size leaves out, 862 rules in the record runs; density not checked, as the block draws no fill); LVS clean | `rel14_eco1_release`, `r14_eco1_record2` |
+| tile period at saturation | at most 2,200 cycles | 2,048 | bench `workload`, `rel15_eco1_release` |
+| latency, last beat to first output | at most 2,400 cycles | 2,234 | bench `workload`, `rel15_eco1_release` |
+| `clk` setup, every corner, both modes, extracted | met | +0.226 ns (`func`, slow); `shift` +6.935 ns | `rel15_eco1_release` |
+| hold, every corner, both modes, extracted | met | +0.052 ns (fast) | `rel15_eco1_release` |
+| slew, capacitance, fanout | Liberty's, 8 | met, 0 pins over | `rel15_eco1_release` |
+| clock pin slew at typical | 150 ps | 123.41 ps at worst, no clock pin on a branch net | `rel15_eco1_release`, `rel15_eco1_release_own` |
+| `clk` insertion delay and skew, slow | 2.7 ns, 0.6 ns | 2.668 ns and 0.425 ns (earliest sink 2.243 ns) | `rel15_eco1_release_own` |
+| `clk` network power at full load, typical, sign-off's power check | at most 24.0 mW | 13.50 mW of clock power, both trees; `clk` alone 13.431 mW by the power script | `rel15_eco1_release`, `rel15_eco1_release_own` |
+| dummy loads on either tree | none | none; 3,581 `clk` tree buffers and inverters, 323 clock gates | `rel15_eco1_release_own` |
+| trunk with its double-width, double-spacing rule on the final | kept | all trunk nets, none open after either ECO pass (base) | `r15_final2` |
+| gate copies' enable nets on the routed block before the ECO | no slew or capacitance miss | 0 of 40 pins over a limit lie on them (base) | `rel15_release_own` |
+| core reset recovery and removal | met at slow and fast | `core_rst_n` (441 flip-flops): recovery +4.716 ns and +6.870 ns, removal +1.919 ns and +0.606 ns; every asynchronous reset pin: removal +0.626 ns and +0.202 ns (`enable_reg`) | `rel15_eco1_release_own`, `rel15_eco1_release` |
+| static IR drop per rail | 3% | 0.28% on `VDD`, fed over every TopMetal1 strap | `rel15_eco1_release` |
+| idle and one-group power | 15% and 60% of full load | 6.2% and 55.4% of 59.45 mW (standard cells, typical, the sign-off's extraction) | `rel15_eco1_release_own` |
+| flip-flops behind clock gates | at least 90% | 98.7% (11,707 of 11,867, the 92 spare flip-flops counted) | `rel15_eco1_release_own` |
+| every flip-flop on scan; scan shift through every chain | all | 11,867 of 11,867, the spares included; 8 chains (11,683 flops on `clk` in 7, 184 on `hclk`) | `rel15_eco1_release_own` |
+| spare cells: every register within a run of a whole cluster | 400 um | 323.8 um, also to a cluster with a free `mux2`, `aoi21` or `inv` after the change; `hclk` registers to an `hclk` cluster 345.4 um | `rel15_eco1_release_own` |
+| SRAM inputs with their own antenna diode; GDS antenna check with the SRAMs' insides | all; no ratio above 220 (limit 200) | 2,012 of 2,012; no marker of any rule on either final | `r15_final2`, `r15_antenna2`, `r15_eco1_antenna2` |
+| die area | at most 4,070,000 um2 | 4,069,378 um2 (2387.04 x 1704.78 um) | `rel15_eco1_release` |
+| utilization at the floorplan, aspect | 53%, 1.4:1 | 52.98%, 1.40 | `rel15_eco1_release_own`, `fp_fixed` |
+| cells (planned about 32,000) | estimate | 61,110 after synthesis (base 61,095) | `rel15_eco1_release`, `rel15_release` |
+| testbench, RTL and gate level | every run passes | 16 of 16 on RTL; 24 of 24 on the synthesised and final netlists | `rel15_eco1_release` |
+| line and branch coverage | 90% | 99.6% and 99.4% by the main bench | `rel15_eco1_release` |
+| mutants caught | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 by the main bench, which binds at a release | `rel15_eco1_release` |
+| RTL and synthesised netlist against the final | proved | synthesised netlist: 11,790 of 11,790 registers and 2,012 of 2,012 macro inputs proved; RTL: every register paired, 12,008 of 12,111 proved, 103 of 37,739 points on 64 random runs of 20,000 cycles with 0 differences | `rel15_eco1_release` |
+| no control output unknown after reset | none | none | `rel15_eco1_release_own` |
+| DRC and LVS | clean | the kit's decks 0 markers (590 rules; the extra decks, which a release of this size leaves out, were not run on the 1.5 finals; density not checked, as the block draws no fill); LVS clean | `rel15_eco1_release` |
 
 Every figure names the run that made it; the runs are listed in the
 [run table](runs/runs.csv) with a record for each run that decided
@@ -179,7 +185,12 @@ change's) with the sign-off's extraction: the power script's figures are the sta
 the typical corner in the testbench runs named, and the block's figures are
 the sign-off's power check (records [Release 1.1](runs/release_1_1.rst),
 [Release 1.2](runs/release_1_2.rst) and [Release 1.4](runs/release_1_4.rst); 1.0's in [Power and clock
-figures](runs/power_clock.rst)).
+figures](runs/power_clock.rst)). Release 1.5's figures by the same scripts
+stand in the targets table above and in the record
+[Release 1.5](runs/release_1_5.rst): 76.03 mW for the block, 13.50 mW of
+clock power, 59.45 mW of standard cells with idle at 6.2% and one group at
+55.4%, `clk` 2.243 to 2.668 ns with 0.425 ns of skew (`rel15_release`,
+`rel15_release_own`).
 
 | figure | 1.1 (`2a302fe`) | 1.2 (`ba361a0`) | 1.4 (`f59d092`) | runs (1.1; 1.2; 1.4) |
 |---|---|---|---|---|
@@ -265,6 +276,20 @@ when a discard starts and the `STATUS` bound for an event close behind another
 stated as the design does them, and SIGNOFF PASS at both levels on the amended
 commit `1553068` (`rel14_docs`, `rel14_docs_eco1`); CI on `aaea5df`, `40b4522`, the release commit `f59d092` and the amended `d940bdb` (`ci_aaea5df`, `ci_40b4522`, `ci_f59d092`, `ci_d940bdb`: 6 passed, 0 failed).
 
+Closed for release 1.5 (the record [Release 1.5](runs/release_1_5.rst)):
+release 1.5, SIGNOFF PASS with the release bars at the base level and at the
+change level on `0510f13` (`rel15_release`, `rel15_eco1_release`), with the
+own checks passing on both finals, the GDS antenna check among them
+(`rel15_release_own`, `rel15_eco1_release_own`); an antenna diode of its own
+at each of the 2,012 SRAM inputs, held by the global route stage, the ECO
+passes and the change's connect stage; the GDS antenna check with the SRAMs'
+metal and gates, seen to pass a clean layout and fail a plate on a gate in CI,
+with no marker on either 1.5 final (`r15_antenna2`, `r15_eco1_antenna2`);
+the ECO passes' capacitance margin and clock leaf sizing, which mended the
+first release run's two misses (`rel15_release_first`, `r15_final2`); both
+levels' figures recorded (`r15_record_quick2`, `r15_eco1_record_quick2`); CI
+on `a3118d0` and `0510f13` (`ci_a3118d0`, `ci_0510f13`: 7 passed, 0 failed).
+
 Release 1.3 (`82d8a38`) was recorded (`eco1_record`) but never released. Its
 stages ran on the 1.2 final, and its figures stand in the record
 [Release 1.3](runs/release_1_3.rst).
@@ -303,7 +328,19 @@ Open (nothing that the sign-off judges; `signoff/pending` is empty):
 - `ID` reads the same on releases 1.2, 1.3 and 1.4, so software must know the
   release from the chip to read the header's widening.
 
-Known weaknesses: the IR figure feeds the grid over every TopMetal1 strap
+Known weaknesses of release 1.5: the kit's extra DRC decks, which a
+release of this size leaves out, ran on the 1.4 finals (`r14_record`,
+`r14_eco1_record2`, 862 rules, 0 markers) but not on the 1.5 finals, whose
+release runs ran the 590 rules of the main deck; the figures of 1.5 were
+recorded by runs of the checks that the change moves (`r15_record_quick2`,
+`r15_eco1_record_quick2`), not by a full record run, so the bench and
+synthesis rows are 1.4's, on the same RTL and synthesis; the fault on 1.4's
+`B_ADDR[4]` (247 against 200) was read outside the project's runs, and the
+GDS antenna check was not run on 1.4's GDS; the leaf `clock_gate88_s_1_2_net`
+routed with 57 fF of wire where 1.4's same leaf met the slew limit, and what
+lengthened it was not found (the ECO passes size its driver up).
+
+Other known weaknesses: the IR figure feeds the grid over every TopMetal1 strap
 (no pads or bumps are named as sources), so it is the drop below TopMetal1
 alone; 103 of the `rtl` check's compare points rest on random simulation,
 not a proof; the Liberty views are models, whose input setup read up to
